@@ -1,0 +1,178 @@
+..
+   ===========================================================================
+   interface.rst
+   Damietta-EQ ports, registers and ordering rules
+   ===========================================================================
+
+=====================================
+Damietta-EQ interface specification
+=====================================
+
+1. Ports
+========
+
+Every input lands in a register and every output comes from one. No path
+runs from an input port to an output port.
+
+1.1 Sample input
+----------------
+
+The sample input is on the west edge and is clocked by ``clk``. A transfer
+takes place on a rising edge of ``clk`` where ``smp_valid`` and
+``smp_ready`` are both 1.
+
+=================  ===  =====  ===============================================
+Port               Dir  Width  Function
+=================  ===  =====  ===============================================
+smp_valid          in   1      Sample word valid
+smp_ready          out  1      Block accepts a sample word
+smp_data           in   64     Antenna 0 I (15:0), Q (31:16), antenna 1 I
+                               (47:32), Q (63:48), before derotation
+smp_carrier        in   2      Carrier number, 0 to 3
+smp_symbol         in   8      Burst symbol index, 0 to 147
+=================  ===  =====  ===============================================
+
+1.2 Decision output
+-------------------
+
+The decision output is on the east edge and is clocked by ``clk``. Once
+``dec_valid`` is 1, it and the data stay unchanged until the word is taken
+with ``dec_ready``.
+
+=================  ===  =====  ===============================================
+Port               Dir  Width  Function
+=================  ===  =====  ===============================================
+dec_valid          out  1      Decision word valid
+dec_ready          in   1      Receiver takes the word
+dec_data           out  32     Packed decision bits
+dec_carrier        out  2      Carrier of the burst
+dec_half           out  1      0 for half A (symbols 0 to 60), 1 for half B
+                               (symbols 87 to 147)
+dec_word           out  2      Word index within the half, 0 or 1
+=================  ===  =====  ===============================================
+
+1.3 Control
+-----------
+
+The control port is an AXI4-Lite slave with a 12-bit address and 32-bit
+data, on the south edge and clocked by ``aclk``. Responses are always OKAY
+(0).
+
+=================  ===  =====  ===============================================
+Port               Dir  Width  Function
+=================  ===  =====  ===============================================
+s_axi_awvalid      in   1      Write address valid
+s_axi_awready      out  1      Write address ready
+s_axi_awaddr       in   12     Write byte address
+s_axi_wvalid       in   1      Write data valid
+s_axi_wready       out  1      Write data ready
+s_axi_wdata        in   32     Write data
+s_axi_wstrb        in   4      Byte strobes
+s_axi_bvalid       out  1      Write response valid
+s_axi_bready       in   1      Write response ready
+s_axi_bresp        out  2      Write response, always 0
+s_axi_arvalid      in   1      Read address valid
+s_axi_arready      out  1      Read address ready
+s_axi_araddr       in   12     Read byte address
+s_axi_rvalid       out  1      Read data valid
+s_axi_rready       in   1      Read data ready
+s_axi_rdata        out  32     Read data
+s_axi_rresp        out  2      Read response, always 0
+irq                out  1      Interrupt, active high, level
+=================  ===  =====  ===============================================
+
+1.4 Clocks, resets and scan
+---------------------------
+
+These ports are on the south edge.
+
+=================  ===  =====  ===============================================
+Port               Dir  Width  Function
+=================  ===  =====  ===============================================
+clk                in   1      Core clock, 117.5 MHz
+aclk               in   1      Control clock, 58.75 MHz, divided from the
+                               source of ``clk``
+rst_n              in   1      Core reset, active low
+aresetn            in   1      Control reset, active low
+scan_en            in   1      Scan shift enable
+test_mode          in   1      Test mode, 1 in scan modes
+scan_in            in   16     Scan chain inputs
+scan_out           out  16     Scan chain outputs
+=================  ===  =====  ===============================================
+
+2. Registers
+============
+
+The registers are 32 bits wide at word addresses. Reads of an unlisted
+address return 0 and writes to it are ignored. Writes honour ``s_axi_wstrb``
+byte by byte. Carrier ``c`` (0 to 3) has its own pair of registers at
+``0x010 + 0x10 c``.
+
+==========  =============  ====  ==========  =================================
+Address     Name           Type  Reset       Function
+==========  =============  ====  ==========  =================================
+0x000       ID             RO    0xDA3E0100  Block identifier
+0x004       CTRL           RW    0x00000000  Bit 0 IRQ_EN, interrupt enable
+0x008       STATUS         RO    0x00000000  Bits 3:0 burst queued, one bit a
+                                             carrier. Bit 4 equalizer busy.
+                                             Bits 15:8 bursts completed,
+                                             modulo 256
+0x00C       IRQ_STATUS     W1C   0x00000000  Bit 0 BURST_DONE, set when the
+                                             last word of a burst is taken
+0x010+0x10c LAMBDA_c       RW    0x0000F800  Bits 15:0 forgetting factor
+                                             times 65,536
+0x014+0x10c TSC_c          RW    0x00000000  Bits 25:0 training code, bit t
+                                             for burst symbol 61 + t
+==========  =============  ====  ==========  =================================
+
+``irq`` is 1 while ``IRQ_STATUS[0]`` and ``CTRL[0]`` are both 1.
+
+A value written to ``LAMBDA_c`` below 0xE000 (0.875) is stored as 0xE000, so
+the register always holds a legal forgetting factor, and reads return the
+stored value. The lowest value, 0xE000, is the setting for the highest train
+speed.
+
+3. Ordering and conflicts
+=========================
+
+3.1 Sample memory
+-----------------
+
+A sample memory is read by the correlator and by the equalizer and written
+by the sample writer. Reads win, and a sample write that meets a read is
+held one cycle with ``smp_ready`` low. Samples for a burst slot that is
+still being equalized are held with ``smp_ready`` low until the slot frees.
+No sample is lost, and the decisions are those of the samples as sent.
+
+3.2 Matrix memory
+-----------------
+
+The correlator writes initial matrices and taps and the RLS engine reads
+and writes matrices. The RLS engine wins, and the correlator waits. The two
+never use one context at one time, since the correlator prepares the slot
+that is not being equalized.
+
+3.3 Register access
+-------------------
+
+A read and a write accepted in the same ``aclk`` cycle are both carried out.
+When they name one address, the read returns the value after the write.
+A write to ``LAMBDA_c`` or ``TSC_c`` during a burst, or during the next
+burst's training, applies to the bursts whose training starts after the
+write's response. A burst takes a snapshot of its carrier's registers when
+its training starts and keeps it to its end.
+
+3.4 Decision back-pressure
+--------------------------
+
+While ``dec_ready`` is low, traceback stops and the equalizer goes on until
+both survivor memories are full. The equalizer then waits before its next
+burst, the burst queue fills and the sample input is held with
+``smp_ready`` low. No decision word is lost or repeated.
+
+3.5 Resets
+----------
+
+During ``rst_n`` no sample is accepted and no decision word is offered.
+During ``aresetn`` no AXI4-Lite transfer is accepted. In the first cycle
+after a reset ends, the ports behind it accept transfers.
