@@ -148,8 +148,9 @@ also stalls the samples of other carriers behind it.
 4. Training correlator
 ======================
 
-The correlator takes queued bursts in order. When it takes a burst it
-snapshots the carrier's ``LAMBDA`` and ``TSC`` registers, and the whole burst
+The correlator takes queued bursts in order, each in the cycle after it is
+queued when the correlator is idle, and otherwise as soon as the burst
+before it is trained. When it takes a burst it snapshots the carrier's ``LAMBDA`` and ``TSC`` registers, and the whole burst
 uses that snapshot. Training bit ``t`` is ``TSC[t]`` and belongs to symbol
 ``61 + t``, and ``c(t)`` = ``1 - 2 TSC[t]``.
 
@@ -173,7 +174,13 @@ diagonal matrix ``P = 2^(20 - q) I``. Because ``q`` follows each antenna's
 own residual energy, the two antennas' matrices differ whenever their noise
 differs.
 
-4.3 Metric scale
+4.3 Forgetting factor
+---------------------
+
+The correlator also forms ``linv = recip(LAMBDA << 4)`` (section 7.2) for
+the burst, so that the RLS lanes need not.
+
+4.4 Metric scale
 ----------------
 
 The burst's scale is ``shift = min(max((L(S) >> 1) - 6, 0), 15)``, where
@@ -241,11 +248,11 @@ are stored.
 7. For each stored entry, ``t = sat24(P(i, j) - sat24(rnd(k(i) pi(j), 20)))``
    and ``P(i, j) = sat24(rnd(t linv, 20))``.
 
-Here ``linv`` is ``recip(LAMBDA << 4)``, computed once for each burst. The
-update takes 4 products for the reciprocal, 5 for the gain, 10 for the taps
+Here ``linv`` is the burst's value from section 4.3. The update takes 4
+products for the reciprocal, 5 for the gain, 10 for the taps
 and 30 for the matrix, 49 for each antenna and 98 for each step. The taps
 written in step 6 are those used by the branch metrics of step ``s + 1`` of
-the same context.
+the same context. No update follows step 60.
 
 7.2 Reciprocal
 --------------
@@ -313,27 +320,38 @@ generator writes and checks, each matrix read after its write included.
 9.2 Burst sequence
 ------------------
 
-A burst starts with a setup period of 128 cycles, in which the initial taps
-of both contexts are loaded and ``linv`` is formed, followed by 122 frames.
-The next burst's setup starts 128 cycles after the last frame of the burst
-before it, so a burst takes 8,064 cycles. Training of a queued burst
-overlaps the equalization of the one before it, and traceback of a burst
-overlaps the next.
+A burst runs 122 frames, from half A step 0 to half B step 60. The RLS
+update after step 60 of a half is not run, since no step uses its result,
+which leaves the lanes and the matrix memories free in the burst's last
+frame. The initial taps of the next burst are loaded into the tap file in
+that frame, 16 cycles after it starts, and the next burst's first frame
+follows 48 cycles later. Bursts therefore run back to back, one frame every
+64 cycles, while trained bursts are queued and a survivor memory is free.
+After a pause the load runs 48 cycles before the first frame. Training of a
+queued burst overlaps the equalization of the one before it, and traceback
+of a burst overlaps the next.
 
 9.3 Throughput
 --------------
 
-The throughput figures below hold at any lane count from 4 to 6.
+The throughput figures below hold at any lane count from 4 to 6. The step
+figure is the interval between the last decision words of two bursts that
+run back to back, divided by 122.
 
 =========================================  ==========
 Figure                                     Cycles
 =========================================  ==========
+Frame, one symbol step of one context      64
 Symbol step of one context                 128
-Frame                                      64
-Burst, setup to last frame and drain       8,064
-Timeslot of four bursts, with training     about 32,600
+Burst, back to back                        7,808
+Timeslot of four bursts, with training,
+load and traceback                         about 31,700
 Limit, 400 us at 117.5 MHz                 47,000
 =========================================  ==========
+
+The timeslot figure counts from the cycle in which the last sample of the
+timeslot's first complete burst is accepted to the cycle in which the last
+decision word of the timeslot is taken.
 
 10. Memories
 ============
