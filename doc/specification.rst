@@ -260,7 +260,7 @@ the same context. No update follows step 60.
 The reciprocal of a positive Q7.20 value ``v`` of at least 2^19 is formed in
 four dependent products.
 
-1. ``e = L(v)``, so that ``e`` lies in 19 to 27.
+1. ``e = L(v)``, so that ``e`` lies in 19 to 26.
 2. ``m = v >> (e - 22)`` where ``e >= 22``, otherwise ``v << (22 - e)``, so
    that ``m`` lies in [2^22, 2^23), a Q1.22 mantissa.
 3. The seed is ``x0 = floor(2^29 / (129 + 2 i))`` with ``i = m[21:16]``,

@@ -1,0 +1,217 @@
+..
+   ===========================================================================
+   floorplan.rst
+   Damietta-EQ floorplan and layout flow
+   ===========================================================================
+
+==============================
+Damietta-EQ floorplan
+==============================
+
+1. Outline
+==========
+
+The block is a rectangle whose die is 1.25 times as wide as it is high. Its
+size follows from a starting utilization of 56%, taken as the standard cell
+area of the synthesized netlist, with every flip-flop counted as its scan
+twin, over the core area less the macro area. The floorplan stage measures
+the netlist, derives the outline and writes both to
+``build/flow/reports/floorplan.txt``. Once the RTL is frozen, the measured
+core width and height are written into ``flow/settings.tcl`` and the
+outline no longer follows the netlist.
+
+With a cell area *A*\ :sub:`cells`, a macro area *A*\ :sub:`macros` and
+margins *m*\ :sub:`x` and *m*\ :sub:`y` between core and die, the core height
+*h* solves
+
+.. math::
+
+   h \left(1.25\,h + 2.5\,m_y - 2\,m_x\right) = \frac{A_{cells}}{0.56} + A_{macros}
+
+and the core width is *w* = 1.25 (*h* + 2 *m*\ :sub:`y`) - 2 *m*\ :sub:`x`.
+The height is rounded to whole rows (3.78 um) and the width to whole sites
+(0.48 um). The margins are 11.52 um (24 sites) at the sides and 11.34 um
+(3 rows) at the top and bottom, so the core starts on the row and site grid.
+No power ring is drawn, since the supply pins are the TopMetal1 straps.
+
+The macro area is fixed by the eight SRAMs and is listed below.
+
+====================================  =====  ==================  ===========
+Macro                                 Count  Size (um)           Area (um2)
+====================================  =====  ==================  ===========
+RM_IHPSG13_1P_512x64_c2_bm_bist       4      784.48 x 191.34     600,409
+RM_IHPSG13_1P_256x64_c2_bm_bist       2      784.48 x 118.78     186,361
+RM_IHPSG13_1P_256x16_c2_bm_bist       2      236.80 x 118.78     56,254
+Total                                 8                          843,025
+====================================  =====  ==================  ===========
+
+The plan's estimate of 0.68 mm2 of cells gives a core of about
+1,605 x 1,284 um. The figures measured on the synthesized RTL are kept in
+the run records under ``runs/``.
+
+2. Macros
+=========
+
+The six wide SRAMs form one column on the west side, because two of them do
+not fit side by side in the core width. Every signal pin of these macros
+lies on the edge at y = 0, which faces south in R0 and north in MX. The
+macros are paired so that the pin edges of each pair face a shared channel,
+and they are never turned by 90 degrees. The column is stacked from the
+south core edge upward, each macro on the next row boundary.
+
+The column is listed below from south to north, with positions measured
+from the lower left corner of the core.
+
+================  ==========  ======  ========  ==========  ===================
+Instance          Macro       Orient  x (um)    y (um)      Space above (um)
+================  ==========  ======  ========  ==========  ===================
+u_mmem1.u_macro   256x64      MX      40.32     0.00        100.46, channel C
+u_mmem0.u_macro   256x64      R0      40.32     219.24      5.96
+u_smem3.u_macro   512x64      MX      40.32     343.98      58.14, channel B
+u_smem2.u_macro   512x64      R0      40.32     593.46      5.22
+u_smem1.u_macro   512x64      MX      40.32     790.02      58.14, channel A
+u_smem0.u_macro   512x64      R0      40.32     1,039.50    to the core edge
+================  ==========  ======  ========  ==========  ===================
+
+The column is 1,230.84 um high, so the core must be at least 1,236 um high
+to keep the 5 um halo at its north end. The macro stage stops with an
+error when the derived core is lower. The west gutter of 40 um between the
+core edge and the column carries the sample bus from the west pins to
+channels A and B. The column ends 829.80 um from the west core edge, halo
+included, and the logic area lies east of it.
+
+The two survivor memories stand 20 um from the east core edge, around a
+channel D of 55 um at mid-height that holds the traceback logic. u_svmem0
+is placed in MX below the channel and u_svmem1 in R0 above it, so both pin
+edges face the channel.
+
+3. Halos and channels
+=====================
+
+Each pin edge keeps a halo of 10 um and every other edge 5 um. Macros that
+stand back to back are 5 to 6 um apart and share that gap as their halo.
+The flow's default halo of 40 um is never used, since it would fill
+channels A and B. The rows are cut 5 um around every macro, and a hard
+placement blockage widens the halo to 10 um along each pin edge.
+
+The rows left in each channel are listed below.
+
+=========  ===========  =========================  ====
+Channel    Width (um)   Rows between pin halos     Use
+=========  ===========  =========================  ====
+A          58.14        10                         Sample capture and write registers
+B          58.14        10                         Sample capture and write registers
+C          100.46       21                         Matrix capture registers, RLS operand buses
+D          55.10        9                          Traceback
+=========  ===========  =========================  ====
+
+4. Pins
+=======
+
+The ports are placed by interface on the edges below. The south edge under
+the west column is closed to pins, because u_mmem1 stands on it.
+
+==================================  ======  ==============================  ========
+Ports                               Edge    Span                            Layer
+==================================  ======  ==============================  ========
+``smp_*`` (76)                      West    Channels B and A                Metal3
+``dec_*`` (39)                      East    Survivor memories and channel D Metal3
+``s_axi_*``, ``irq`` (107)          South   East of the column              Metal4
+``clk``, ``aclk``, resets (4)       South   East of the column              Metal4
+``scan_*``, ``test_mode`` (34)      South   East of the column              Metal4
+==================================  ======  ==============================  ========
+
+Pins keep 20 um from the die corners and at least two tracks from each
+other.
+
+5. Power grid
+=============
+
+The grid is listed below. Signals use Metal2 to Metal5 and the cells'
+Metal1 pins, and TopMetal2 is left to the chip.
+
+==========  ==========  ==========  ==========  ============================
+Layer       Direction   Width (um)  Pitch (um)  Use
+==========  ==========  ==========  ==========  ============================
+Metal1      East        0.44        Rows        Followpin rails
+Metal5      East        2.00        20          Straps over each SRAM
+TopMetal1   North       4.00        30          Straps and supply pins
+==========  ==========  ==========  ==========  ============================
+
+The rails join the TopMetal1 straps through stacked vias. Over each SRAM the
+Metal5 straps cross the macro's Metal4 supply pins (VDD!, VDDARRAY! and
+VSS!) and join TopMetal1 above them. VDD! covers the 38.8 um band beside the
+pin edge and VDDARRAY! the array, so the Metal5 pitch over the SRAMs is
+20 um, which puts straps of both nets across both bands. VDD! and VDDARRAY!
+are both connected to VDD. The SRAM grid has a halo of 1 um, because its
+5 um halo left the first rail beside three macros without a via.
+
+Horizontal Metal5 straps over the logic area are not drawn. With them,
+the grid generator left rows in the channels and the west gutter without a
+via to TopMetal1 and stopped (PDN-0179). The static drop has not been
+analysed yet.
+
+6. Scan
+=======
+
+Every flip-flop is swapped for ``sg13g2_sdfrbpq_1`` after the pins are
+placed and before the power grid is built, with its scan enable on
+``scan_en``. After the first global placement the scan cells are stitched
+into 16 chains by location. Chain 15 holds every register on ``aclk``. The
+registers on ``clk`` are sorted from west to east into 15 strips of equal
+count, and each chain runs north along the west half of its strip and back
+south along the east half, so that both ends lie near the south edge. The
+strips meet the scan ports in order of the ports' positions. The first stage
+of a reset synchronizer, a register that samples ``rst_n`` or ``aresetn``,
+is put just ahead of its second stage, so that no chain ends on it. The
+scan outputs are tied low in the RTL; their tie cells are removed and the
+last cell of each chain drives the port.
+
+7. Register columns
+===================
+
+The registers of the RLS operand and accumulator buses, the taps, the
+branch-metric accumulators and the path metrics are placed in bit-ordered
+columns before global placement and fixed there. ``flow/register_columns.txt``
+lists a netlist name pattern for each group, with an anchor, a column height
+and a column pitch. The registers that a pattern matches fill columns in the
+order of their names, each word from bit 0 upward, and a word that does not
+fit whole starts a new column. The stage writes the site of every bit to
+``build/flow/reports/register_columns.tsv``. A pattern that matches nothing
+stops the stage, and so does a placement of under 98% of the matched bits.
+
+8. Flow
+=======
+
+The layout flow is a sequence of OpenROAD Tcl stages. Each stage opens the
+database of the one before, and writes its own database and DEF under
+``build/flow``. The stages are listed below.
+
+==================  ====================  =================================================
+Database            Script                Work
+==================  ====================  =================================================
+1_floorplan         floorplan.tcl         Outline from the netlist, rows, tracks
+2_macros            macros.tcl            SRAM placement, halos, row cutting
+3_pins              pins.tcl              Pins by interface and edge
+4_scan              scan.tcl              Scan flip-flop swap
+5_pdn               pdn.tcl               Power grid
+6_columns           columns.tcl           Register columns
+7_global_place      global_place.tcl      First global placement
+8_scan_chains       scan_chains.tcl       Scan stitching by location
+9_place             place.tcl             Incremental placement, design repair, legalization
+==================  ====================  =================================================
+
+``make synth``, ``make floorplan`` and ``make place`` build up to the
+netlist, 5_pdn and 9_place. ``make ci-flow`` also runs ``flow/check.tcl``
+in both modes and ``scripts/check_floorplan.py``, and fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal or
+turned macro, an unconnected supply pin, a pin on the wrong edge, a halo
+with cells in it, a broken or mixed scan chain, or register columns under
+98% at their sites. Each stage is keyed on the checksums of its inputs, so
+an unchanged stage is not run again in a fresh checkout. The thread count
+is set by ``THREADS`` (4 by default).
+
+The clock tree, routing and the final views follow as stages 10 and on,
+each opening the database before it. Stages after the clock tree set
+``::clock_tree_built`` before they read the SDC, so that the clocks are
+propagated and the port budgets count from the tree's mean arrival.

@@ -1,0 +1,67 @@
+# ============================================================================
+# damietta_eq.toml
+# Sign-off configuration of the damietta_eq block
+# ============================================================================
+
+include = "signoff/damietta_eq.limits.toml"
+design  = "design.json"
+patience = 3
+
+# aclk is divided outside from the source of clk, edges aligned
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/synth/damietta_eq.v"
+def   = "build/flow/final/damietta_eq.def"
+gds   = "build/flow/final/damietta_eq.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Clocks and crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "outside reset pins, synchronized on assertion and release in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "test_mode routes the reset pins around the synchronizers for scan control"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
