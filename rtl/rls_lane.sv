@@ -1,0 +1,96 @@
+// ============================================================================
+// rls_lane.sv
+// RLS multiplier lane, 24x12 array in two passes
+// ============================================================================
+
+module rls_lane (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               issue,
+  input  logic               round22,
+  input  logic signed [23:0] a_value,
+  input  logic signed [23:0] b_value,
+  output logic signed [47:0] accumulator
+);
+
+  // ==========================================================================
+  // Operand stage
+  // ==========================================================================
+
+  logic signed [23:0] a_operand_q;
+  logic signed [23:0] b_operand_q;
+  logic               round22_operand_q;
+  logic               low_pass_q;
+  logic               high_pass_q;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      a_operand_q       <= a_value;
+      b_operand_q       <= b_value;
+      round22_operand_q <= round22;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_pass_q  <= 1'b0;
+      high_pass_q <= 1'b0;
+    end else begin
+      low_pass_q  <= issue;
+      high_pass_q <= low_pass_q;
+    end
+  end
+
+  // ==========================================================================
+  // Product stage
+  // ==========================================================================
+
+  // The low pass takes B[11:0] unsigned, the high pass B[23:12] signed.
+  logic signed [12:0] b_slice;
+  logic signed [36:0] product;
+  logic signed [36:0] product_q;
+  logic               round22_product_q;
+  logic               low_product_q;
+  logic               high_product_q;
+
+  assign b_slice = high_pass_q ? {b_operand_q[23], b_operand_q[23:12]} : {1'b0, b_operand_q[11:0]};
+  assign product = a_operand_q * b_slice;
+
+  always_ff @(posedge clk) begin
+    product_q         <= product;
+    round22_product_q <= round22_operand_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_product_q  <= 1'b0;
+      high_product_q <= 1'b0;
+    end else begin
+      low_product_q  <= low_pass_q;
+      high_product_q <= high_pass_q;
+    end
+  end
+
+  // ==========================================================================
+  // Accumulator stage
+  // ==========================================================================
+
+  // The first pass loads half an LSB of the result, so write-back only
+  // shifts and saturates.
+  logic signed [47:0] product_wide;
+  logic signed [47:0] round_constant;
+  logic signed [47:0] acc_q;
+
+  assign product_wide   = 48'(product_q);
+  assign round_constant = round22_product_q ? 48'sd2097152 : 48'sd524288;
+
+  always_ff @(posedge clk) begin
+    if (low_product_q)
+      acc_q <= round_constant + product_wide;
+    else if (high_product_q)
+      acc_q <= acc_q + (product_wide <<< 12);
+  end
+
+  assign accumulator = acc_q;
+
+endmodule
