@@ -103,9 +103,10 @@ scan_out           out  16     Scan chain outputs
 2. Registers
 ============
 
-The registers are 32 bits wide at word addresses. Reads of an unlisted
-address return 0 and writes to it are ignored. Writes honour ``s_axi_wstrb``
-byte by byte. Carrier ``c`` (0 to 3) has its own pair of registers at
+The registers are 32 bits wide at word addresses, and address bits 1:0 are
+ignored. Reads of an unlisted address return 0 and writes to it are ignored.
+Bits outside a register's fields read 0. Writes honour ``s_axi_wstrb`` byte
+by byte. Carrier ``c`` (0 to 3) has its own pair of registers at
 ``0x010 + 0x10 c``.
 
 ==========  =============  ====  ==========  =================================
@@ -129,7 +130,8 @@ Address     Name           Type  Reset       Function
 
 A value written to ``LAMBDA_c`` below 0xE000 (0.875) is stored as 0xE000, so
 the register always holds a legal forgetting factor, and reads return the
-stored value. The lowest value, 0xE000, is the setting for the highest train
+stored value. With partial strobes the bytes are merged into the stored
+value first and the clamp then applies. The lowest value, 0xE000, is the setting for the highest train
 speed.
 
 3. Ordering and conflicts
