@@ -91,46 +91,43 @@ module acs (
   // Best state, four levels
   // ==========================================================================
 
-  logic [19:0] level1_metric_q [8];
-  logic [3:0]  level1_state_q  [8];
-  logic [19:0] level2_metric_q [4];
-  logic [3:0]  level2_state_q  [4];
-  logic [19:0] level3_metric_q [2];
-  logic [3:0]  level3_state_q  [2];
+  // The path metrics hold still from the cycle after the ACS to the next
+  // frame, so each level registers only its winner selects and reads the
+  // metrics through the selects of the levels below.
+  logic [7:0]  level1_q;
+  logic [3:0]  level2_q;
+  logic [1:0]  level3_q;
   logic [3:0]  best_q;
+  logic [19:0] level1_metric [8];
+  logic [3:0]  level1_state  [8];
+  logic [19:0] level2_metric [4];
+  logic [3:0]  level2_state  [4];
+  logic [19:0] level3_metric [2];
+  logic [3:0]  level3_state  [2];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int pair = 0; pair < 8; pair++) begin
-      if (metric_less(path_metric_q[2 * pair + 1], path_metric_q[2 * pair])) begin
-        level1_metric_q[pair] <= path_metric_q[2 * pair + 1];
-        level1_state_q[pair]  <= 4'(2 * pair + 1);
-      end else begin
-        level1_metric_q[pair] <= path_metric_q[2 * pair];
-        level1_state_q[pair]  <= 4'(2 * pair);
-      end
+      level1_metric[pair] = level1_q[pair] ? path_metric_q[2 * pair + 1] : path_metric_q[2 * pair];
+      level1_state[pair]  = 4'(2 * pair) | 4'(level1_q[pair]);
     end
     for (int pair = 0; pair < 4; pair++) begin
-      if (metric_less(level1_metric_q[2 * pair + 1], level1_metric_q[2 * pair])) begin
-        level2_metric_q[pair] <= level1_metric_q[2 * pair + 1];
-        level2_state_q[pair]  <= level1_state_q[2 * pair + 1];
-      end else begin
-        level2_metric_q[pair] <= level1_metric_q[2 * pair];
-        level2_state_q[pair]  <= level1_state_q[2 * pair];
-      end
+      level2_metric[pair] = level2_q[pair] ? level1_metric[2 * pair + 1] : level1_metric[2 * pair];
+      level2_state[pair]  = level2_q[pair] ? level1_state[2 * pair + 1] : level1_state[2 * pair];
     end
     for (int pair = 0; pair < 2; pair++) begin
-      if (metric_less(level2_metric_q[2 * pair + 1], level2_metric_q[2 * pair])) begin
-        level3_metric_q[pair] <= level2_metric_q[2 * pair + 1];
-        level3_state_q[pair]  <= level2_state_q[2 * pair + 1];
-      end else begin
-        level3_metric_q[pair] <= level2_metric_q[2 * pair];
-        level3_state_q[pair]  <= level2_state_q[2 * pair];
-      end
+      level3_metric[pair] = level3_q[pair] ? level2_metric[2 * pair + 1] : level2_metric[2 * pair];
+      level3_state[pair]  = level3_q[pair] ? level2_state[2 * pair + 1] : level2_state[2 * pair];
     end
-    if (metric_less(level3_metric_q[1], level3_metric_q[0]))
-      best_q <= level3_state_q[1];
-    else
-      best_q <= level3_state_q[0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 8; pair++)
+      level1_q[pair] <= metric_less(path_metric_q[2 * pair + 1], path_metric_q[2 * pair]);
+    for (int pair = 0; pair < 4; pair++)
+      level2_q[pair] <= metric_less(level1_metric[2 * pair + 1], level1_metric[2 * pair]);
+    for (int pair = 0; pair < 2; pair++)
+      level3_q[pair] <= metric_less(level2_metric[2 * pair + 1], level2_metric[2 * pair]);
+    best_q <= metric_less(level3_metric[1], level3_metric[0]) ? level3_state[1] : level3_state[0];
   end
 
   // ==========================================================================

@@ -8,6 +8,7 @@ module rls_datapath #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_enable,
   input  eq_pkg::rls_control_t      control,
 
   // Update inputs
@@ -32,17 +33,23 @@ module rls_datapath #(
   // Matrix entries for pi
   // ==========================================================================
 
+  // Registers that load on an enable sit behind clock gates, one per group
   logic signed [23:0] entry_q [15];
 
-  always_ff @(posedge clk) begin
-    if (control.load_valid) begin
-      for (int word = 0; word < 8; word++) begin
-        if (control.load_word == 3'(word)) begin
-          entry_q[2 * word] <= capture[23:0];
-          if (word < 7)
-            entry_q[2 * word + 1] <= capture[47:24];
-        end
-      end
+  for (genvar word = 0; word < 8; word++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (control.load_valid && control.load_word == 3'(word)),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[2 * word] <= capture[23:0];
+      if (word < 7)
+        entry_q[2 * word + 1] <= capture[47:24];
     end
   end
 
@@ -75,14 +82,19 @@ module rls_datapath #(
       row_sum = regressor[j] ? row_sum - 27'(row_term[j]) : row_sum + 27'(row_term[j]);
   end
 
-  always_ff @(posedge clk) begin
-    if (control.pi_valid) begin
-      for (int i = 0; i < 5; i++) begin
-        if (control.pi_index == 3'(i)) begin
-          pi_q[i]     <= saturate24(32'(row_sum));
-          pi_old_q[i] <= pi_q[i];
-        end
-      end
+  for (genvar i = 0; i < 5; i++) begin : g_pi
+    logic pi_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (control.pi_valid && control.pi_index == 3'(i)),
+      .test_enable (scan_enable),
+      .gated_clk   (pi_clk)
+    );
+
+    always_ff @(posedge pi_clk) begin
+      pi_q[i]     <= saturate24(32'(row_sum));
+      pi_old_q[i] <= pi_q[i];
     end
   end
 
@@ -104,9 +116,17 @@ module rls_datapath #(
 
   assign gamma_base = (control.gamma_index == 3'd0) ? 29'({lambda, 4'b0000}) : gamma_q;
 
-  always_ff @(posedge clk) begin
-    if (control.gamma_valid)
-      gamma_q <= gamma_sign ? gamma_base - 29'(gamma_term) : gamma_base + 29'(gamma_term);
+  logic gamma_clk;
+
+  clock_gate u_gamma_gate (
+    .clk         (clk),
+    .enable      (control.gamma_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (gamma_clk)
+  );
+
+  always_ff @(posedge gamma_clk) begin
+    gamma_q <= gamma_sign ? gamma_base - 29'(gamma_term) : gamma_base + 29'(gamma_term);
   end
 
   // ==========================================================================
@@ -127,10 +147,19 @@ module rls_datapath #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (control.eps_valid) begin
-      eps_q[control.eps_component]     <= error_sum;
-      eps_old_q[control.eps_component] <= eps_q[control.eps_component];
+  for (genvar component = 0; component < 2; component++) begin : g_eps
+    logic eps_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (control.eps_valid && control.eps_component == 1'(component)),
+      .test_enable (scan_enable),
+      .gated_clk   (eps_clk)
+    );
+
+    always_ff @(posedge eps_clk) begin
+      eps_q[component]     <= error_sum;
+      eps_old_q[component] <= eps_q[component];
     end
   end
 
@@ -146,13 +175,14 @@ module rls_datapath #(
   logic signed [23:0] r_q;
 
   rls_reciprocal u_reciprocal (
-    .clk        (clk),
-    .normalize  (control.normalize),
-    .gamma_sum  (gamma_q),
-    .estimate   (x_q),
-    .mantissa   (mantissa),
-    .seed       (seed),
-    .reciprocal (reciprocal)
+    .clk         (clk),
+    .scan_enable (scan_enable),
+    .normalize   (control.normalize),
+    .gamma_sum   (gamma_q),
+    .estimate    (x_q),
+    .mantissa    (mantissa),
+    .seed        (seed),
+    .reciprocal  (reciprocal)
   );
 
   // ==========================================================================
@@ -211,6 +241,7 @@ module rls_datapath #(
     rls_lane u_lane (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_enable (scan_enable),
       .issue       (lane_control.issue),
       .round22     (lane_control.round22),
       .a_value     (a_value[lane]),
@@ -242,9 +273,17 @@ module rls_datapath #(
       endcase
     end
 
-    always_ff @(posedge clk) begin
-      if (lane_control.back_kind == BACK_T)
-        result_q[lane] <= back_value[lane];
+    logic result_clk;
+
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (lane_control.back_kind == BACK_T),
+      .test_enable (scan_enable),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      result_q[lane] <= back_value[lane];
     end
 
   end
@@ -258,15 +297,22 @@ module rls_datapath #(
   logic               x_write;
   logic signed [23:0] f_value;
   logic signed [23:0] x_value;
+  logic signed [23:0] stage_value;
+  logic [4:0]         k_write;
+  logic signed [23:0] k_value [5];
 
   always_comb begin
-    f_write   = 1'b0;
-    x_write   = 1'b0;
-    f_value   = '0;
-    x_value   = '0;
-    tap_valid = 1'b0;
-    tap_index = '0;
-    tap_delta = '0;
+    f_write     = 1'b0;
+    x_write     = 1'b0;
+    f_value     = '0;
+    x_value     = '0;
+    tap_valid   = 1'b0;
+    tap_index   = '0;
+    tap_delta   = '0;
+    k_write     = '0;
+    stage_value = '0;
+    for (int i = 0; i < 5; i++)
+      k_value[i] = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (control.lane[lane].back_kind == BACK_F) begin
         f_write = 1'b1;
@@ -281,24 +327,79 @@ module rls_datapath #(
         tap_index = tap_index | control.lane[lane].back_index;
         tap_delta = tap_delta | back_value[lane][17:0];
       end
+      for (int i = 0; i < 5; i++) begin
+        if (control.lane[lane].back_kind == BACK_K && control.lane[lane].back_index[2:0] == 3'(i)) begin
+          k_write[i] = 1'b1;
+          k_value[i] = k_value[i] | back_value[lane];
+        end
+      end
+      if (control.stage_lane == 2'(lane))
+        stage_value = back_value[lane];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (f_write)
-      f_q <= f_value;
-    if (control.seed)
-      x_q <= seed;
-    else if (x_write)
-      x_q <= x_value;
-    if (control.round_final)
-      r_q <= reciprocal;
-    for (int lane = 0; lane < LANES; lane++)
-      if (control.lane[lane].back_kind == BACK_K)
-        k_q[control.lane[lane].back_index[2:0]] <= back_value[lane];
-    for (int lane = 0; lane < LANES; lane++)
-      if (control.stage_valid && control.stage_lane == 2'(lane))
-        stage_q <= back_value[lane];
+  logic f_clk;
+  logic x_clk;
+  logic r_clk;
+  logic stage_clk;
+
+  clock_gate u_f_gate (
+    .clk         (clk),
+    .enable      (f_write),
+    .test_enable (scan_enable),
+    .gated_clk   (f_clk)
+  );
+
+  clock_gate u_x_gate (
+    .clk         (clk),
+    .enable      (control.seed || x_write),
+    .test_enable (scan_enable),
+    .gated_clk   (x_clk)
+  );
+
+  clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (control.round_final),
+    .test_enable (scan_enable),
+    .gated_clk   (r_clk)
+  );
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (control.stage_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge f_clk) begin
+    f_q <= f_value;
+  end
+
+  always_ff @(posedge x_clk) begin
+    x_q <= control.seed ? seed : x_value;
+  end
+
+  always_ff @(posedge r_clk) begin
+    r_q <= reciprocal;
+  end
+
+  always_ff @(posedge stage_clk) begin
+    stage_q <= stage_value;
+  end
+
+  for (genvar i = 0; i < 5; i++) begin : g_gain
+    logic k_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (k_write[i]),
+      .test_enable (scan_enable),
+      .gated_clk   (k_clk)
+    );
+
+    always_ff @(posedge k_clk) begin
+      k_q[i] <= k_value[i];
+    end
   end
 
   // ==========================================================================

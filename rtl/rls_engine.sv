@@ -8,6 +8,7 @@ module rls_engine #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_enable,
 
   // Frame
   input  logic                   frame_start,
@@ -97,12 +98,19 @@ module rls_engine #(
   logic [15:0] lambda_q;
   logic [23:0] linv_q;
 
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      sample_lag_q <= frame_sample_lag;
-      lambda_q     <= frame_lambda;
-      linv_q       <= frame_linv;
-    end
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (scan_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    sample_lag_q <= frame_sample_lag;
+    lambda_q     <= frame_lambda;
+    linv_q       <= frame_linv;
   end
 
   rls_control_t control [2];
@@ -148,9 +156,10 @@ module rls_engine #(
     rls_datapath #(
       .LANES (LANES)
     ) u_datapath (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .control    (control[antenna]),
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_enable (scan_enable),
+      .control     (control[antenna]),
       .regressor  (regressor_q),
       .sample_i   (sample_lag_q[32 * antenna +: 16]),
       .sample_q   (sample_lag_q[32 * antenna + 16 +: 16]),
@@ -307,13 +316,26 @@ module rls_engine #(
                                       slot_q[control[antenna].write_age],
                                       half_q[control[antenna].write_age],
                                       1'b0, control[antenna].write_word};
-        matrix_wdata_q[antenna]   <= write_data[antenna];
       end else if (load_active_q) begin
         matrix_address_q[antenna] <= {load_carrier_q, load_slot_q, load_half_q, 2'b10, load_word_q};
       end else if (init_valid) begin
         matrix_address_q[antenna] <= init_address;
-        matrix_wdata_q[antenna]   <= init_data;
       end
+    end
+  end
+
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_wdata
+    logic wdata_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_request[antenna] || (!read_request[antenna] && !load_active_q && init_valid)),
+      .test_enable (scan_enable),
+      .gated_clk   (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      matrix_wdata_q[antenna] <= write_request[antenna] ? write_data[antenna] : init_data;
     end
   end
 
@@ -337,6 +359,8 @@ module rls_engine #(
         else $error("RLS_MULTS must be 4 to 6");
       assert (SCHEDULE_DECISION_CYCLE == DECISION_CYCLE)
         else $error("schedule and loop disagree on the decision cycle");
+      assert (SCHEDULE_TAP_READ_CYCLE == TAP_READ_CYCLE)
+        else $error("schedule and branch metrics disagree on the tap reads");
       assert (!(load_active_q && |scheduled))
         else $error("tap load meets a scheduled matrix access");
       assert (!(tap_load_valid && |tap_request))

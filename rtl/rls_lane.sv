@@ -6,6 +6,7 @@
 module rls_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_enable,
   input  logic               issue,
   input  logic               round22,
   input  logic signed [23:0] a_value,
@@ -23,12 +24,19 @@ module rls_lane (
   logic               low_pass_q;
   logic               high_pass_q;
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      a_operand_q       <= a_value;
-      b_operand_q       <= b_value;
-      round22_operand_q <= round22;
-    end
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    a_operand_q       <= a_value;
+    b_operand_q       <= b_value;
+    round22_operand_q <= round22;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,10 +92,19 @@ module rls_lane (
   assign product_wide   = 48'(product_q);
   assign round_constant = round22_product_q ? 48'sd2097152 : 48'sd524288;
 
-  always_ff @(posedge clk) begin
+  logic acc_clk;
+
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (low_product_q || high_product_q),
+    .test_enable (scan_enable),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
     if (low_product_q)
       acc_q <= round_constant + product_wide;
-    else if (high_product_q)
+    else
       acc_q <= acc_q + (product_wide <<< 12);
   end
 

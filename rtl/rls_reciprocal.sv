@@ -5,6 +5,7 @@
 
 module rls_reciprocal (
   input  logic               clk,
+  input  logic               scan_enable,
   input  logic               normalize,
   input  logic signed [28:0] gamma_sum,
   input  logic signed [23:0] estimate,
@@ -57,11 +58,18 @@ module rls_reciprocal (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (normalize) begin
-      mantissa_q <= normalized;
-      shift_q    <= exponent;
-    end
+  logic normalize_clk;
+
+  clock_gate u_normalize_gate (
+    .clk         (clk),
+    .enable      (normalize),
+    .test_enable (scan_enable),
+    .gated_clk   (normalize_clk)
+  );
+
+  always_ff @(posedge normalize_clk) begin
+    mantissa_q <= normalized;
+    shift_q    <= exponent;
   end
 
   assign mantissa = {1'b0, mantissa_q};

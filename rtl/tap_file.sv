@@ -52,8 +52,10 @@ module tap_file (
   // Each bank of one half and antenna rotates by one tap per write, with the
   // new value of entry 0 entering at entry 9. Writes come in index order 0
   // to 9, so the bank is back in place after every full update or load,
-  // and the schedule keeps all readers out of the rotation.
-  logic signed [17:0] tap_q [2][2][10];
+  // and the schedule keeps all readers out of the rotation. The banks hold
+  // the taps inverted, which lets the half select map to one inverting gate
+  // a bit.
+  logic [17:0] tap_q [2][2][10];
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
@@ -69,13 +71,13 @@ module tap_file (
         .gated_clk   (bank_clk)
       );
 
-      assign current = request_load_q ? '0 : tap_q[half][antenna][0];
+      assign current = request_load_q ? '0 : ~tap_q[half][antenna][0];
       assign written = saturate18(32'(current) + 32'($signed(request_delta_q[antenna])));
 
       always_ff @(posedge bank_clk) begin
         for (int index = 0; index < 9; index++)
           tap_q[half][antenna][index] <= tap_q[half][antenna][index + 1];
-        tap_q[half][antenna][9] <= written;
+        tap_q[half][antenna][9] <= ~written;
       end
 
     end
@@ -84,7 +86,7 @@ module tap_file (
   always_comb begin
     for (int antenna = 0; antenna < 2; antenna++)
       for (int index = 0; index < 10; index++)
-        active_taps[antenna][index] = tap_q[frame_half][antenna][index];
+        active_taps[antenna][index] = ~tap_q[frame_half][antenna][index];
   end
 
   // ==========================================================================

@@ -11,8 +11,15 @@ module rls_arith_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_enable = 1'b0;
 
   always #4.255 clk = ~clk;
+
+  // Stimulus moves 1 ns after each clock edge, clear of the clock-gated
+  // registers of the design
+  logic drive_clk;
+
+  assign #1 drive_clk = clk;
 
   int errors = 0;
   int checks = 0;
@@ -35,9 +42,9 @@ module rls_arith_tb;
     round22 <= wide_round;
     a_value <= 24'(a);
     b_value <= 24'(b);
-    @(posedge clk);
+    @(posedge drive_clk);
     issue <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(posedge drive_clk);
     result = accumulator;
   endtask
 
@@ -76,9 +83,9 @@ module rls_arith_tb;
 
     gamma_sum <= 29'(gamma);
     normalize <= 1'b1;
-    @(posedge clk);
+    @(posedge drive_clk);
     normalize <= 1'b0;
-    @(posedge clk);
+    @(posedge drive_clk);
     x = seed;
     for (int iteration = 0; iteration < 2; iteration++) begin
       lane_product(mantissa, x, 1'b1, product);
@@ -88,7 +95,7 @@ module rls_arith_tb;
       x = sat(product >>> 22, 24);
       end
     estimate <= 24'(x);
-    repeat (2) @(posedge clk);
+    repeat (2) @(posedge drive_clk);
     expected = recip(gamma < (1 <<< 19) ? (1 <<< 19) : gamma);
     checks++;
     if (reciprocal != expected) begin
@@ -100,9 +107,9 @@ module rls_arith_tb;
   initial begin
     issue     = 1'b0;
     normalize = 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (3) @(posedge drive_clk);
     rst_n = 1'b1;
-    @(posedge clk);
+    @(posedge drive_clk);
 
     // Corners of both operands
     check_lane(-8388608, -8388608, 1'b0);

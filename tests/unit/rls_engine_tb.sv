@@ -17,8 +17,15 @@ module rls_engine_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_enable = 1'b0;
 
   always #4.255 clk = ~clk;
+
+  // Stimulus moves 1 ns after each clock edge, clear of the clock-gated
+  // registers of the design
+  logic drive_clk;
+
+  assign #1 drive_clk = clk;
 
   logic                  frame_start;
   logic                  frame_half;
@@ -56,7 +63,7 @@ module rls_engine_tb;
   tap_file u_taps (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_enable      (1'b0),
+    .scan_enable      (scan_enable),
     .frame_half       (frame_half),
     .tap_update_valid (tap_update_valid),
     .tap_update_half  (tap_update_half),
@@ -83,6 +90,9 @@ module rls_engine_tb;
   // ==========================================================================
 
   localparam int BURSTS = 3;
+
+  // The prefetch reads matrix word 0 in this frame cycle
+  localparam int MATRIX_CHECK_CYCLE = 9;
 
   int errors = 0;
   int checks = 0;
@@ -177,10 +187,10 @@ module rls_engine_tb;
             init_address <= {2'(burst_carrier[write_burst]), 1'(burst_slot[write_burst]), 1'(half), 4'(word)};
             init_data    <= (word < 8) ? matrix_word(reference_matrix[write_burst][half][antenna], word)
                                        : tap_word(reference_taps[write_burst][half][antenna], word - 8);
-            @(posedge clk);
+            @(posedge drive_clk);
             while (!init_ready) begin
               init_waits++;
-              @(posedge clk);
+              @(posedge drive_clk);
             end
           end
       init_valid <= 1'b0;
@@ -192,7 +202,8 @@ module rls_engine_tb;
   // Frames
   // ==========================================================================
 
-  task automatic check_context(input int burst, input int half, input int s, input bit taps_too = 1'b1);
+  task automatic check_context(input int burst, input int half, input int s, input bit taps_too = 1'b1,
+                               input bit matrix_too = 1'b1);
     logic [7:0] address;
     for (int antenna = 0; antenna < 2; antenna++) begin
       for (int k = 0; k < 5 && taps_too; k++)
@@ -206,7 +217,7 @@ module rls_engine_tb;
                        reference_taps[burst][half][antenna][k][component]);
           end
         end
-      for (int word = 0; word < 8; word++) begin
+      for (int word = 0; word < 8 && matrix_too; word++) begin
         address = {2'(burst_carrier[burst]), 1'(burst_slot[burst]), 1'(half), 1'b0, 3'(word)};
         checks++;
         if (memory[antenna][address][47:0] != matrix_word(reference_matrix[burst][half][antenna], word)[47:0]) begin
@@ -224,7 +235,7 @@ module rls_engine_tb;
     load_carrier <= 2'(burst_carrier[burst]);
     load_slot    <= 1'(burst_slot[burst]);
     load_start   <= 1'b1;
-    @(posedge clk);
+    @(posedge drive_clk);
     load_start <= 1'b0;
   endtask
 
@@ -251,9 +262,22 @@ module rls_engine_tb;
         frame_linv       <= 24'(linv);
         for (int j = 1; j <= 6; j++)
           frame_known[j - 1] <= bits[burst][half][-j];
-        @(posedge clk);
+        @(posedge drive_clk);
         frame_start <= 1'b0;
-        check_context(burst, half, s);
+        check_context(burst, half, s, 1'b1, 1'b0);
+
+        // Matrices once the prefetch of this step may read them
+        for (int cycle = 1; cycle < 64; cycle++) begin
+          if (cycle == MATRIX_CHECK_CYCLE)
+            check_context(burst, half, s, 1'b0, 1'b1);
+          decision_valid <= (cycle == eq_pkg::DECISION_CYCLE);
+          decision       <= bits[burst][half][s - 2];
+          load_start     <= chain && s == 60 && half == 1 && cycle == 16;
+          load_carrier   <= 2'(burst_carrier[(burst + 1) % BURSTS]);
+          load_slot      <= 1'(burst_slot[(burst + 1) % BURSTS]);
+          @(posedge drive_clk);
+        end
+        load_start <= 1'b0;
 
         if (s < 60) begin
           for (int i = 0; i < 5; i++)
@@ -268,16 +292,6 @@ module rls_engine_tb;
             reference_matrix[burst][half][antenna] = matrix;
           end
         end
-
-        for (int cycle = 1; cycle < 64; cycle++) begin
-          decision_valid <= (cycle == eq_pkg::DECISION_CYCLE);
-          decision       <= bits[burst][half][s - 2];
-          load_start     <= chain && s == 60 && half == 1 && cycle == 16;
-          load_carrier   <= 2'(burst_carrier[(burst + 1) % BURSTS]);
-          load_slot      <= 1'(burst_slot[(burst + 1) % BURSTS]);
-          @(posedge clk);
-        end
-        load_start <= 1'b0;
       end
     end
   endtask
@@ -295,9 +309,9 @@ module rls_engine_tb;
     frame_step     = '0;
     load_start     = 1'b0;
     decision_valid = 1'b0;
-    repeat (10) @(posedge clk);
+    repeat (10) @(posedge drive_clk);
     rst_n = 1'b1;
-    repeat (5) @(posedge clk);
+    repeat (5) @(posedge drive_clk);
 
     for (int burst = 0; burst < BURSTS; burst++)
       make_burst(burst);
@@ -307,7 +321,7 @@ module rls_engine_tb;
     -> write_request;
     @(write_done);
     pulse_load(0);
-    repeat (47) @(posedge clk);
+    repeat (47) @(posedge drive_clk);
 
     // Burst 1 follows back to back, its initial values written meanwhile
     write_burst = 1;
@@ -322,11 +336,11 @@ module rls_engine_tb;
     run_burst(1, 0);
     check_idle_burst(1);
     $display("burst 1 done, %0d checks, %0d errors", checks, errors);
-    repeat (37) @(posedge clk);
+    repeat (37) @(posedge drive_clk);
     pulse_load(2);
-    repeat (47) @(posedge clk);
+    repeat (47) @(posedge drive_clk);
     run_burst(2, 0);
-    repeat (200) @(posedge clk);
+    repeat (200) @(posedge drive_clk);
     check_idle_burst(2);
     $display("burst 2 done, %0d checks, %0d errors, %0d init waits", checks, errors, init_waits);
 

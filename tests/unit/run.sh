@@ -41,7 +41,8 @@ status=0
 for bench in $BENCHES; do
   case $bench in
     rls_arith) build_and_run rls_arith rls_arith_tb $RTL/eq_pkg.sv $MODEL $RTL/rls_lane.sv \
-                 $RTL/rls_reciprocal.sv $UNIT/rls_arith_tb.sv || status=1 ;;
+                 $RTL/rls_reciprocal.sv $RTL/clock_gate.sv -v $CELLS/sg13g2_udp.v -v $CELLS/sg13g2_stdcell.v \
+                 $UNIT/rls_arith_tb.sv || status=1 ;;
     bm)        build_and_run bm branch_metric_tb $RTL/eq_pkg.sv $MODEL $RTL/branch_metric.sv \
                  $UNIT/branch_metric_tb.sv || status=1 ;;
     acs)       build_and_run acs acs_tb $RTL/eq_pkg.sv $MODEL $RTL/acs.sv $UNIT/acs_tb.sv || status=1 ;;
