@@ -9,7 +9,7 @@ module rls_datapath #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_enable,
-  input  eq_pkg::rls_control_t      control,
+  input  rls_schedule_pkg::rls_step_t control,
 
   // Update inputs
   input  logic [4:0]                regressor,
@@ -19,6 +19,16 @@ module rls_datapath #(
   input  logic signed [23:0]        linv,
   input  logic [9:0][17:0]          taps,
   input  logic [63:0]               capture,
+
+  // Shared reciprocal
+  output logic signed [28:0]        gamma,
+  output logic signed [23:0]        estimate,
+  output logic                      normalize,
+  output logic                      seed_read,
+  output logic                      round_read,
+  input  logic signed [23:0]        mantissa,
+  input  logic signed [23:0]        seed,
+  input  logic signed [23:0]        reciprocal,
 
   // Tap corrections and matrix write data
   output logic                      tap_valid,
@@ -68,7 +78,7 @@ module rls_datapath #(
   logic signed [23:0] row_term [5];
   logic signed [26:0] row_sum;
   logic signed [23:0] pi_q     [5];
-  logic signed [23:0] pi_old_q [5];
+  logic signed [23:0] pi_old_q [3:4];
 
   always_comb begin
     for (int j = 0; j < 5; j++) begin
@@ -93,8 +103,15 @@ module rls_datapath #(
     );
 
     always_ff @(posedge pi_clk) begin
-      pi_q[i]     <= saturate24(32'(row_sum));
-      pi_old_q[i] <= pi_q[i];
+      pi_q[i] <= saturate24(32'(row_sum));
+    end
+
+    // Rows 3 and 4 come last, so only their matrix products run on past
+    // the next update's pi
+    if (i >= 3) begin : g_old
+      always_ff @(posedge pi_clk) begin
+        pi_old_q[i] <= pi_q[i];
+      end
     end
   end
 
@@ -133,18 +150,22 @@ module rls_datapath #(
   // Prediction error with the taps before the update
   // ==========================================================================
 
-  logic signed [20:0] error_sum;
+  // One tap a cycle into the error of one component, starting from the sample
   logic signed [20:0] eps_q     [2];
-  logic signed [20:0] eps_old_q [2];
+  logic signed [20:0] error_base;
+  logic signed [17:0] error_tap;
+  logic signed [20:0] error_sum;
 
   always_comb begin
-    error_sum = control.eps_component ? 21'(sample_q) <<< 2 : 21'(sample_i) <<< 2;
-    for (int i = 0; i < 5; i++) begin
-      if (regressor[i])
-        error_sum = error_sum + 21'($signed(taps[2 * i + 32'(control.eps_component)]));
-      else
-        error_sum = error_sum - 21'($signed(taps[2 * i + 32'(control.eps_component)]));
-    end
+    if (control.eps_index == 3'd0)
+      error_base = control.eps_component ? 21'(sample_q) <<< 2 : 21'(sample_i) <<< 2;
+    else
+      error_base = control.eps_component ? eps_q[1] : eps_q[0];
+    error_tap = $signed(taps[control.eps_component]);
+    for (int i = 1; i < 5; i++)
+      if (control.eps_index == 3'(i))
+        error_tap = $signed(taps[2 * i + 32'(control.eps_component)]);
+    error_sum = regressor[control.eps_index] ? error_base + 21'(error_tap) : error_base - 21'(error_tap);
   end
 
   for (genvar component = 0; component < 2; component++) begin : g_eps
@@ -158,8 +179,7 @@ module rls_datapath #(
     );
 
     always_ff @(posedge eps_clk) begin
-      eps_q[component]     <= error_sum;
-      eps_old_q[component] <= eps_q[component];
+      eps_q[component] <= error_sum;
     end
   end
 
@@ -167,125 +187,122 @@ module rls_datapath #(
   // Reciprocal
   // ==========================================================================
 
-  logic signed [23:0] mantissa;
-  logic signed [23:0] seed;
-  logic signed [23:0] reciprocal;
   logic signed [23:0] x_q;
   logic signed [23:0] f_q;
   logic signed [23:0] r_q;
 
-  rls_reciprocal u_reciprocal (
-    .clk         (clk),
-    .scan_enable (scan_enable),
-    .normalize   (control.normalize),
-    .gamma_sum   (gamma_q),
-    .estimate    (x_q),
-    .mantissa    (mantissa),
-    .seed        (seed),
-    .reciprocal  (reciprocal)
-  );
+  assign gamma      = gamma_q;
+  assign estimate   = x_q;
+  assign normalize  = control.normalize;
+  assign seed_read  = control.seed;
+  assign round_read = control.round_final;
+
+  // ==========================================================================
+  // Operand bus
+  // ==========================================================================
+
+  logic signed [23:0] k_q      [5];
+  logic signed [23:0] result_q [LANES];
+  logic signed [23:0] a_value;
+  logic signed [23:0] b_value;
+  logic signed [35:0] accumulator [LANES];
+
+  always_comb begin
+    case (control.a_select)
+      4'd0:    a_value = mantissa;
+      4'd1:    a_value = x_q;
+      4'd2:    a_value = r_q;
+      4'd3:    a_value = k_q[0];
+      4'd4:    a_value = k_q[1];
+      4'd5:    a_value = k_q[2];
+      4'd6:    a_value = k_q[3];
+      4'd7:    a_value = k_q[4];
+      4'd8:    a_value = result_q[0];
+      default: a_value = result_q[LANES - 1];
+    endcase
+    if (LANES > 2 && control.a_select == 4'd9)
+      a_value = result_q[1];
+  end
+
+  always_comb begin
+    case (control.b_select)
+      4'd0:    b_value = x_q;
+      4'd1:    b_value = f_q;
+      4'd2:    b_value = pi_q[0];
+      4'd3:    b_value = pi_q[1];
+      4'd4:    b_value = pi_q[2];
+      4'd5:    b_value = pi_q[3];
+      4'd6:    b_value = pi_q[4];
+      4'd7:    b_value = pi_old_q[3];
+      4'd8:    b_value = pi_old_q[4];
+      4'd9:    b_value = 24'(eps_q[0]);
+      4'd10:   b_value = 24'(eps_q[1]);
+      default: b_value = linv;
+    endcase
+  end
 
   // ==========================================================================
   // Lanes
   // ==========================================================================
 
-  logic signed [23:0] k_q      [5];
-  logic signed [23:0] result_q [LANES];
-  logic signed [23:0] a_value  [LANES];
-  logic signed [23:0] b_value  [LANES];
-  logic signed [47:0] accumulator [LANES];
-  logic signed [23:0] back_value  [LANES];
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-
-    lane_control_t lane_control;
-    assign lane_control = control.lane[lane];
-
-    // Operand select
-    always_comb begin
-      case (lane_control.a_select)
-        4'd0:    a_value[lane] = mantissa;
-        4'd1:    a_value[lane] = x_q;
-        4'd2:    a_value[lane] = r_q;
-        4'd3:    a_value[lane] = k_q[0];
-        4'd4:    a_value[lane] = k_q[1];
-        4'd5:    a_value[lane] = k_q[2];
-        4'd6:    a_value[lane] = k_q[3];
-        4'd7:    a_value[lane] = k_q[4];
-        default: a_value[lane] = result_q[lane];
-      endcase
-    end
-
-    always_comb begin
-      case (lane_control.b_select)
-        5'd0:    b_value[lane] = x_q;
-        5'd1:    b_value[lane] = f_q;
-        5'd2:    b_value[lane] = pi_q[0];
-        5'd3:    b_value[lane] = pi_q[1];
-        5'd4:    b_value[lane] = pi_q[2];
-        5'd5:    b_value[lane] = pi_q[3];
-        5'd6:    b_value[lane] = pi_q[4];
-        5'd7:    b_value[lane] = pi_old_q[0];
-        5'd8:    b_value[lane] = pi_old_q[1];
-        5'd9:    b_value[lane] = pi_old_q[2];
-        5'd10:   b_value[lane] = pi_old_q[3];
-        5'd11:   b_value[lane] = pi_old_q[4];
-        5'd12:   b_value[lane] = 24'(eps_q[0]);
-        5'd13:   b_value[lane] = 24'(eps_q[1]);
-        5'd14:   b_value[lane] = 24'(eps_old_q[0]);
-        5'd15:   b_value[lane] = 24'(eps_old_q[1]);
-        default: b_value[lane] = linv;
-      endcase
-    end
-
     rls_lane u_lane (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_enable (scan_enable),
-      .issue       (lane_control.issue),
-      .round22     (lane_control.round22),
-      .a_value     (a_value[lane]),
-      .b_value     (b_value[lane]),
+      .issue       (control.issue && control.issue_lane == 2'(lane)),
+      .round22     (control.round22),
+      .a_value     (a_value),
+      .b_value     (b_value),
       .accumulator (accumulator[lane])
     );
+  end
 
-    // Write-back, rounding already in the accumulator
-    logic signed [27:0] shifted20;
-    logic signed [25:0] shifted22;
-    logic signed [23:0] value20;
-    logic signed [23:0] value22;
-    logic signed [23:0] subtrahend;
-    logic signed [23:0] capture_entry;
+  // ==========================================================================
+  // Write-back
+  // ==========================================================================
 
-    assign shifted20     = accumulator[lane][47:20];
-    assign shifted22     = accumulator[lane][47:22];
-    assign value20       = saturate24(32'(shifted20));
-    assign value22       = saturate24(32'(shifted22));
-    assign capture_entry = lane_control.back_index[0] ? capture[47:24] : capture[23:0];
+  // One lane writes back in a cycle. F and T share the subtractor, the
+  // rounding is already in the accumulator.
+  logic signed [35:0] written;
+  logic               round22_back;
+  logic signed [27:0] shifted;
+  logic signed [23:0] value;
+  logic signed [24:0] minuend;
+  logic signed [25:0] difference;
+  logic signed [23:0] back_value;
 
-    always_comb begin
-      case (lane_control.back_kind)
-        BACK_F:   back_value[lane] = saturate24(32'sd8388608 - 32'(value22));
-        BACK_X:   back_value[lane] = value22;
-        BACK_TAP: back_value[lane] = 24'(saturate18(32'(shifted20)));
-        BACK_T:   back_value[lane] = saturate24(32'(capture_entry) - 32'(value20));
-        default:  back_value[lane] = value20;
-      endcase
-    end
+  assign written      = (LANES > 2 && control.back_lane == 2'd2) ? accumulator[LANES - 1] :
+                        control.back_lane[0] ? accumulator[1] : accumulator[0];
+  assign round22_back = control.back_kind == BACK_F || control.back_kind == BACK_X;
+  assign shifted      = round22_back ? 28'($signed(written[35:10])) : written[35:8];
+  assign value        = saturate24(32'(shifted));
+  assign minuend      = (control.back_kind == BACK_F) ? 25'sh0800000 :
+                        control.back_index[0] ? 25'($signed(capture[47:24])) : 25'($signed(capture[23:0]));
+  assign difference   = 26'(minuend) - 26'(value);
 
+  always_comb begin
+    case (control.back_kind)
+      BACK_F,
+      BACK_T:   back_value = saturate24(32'(difference));
+      BACK_TAP: back_value = 24'(saturate18(32'(shifted)));
+      default:  back_value = value;
+    endcase
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_result
     logic result_clk;
 
     clock_gate u_result_gate (
       .clk         (clk),
-      .enable      (lane_control.back_kind == BACK_T),
+      .enable      (control.back_kind == BACK_T && control.back_lane == 2'(lane)),
       .test_enable (scan_enable),
       .gated_clk   (result_clk)
     );
 
     always_ff @(posedge result_clk) begin
-      result_q[lane] <= back_value[lane];
+      result_q[lane] <= back_value;
     end
-
   end
 
   // ==========================================================================
@@ -293,50 +310,10 @@ module rls_datapath #(
   // ==========================================================================
 
   logic signed [23:0] stage_q;
-  logic               f_write;
-  logic               x_write;
-  logic signed [23:0] f_value;
-  logic signed [23:0] x_value;
-  logic signed [23:0] stage_value;
-  logic [4:0]         k_write;
-  logic signed [23:0] k_value [5];
 
-  always_comb begin
-    f_write     = 1'b0;
-    x_write     = 1'b0;
-    f_value     = '0;
-    x_value     = '0;
-    tap_valid   = 1'b0;
-    tap_index   = '0;
-    tap_delta   = '0;
-    k_write     = '0;
-    stage_value = '0;
-    for (int i = 0; i < 5; i++)
-      k_value[i] = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (control.lane[lane].back_kind == BACK_F) begin
-        f_write = 1'b1;
-        f_value = f_value | back_value[lane];
-      end
-      if (control.lane[lane].back_kind == BACK_X) begin
-        x_write = 1'b1;
-        x_value = x_value | back_value[lane];
-      end
-      if (control.lane[lane].back_kind == BACK_TAP) begin
-        tap_valid = 1'b1;
-        tap_index = tap_index | control.lane[lane].back_index;
-        tap_delta = tap_delta | back_value[lane][17:0];
-      end
-      for (int i = 0; i < 5; i++) begin
-        if (control.lane[lane].back_kind == BACK_K && control.lane[lane].back_index[2:0] == 3'(i)) begin
-          k_write[i] = 1'b1;
-          k_value[i] = k_value[i] | back_value[lane];
-        end
-      end
-      if (control.stage_lane == 2'(lane))
-        stage_value = back_value[lane];
-    end
-  end
+  assign tap_valid = control.back_kind == BACK_TAP;
+  assign tap_index = control.back_index;
+  assign tap_delta = back_value[17:0];
 
   logic f_clk;
   logic x_clk;
@@ -345,14 +322,14 @@ module rls_datapath #(
 
   clock_gate u_f_gate (
     .clk         (clk),
-    .enable      (f_write),
+    .enable      (control.back_kind == BACK_F),
     .test_enable (scan_enable),
     .gated_clk   (f_clk)
   );
 
   clock_gate u_x_gate (
     .clk         (clk),
-    .enable      (control.seed || x_write),
+    .enable      (control.seed || control.back_kind == BACK_X),
     .test_enable (scan_enable),
     .gated_clk   (x_clk)
   );
@@ -372,11 +349,11 @@ module rls_datapath #(
   );
 
   always_ff @(posedge f_clk) begin
-    f_q <= f_value;
+    f_q <= back_value;
   end
 
   always_ff @(posedge x_clk) begin
-    x_q <= control.seed ? seed : x_value;
+    x_q <= control.seed ? seed : back_value;
   end
 
   always_ff @(posedge r_clk) begin
@@ -384,7 +361,7 @@ module rls_datapath #(
   end
 
   always_ff @(posedge stage_clk) begin
-    stage_q <= stage_value;
+    stage_q <= back_value;
   end
 
   for (genvar i = 0; i < 5; i++) begin : g_gain
@@ -392,13 +369,13 @@ module rls_datapath #(
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (k_write[i]),
+      .enable      (control.back_kind == BACK_K && control.back_index[2:0] == 3'(i)),
       .test_enable (scan_enable),
       .gated_clk   (k_clk)
     );
 
     always_ff @(posedge k_clk) begin
-      k_q[i] <= k_value[i];
+      k_q[i] <= back_value;
     end
   end
 
@@ -409,18 +386,9 @@ module rls_datapath #(
   logic signed [23:0] low_entry;
   logic signed [23:0] high_entry;
 
-  always_comb begin
-    low_entry  = stage_q;
-    high_entry = stage_q;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (control.write_low == 2'(lane))
-        low_entry = back_value[lane];
-      if (control.write_high == 2'(lane))
-        high_entry = back_value[lane];
-    end
-    if (control.write_word == 3'd7)
-      high_entry = '0;
-  end
+  assign low_entry  = control.write_low_staged ? stage_q : back_value;
+  assign high_entry = (control.write_word == 3'd7) ? '0 :
+                      control.write_high_staged ? stage_q : back_value;
 
   assign write_data = {16'h0000, high_entry, low_entry};
 

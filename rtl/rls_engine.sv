@@ -93,9 +93,9 @@ module rls_engine #(
     end
   end
 
-  // Frame values used by the update
-  logic [63:0] sample_lag_q;
-  logic [15:0] lambda_q;
+  // The sequencer holds the sample and LAMBDA through the frame, and both are
+  // used only inside it. The matrix scaling runs into the next burst's first
+  // frame, so linv is held here.
   logic [23:0] linv_q;
 
   logic frame_clk;
@@ -108,15 +108,21 @@ module rls_engine #(
   );
 
   always_ff @(posedge frame_clk) begin
-    sample_lag_q <= frame_sample_lag;
-    lambda_q     <= frame_lambda;
-    linv_q       <= frame_linv;
+    linv_q <= frame_linv;
   end
 
-  rls_control_t control [2];
+  // The control word is looked up a cycle ahead. A frame that starts off
+  // the phase count, after a pause, takes the phase 0 word directly.
+  rls_step_t control   [2];
+  rls_step_t control_q [2];
 
-  assign control[0] = rls_control(RLS_MULTS, 0, phase);
-  assign control[1] = rls_control(RLS_MULTS, 1, phase);
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_control
+    always_ff @(posedge clk) begin
+      control_q[antenna] <= rls_control(RLS_MULTS, antenna, phase + 6'd1);
+    end
+
+    assign control[antenna] = frame_start ? rls_control(RLS_MULTS, antenna, 6'd0) : control_q[antenna];
+  end
 
   // ==========================================================================
   // Regressor
@@ -148,6 +154,14 @@ module rls_engine #(
   logic [1:0][17:0] tap_delta;
   logic [1:0]       tap_request;
   logic [1:0][63:0] write_data;
+  logic [1:0][28:0] gamma;
+  logic [1:0][23:0] estimate;
+  logic [1:0]       normalize;
+  logic [1:0]       seed_read;
+  logic [1:0]       round_read;
+  logic [1:0][23:0] mantissa;
+  logic [23:0]      seed;
+  logic [23:0]      reciprocal;
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
 
@@ -161,21 +175,43 @@ module rls_engine #(
       .scan_enable (scan_enable),
       .control     (control[antenna]),
       .regressor  (regressor_q),
-      .sample_i   (sample_lag_q[32 * antenna +: 16]),
-      .sample_q   (sample_lag_q[32 * antenna + 16 +: 16]),
-      .lambda     (lambda_q),
+      .sample_i   (frame_sample_lag[32 * antenna +: 16]),
+      .sample_q   (frame_sample_lag[32 * antenna + 16 +: 16]),
+      .lambda     (frame_lambda),
       .linv       (linv_q),
       .taps       (active_taps[antenna]),
       .capture    (capture_q[antenna]),
       .tap_valid  (tap_valid[antenna]),
       .tap_index  (tap_index[antenna]),
       .tap_delta  (tap_delta[antenna]),
-      .write_data (write_data[antenna])
+      .write_data (write_data[antenna]),
+      .gamma      (gamma[antenna]),
+      .estimate   (estimate[antenna]),
+      .normalize  (normalize[antenna]),
+      .seed_read  (seed_read[antenna]),
+      .round_read (round_read[antenna]),
+      .mantissa   (mantissa[antenna]),
+      .seed       (seed),
+      .reciprocal (reciprocal)
     );
 
     assign tap_request[antenna] = tap_valid[antenna] && live_q[control[antenna].tap_age];
 
   end
+
+  // The schedule keeps the antennas apart on every reciprocal step
+  rls_reciprocal u_reciprocal (
+    .clk           (clk),
+    .scan_enable   (scan_enable),
+    .normalize     (normalize),
+    .seed_antenna  (seed_read[1]),
+    .round_antenna (round_read[1]),
+    .gamma_sum     (gamma),
+    .estimate      (estimate),
+    .mantissa      (mantissa),
+    .seed          (seed),
+    .reciprocal    (reciprocal)
+  );
 
   // ==========================================================================
   // Tap load
@@ -367,6 +403,8 @@ module rls_engine #(
         else $error("tap load meets a tap correction");
       assert (!(control[0].decision && live_q[0] && !decision_valid))
         else $error("no tentative decision in its cycle");
+      assert (!(normalize[0] && normalize[1]) && !(seed_read[0] && seed_read[1]) && !(round_read[0] && round_read[1]))
+        else $error("both antennas on the reciprocal");
     end
   end
 

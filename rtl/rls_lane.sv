@@ -11,7 +11,7 @@ module rls_lane (
   input  logic               round22,
   input  logic signed [23:0] a_value,
   input  logic signed [23:0] b_value,
-  output logic signed [47:0] accumulator
+  output logic signed [35:0] accumulator
 );
 
   // ==========================================================================
@@ -53,10 +53,12 @@ module rls_lane (
   // Product stage
   // ==========================================================================
 
-  // The low pass takes B[11:0] unsigned, the high pass B[23:12] signed.
+  // The low pass takes B[11:0] unsigned, the high pass B[23:12] signed. Bits
+  // 11:0 of the low product never reach a result, so that pass keeps only
+  // its upper part.
   logic signed [12:0] b_slice;
   logic signed [36:0] product;
-  logic signed [36:0] product_q;
+  logic signed [35:0] product_q;
   logic               round22_product_q;
   logic               low_product_q;
   logic               high_product_q;
@@ -65,7 +67,7 @@ module rls_lane (
   assign product = a_operand_q * b_slice;
 
   always_ff @(posedge clk) begin
-    product_q         <= product;
+    product_q         <= high_pass_q ? product[35:0] : 36'($signed(product[36:12]));
     round22_product_q <= round22_operand_q;
   end
 
@@ -83,14 +85,12 @@ module rls_lane (
   // Accumulator stage
   // ==========================================================================
 
-  // The first pass loads half an LSB of the result, so write-back only
-  // shifts and saturates.
-  logic signed [47:0] product_wide;
-  logic signed [47:0] round_constant;
-  logic signed [47:0] acc_q;
+  // The accumulator holds bits 47:12 of the exact sum. The first pass adds
+  // half an LSB of the result, so write-back only shifts and saturates.
+  logic signed [35:0] addend;
+  logic signed [35:0] acc_q;
 
-  assign product_wide   = 48'(product_q);
-  assign round_constant = round22_product_q ? 48'sd2097152 : 48'sd524288;
+  assign addend = low_product_q ? (round22_product_q ? 36'sd512 : 36'sd128) : acc_q;
 
   logic acc_clk;
 
@@ -102,10 +102,7 @@ module rls_lane (
   );
 
   always_ff @(posedge acc_clk) begin
-    if (low_product_q)
-      acc_q <= round_constant + product_wide;
-    else
-      acc_q <= acc_q + (product_wide <<< 12);
+    acc_q <= addend + product_q;
   end
 
   assign accumulator = acc_q;

@@ -1,17 +1,19 @@
 // ============================================================================
 // rls_reciprocal.sv
-// Reciprocal normalization, seed table and final rounding
+// Shared reciprocal normalization, seed table and rounding
 // ============================================================================
 
 module rls_reciprocal (
-  input  logic               clk,
-  input  logic               scan_enable,
-  input  logic               normalize,
-  input  logic signed [28:0] gamma_sum,
-  input  logic signed [23:0] estimate,
-  output logic signed [23:0] mantissa,
-  output logic signed [23:0] seed,
-  output logic signed [23:0] reciprocal
+  input  logic                   clk,
+  input  logic                   scan_enable,
+  input  logic [1:0]             normalize,
+  input  logic                   seed_antenna,
+  input  logic                   round_antenna,
+  input  logic [1:0][28:0]       gamma_sum,
+  input  logic [1:0][23:0]       estimate,
+  output logic [1:0][23:0]       mantissa,
+  output logic signed [23:0]     seed,
+  output logic signed [23:0]     reciprocal
 );
 
   import eq_pkg::*;
@@ -22,19 +24,24 @@ module rls_reciprocal (
 
   // gamma = max(sat28(sum), 2^19) lies in [2^19, 2^27), so its leading one
   // is bit 19 to 26.
+  // The antennas normalize in different cycles, antenna 1 when its
+  // request is up
+  logic signed [28:0] sum;
   logic        [26:0] gamma;
   logic        [3:0]  exponent;
   logic        [22:0] normalized;
-  logic        [22:0] mantissa_q;
-  logic        [3:0]  shift_q;
+  logic        [22:0] mantissa_q [2];
+  logic        [3:0]  shift_q    [2];
+
+  assign sum = normalize[1] ? gamma_sum[1] : gamma_sum[0];
 
   always_comb begin
-    if (gamma_sum > 29'sd134217727)
+    if (sum > 29'sd134217727)
       gamma = 27'h7ffffff;
-    else if (gamma_sum < 29'sd524288)
+    else if (sum < 29'sd524288)
       gamma = 27'd524288;
     else
-      gamma = gamma_sum[26:0];
+      gamma = sum[26:0];
   end
 
   always_comb begin
@@ -58,33 +65,42 @@ module rls_reciprocal (
     endcase
   end
 
-  logic normalize_clk;
+  for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
+    logic normalize_clk;
 
-  clock_gate u_normalize_gate (
-    .clk         (clk),
-    .enable      (normalize),
-    .test_enable (scan_enable),
-    .gated_clk   (normalize_clk)
-  );
+    clock_gate u_normalize_gate (
+      .clk         (clk),
+      .enable      (normalize[antenna]),
+      .test_enable (scan_enable),
+      .gated_clk   (normalize_clk)
+    );
 
-  always_ff @(posedge normalize_clk) begin
-    mantissa_q <= normalized;
-    shift_q    <= exponent;
+    always_ff @(posedge normalize_clk) begin
+      mantissa_q[antenna] <= normalized;
+      shift_q[antenna]    <= exponent;
+    end
+
+    assign mantissa[antenna] = {1'b0, mantissa_q[antenna]};
   end
-
-  assign mantissa = {1'b0, mantissa_q};
 
   // ==========================================================================
   // Seed and final rounding
   // ==========================================================================
 
+  logic [22:0] seed_mantissa;
+  logic [23:0] value;
+  logic [3:0]  shift;
   logic [24:0] rounded;
 
-  assign seed = {1'b0, reciprocal_seed(mantissa_q[21:16])};
+  assign seed_mantissa = seed_antenna ? mantissa_q[1] : mantissa_q[0];
+  assign seed          = {1'b0, reciprocal_seed(seed_mantissa[21:16])};
 
   // The estimate is positive and below 2^23, so the rounding cannot overflow.
+  assign value = round_antenna ? estimate[1] : estimate[0];
+  assign shift = round_antenna ? shift_q[1] : shift_q[0];
+
   always_comb begin
-    rounded = ({estimate[23], estimate} + (25'd1 << (shift_q - 4'd1))) >> shift_q;
+    rounded = ({value[23], value} + (25'd1 << (shift - 4'd1))) >> shift;
   end
 
   assign reciprocal = rounded[23:0];

@@ -7,126 +7,180 @@ package rls_schedule_pkg;
 
   import eq_pkg::*;
 
+  typedef struct packed {
+    logic       issue;
+    logic [1:0] issue_lane;
+    logic [3:0] a_select;
+    logic [3:0] b_select;
+    logic       round22;
+    logic [2:0] back_kind;
+    logic [3:0] back_index;
+    logic [1:0] back_lane;
+    logic [1:0] tap_age;
+    logic       stage_valid;
+    logic       write_valid;
+    logic [2:0] write_word;
+    logic       write_low_staged;
+    logic       write_high_staged;
+    logic [1:0] write_age;
+    logic       read_valid;
+    logic [2:0] read_word;
+    logic [1:0] read_age;
+    logic       load_valid;
+    logic [2:0] load_word;
+    logic       pi_valid;
+    logic [2:0] pi_index;
+    logic       gamma_valid;
+    logic [2:0] gamma_index;
+    logic       eps_valid;
+    logic       eps_component;
+    logic [2:0] eps_index;
+    logic       decision;
+    logic       normalize;
+    logic       seed;
+    logic       round_final;
+  } rls_step_t;
+
   localparam int SCHEDULE_DECISION_CYCLE = 28;
   localparam int SCHEDULE_READ_LATENCY   = 3;
   localparam int SCHEDULE_TAP_READ_CYCLE = 20;
 
-  function automatic rls_control_t rls_control(input int lanes, input int antenna,
-                                               input logic [5:0] phase);
-    rls_control_t control;
+  function automatic rls_step_t rls_control(input int lanes, input int antenna,
+                                            input logic [5:0] phase);
+    rls_step_t control;
     control = '0;
 
     // 4 lanes, antenna 0
     if (lanes == 4 && antenna == 0) begin
       case (phase)
         6'd0: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd2;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd1: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         6'd2: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd4;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd14;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd7;
-          control.write_low   = 2'd1;
-          control.write_high  = 2'd0;
-          control.write_age   = 2'd2;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd3: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
+          control.tap_age = 2'd1;
         end
         6'd4: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd5;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd0;
           control.tap_age = 2'd1;
         end
         6'd5: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd6: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd6;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
+          control.read_valid = 1'b1;
+          control.read_word  = 3'd0;
+          control.read_age   = 2'd1;
           control.tap_age = 2'd1;
         end
         6'd7: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd8: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd7;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd0;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd9: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd5;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd10: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd6;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd11: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd7;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd0;
           control.read_valid = 1'b1;
@@ -135,8 +189,14 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd12: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd8;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd1;
           control.read_valid = 1'b1;
@@ -145,8 +205,14 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd13: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd9;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd2;
           control.read_valid = 1'b1;
@@ -155,439 +221,528 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd14: begin
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd1;
           control.load_valid = 1'b1;
           control.load_word  = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd0;
+          control.tap_age = 2'd1;
         end
         6'd15: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd4;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd0;
+          control.stage_valid = 1'b1;
         end
         6'd16: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd5;
-          control.read_valid = 1'b1;
-          control.read_word  = 3'd0;
-          control.read_age   = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd0;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd17: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd6;
-        end
-        6'd18: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
-          control.load_valid = 1'b1;
-          control.load_word  = 3'd7;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd1;
+          control.tap_age = 2'd1;
+        end
+        6'd18: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.load_valid = 1'b1;
+          control.load_word  = 3'd7;
         end
         6'd19: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd0;
-        end
-        6'd20: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd1;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd21: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd2;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd22: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd23: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd24: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd6;
-          control.lane[0].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd1;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
-        6'd25: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd0;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+        6'd20: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
         end
-        6'd26: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd2;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
-        end
-        6'd27: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd1;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd28: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd4;
-          control.decision = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
+        6'd21: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd3;
           control.read_age   = 2'd1;
         end
+        6'd22: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd23: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd24: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd25: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd26: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.stage_valid = 1'b1;
+        end
+        6'd27: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd1;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd28: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.decision = 1'b1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.read_valid = 1'b1;
+          control.read_word  = 3'd4;
+          control.read_age   = 2'd1;
+          control.stage_valid = 1'b1;
+        end
         6'd29: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd5;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
           control.eps_valid     = 1'b1;
           control.eps_component = 1'b0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+          control.eps_index     = 3'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd2;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd30: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
           control.eps_valid     = 1'b1;
-          control.eps_component = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd1;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd1;
+          control.stage_valid = 1'b1;
         end
         6'd31: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd6;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd2;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd1;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd2;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd3;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd32: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd7;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd3;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd3;
         end
         6'd33: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd4;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd4;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd4;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
-        end
-        6'd34: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd5;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd11;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd2;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd35: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd9;
-          control.lane[1].round22  = 1'b0;
-          control.normalize = 1'b1;
-          control.read_valid = 1'b1;
-          control.read_word  = 3'd4;
-          control.read_age   = 2'd1;
-        end
-        6'd36: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd6;
-          control.seed = 1'b1;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
-        end
-        6'd37: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd7;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd10;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd3;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd38: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd8;
           control.read_valid = 1'b1;
           control.read_word  = 3'd5;
           control.read_age   = 2'd1;
         end
+        6'd34: begin
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd0;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd4;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd35: begin
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.normalize = 1'b1;
+        end
+        6'd36: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd2;
+          control.seed = 1'b1;
+        end
+        6'd37: begin
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd3;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
+        end
+        6'd38: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd4;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.stage_valid = 1'b1;
+        end
         6'd39: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd9;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd4;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd40: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd7;
+          control.round22    = 1'b0;
         end
         6'd41: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd10;
-        end
-        6'd42: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd43: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd8;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
-        end
-        6'd44: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd9;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd5;
-          control.lane[0].b_select = 5'd11;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd4;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd45: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd10;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd46: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd10;
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd1;
+        end
+        6'd42: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd1;
+        end
+        6'd43: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+        end
+        6'd44: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd1;
+        end
+        6'd45: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd46: begin
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
         6'd47: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd48: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd11;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
         end
         6'd49: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd12;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd5;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd50: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+          control.stage_valid = 1'b1;
         end
         6'd51: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd13;
-        end
-        6'd52: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd53: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd11;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd5;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd0;
-          control.write_age   = 2'd1;
-        end
-        6'd54: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd12;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd1;
-        end
-        6'd56: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd13;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd6;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd57: begin
-          control.round_final = 1'b1;
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd1;
         end
+        6'd52: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
+        end
+        6'd53: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd6;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd54: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd0;
+        end
+        6'd56: begin
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd57: begin
+          control.round_final = 1'b1;
+        end
         6'd58: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
+        end
+        6'd59: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
         end
         6'd60: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd14;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd7;
+          control.write_low_staged  = 1'b0;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd61: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
         end
         6'd62: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd1;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd6;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+        end
+        6'd63: begin
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         default: ;
       endcase
@@ -597,113 +752,141 @@ package rls_schedule_pkg;
     if (lanes == 4 && antenna == 1) begin
       case (phase)
         6'd0: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd2;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         6'd1: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd2: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd4;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd14;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd7;
-          control.write_low   = 2'd1;
-          control.write_high  = 2'd0;
-          control.write_age   = 2'd2;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         6'd3: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd4: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd5;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd5: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd6: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd6;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
+          control.read_valid = 1'b1;
+          control.read_word  = 3'd0;
+          control.read_age   = 2'd1;
           control.tap_age = 2'd1;
         end
         6'd7: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd8: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd7;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd0;
           control.read_age   = 2'd0;
           control.tap_age = 2'd1;
         end
         6'd9: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd5;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd10: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd6;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd11: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd7;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd0;
           control.read_valid = 1'b1;
@@ -712,8 +895,14 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd12: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd8;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd1;
           control.read_valid = 1'b1;
@@ -722,8 +911,14 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd13: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd9;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd2;
           control.read_valid = 1'b1;
@@ -732,439 +927,518 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd14: begin
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd1;
           control.load_valid = 1'b1;
           control.load_word  = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd0;
+          control.tap_age = 2'd1;
         end
         6'd15: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd4;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd0;
+          control.stage_valid = 1'b1;
         end
         6'd16: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd5;
-          control.read_valid = 1'b1;
-          control.read_word  = 3'd0;
-          control.read_age   = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd0;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd17: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd6;
-        end
-        6'd18: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
-          control.load_valid = 1'b1;
-          control.load_word  = 3'd7;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd1;
+          control.tap_age = 2'd1;
+        end
+        6'd18: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.load_valid = 1'b1;
+          control.load_word  = 3'd7;
         end
         6'd19: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd0;
-        end
-        6'd20: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd1;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd21: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd2;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd22: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd23: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd24: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd6;
-          control.lane[0].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd1;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
-        6'd25: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd0;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+        6'd20: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
         end
-        6'd26: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd2;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
-        end
-        6'd27: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd1;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd28: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd4;
-          control.decision = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
+        6'd21: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd3;
           control.read_age   = 2'd1;
         end
-        6'd29: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd5;
-          control.eps_valid     = 1'b1;
-          control.eps_component = 1'b0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd0;
+        6'd22: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
-        6'd30: begin
-          control.eps_valid     = 1'b1;
-          control.eps_component = 1'b1;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd1;
+        6'd23: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
-        6'd31: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd6;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd1;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd2;
+        6'd24: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
-        6'd32: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd7;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd3;
+        6'd25: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
-        6'd33: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd4;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd4;
+        6'd26: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
-        6'd34: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd5;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd11;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd2;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+        6'd27: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd1;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
-        6'd35: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd9;
-          control.lane[1].round22  = 1'b0;
-          control.normalize = 1'b1;
+        6'd28: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.decision = 1'b1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd4;
           control.read_age   = 2'd1;
-        end
-        6'd36: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd6;
-          control.seed = 1'b1;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
-        6'd37: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd7;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd10;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd3;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+        6'd29: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd2;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
-        6'd38: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd8;
+        6'd30: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd1;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd1;
+          control.stage_valid = 1'b1;
+        end
+        6'd31: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd2;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd2;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd3;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd32: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd3;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd5;
           control.read_age   = 2'd1;
         end
+        6'd33: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd4;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd3;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd4;
+        end
+        6'd34: begin
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd0;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd4;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd35: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd36: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.normalize = 1'b1;
+        end
+        6'd37: begin
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd3;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.seed = 1'b1;
+        end
+        6'd38: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd4;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
+          control.stage_valid = 1'b1;
+        end
         6'd39: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd9;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd7;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd4;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd40: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd41: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd10;
-        end
-        6'd42: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd43: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd8;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
-        end
-        6'd44: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd9;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd5;
-          control.lane[0].b_select = 5'd11;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd4;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd45: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd10;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd46: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd10;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd1;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd1;
         end
-        6'd47: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
+        6'd41: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd5;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
-        6'd48: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd11;
-        end
-        6'd49: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd12;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd50: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd51: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd13;
-        end
-        6'd52: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd53: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd11;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd5;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd0;
-          control.write_age   = 2'd1;
-        end
-        6'd54: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd12;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd1;
-        end
-        6'd56: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd13;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd6;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd57: begin
-          control.round_final = 1'b1;
+        6'd42: begin
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd1;
         end
+        6'd43: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
+        end
+        6'd44: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd0;
+        end
+        6'd45: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd46: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd47: begin
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd48: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
+        end
+        6'd49: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd1;
+          control.stage_valid = 1'b1;
+        end
+        6'd50: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd6;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd51: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd7;
+          control.write_low_staged  = 1'b0;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd52: begin
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+        end
+        6'd53: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
+        end
+        6'd57: begin
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+        end
         6'd58: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
+          control.round_final = 1'b1;
+        end
+        6'd59: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
         end
         6'd60: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd14;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
+        end
+        6'd61: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
         end
         6'd62: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd1;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd6;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
+        end
+        6'd63: begin
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
         end
         default: ;
       endcase
@@ -1174,103 +1448,142 @@ package rls_schedule_pkg;
     if (lanes == 5 && antenna == 0) begin
       case (phase)
         6'd0: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd3;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd4;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd1: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         6'd2: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd3: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd5;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd4: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd5: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd6;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd6: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
+          control.read_valid = 1'b1;
+          control.read_word  = 3'd0;
+          control.read_age   = 2'd1;
           control.tap_age = 2'd1;
         end
         6'd7: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd7;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd8: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd5;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd0;
           control.read_age   = 2'd0;
           control.tap_age = 2'd1;
         end
         6'd9: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd6;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd10: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd7;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd11: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd8;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd0;
           control.read_valid = 1'b1;
@@ -1279,8 +1592,14 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd12: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd9;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd1;
           control.read_valid = 1'b1;
@@ -1289,449 +1608,531 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd13: begin
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd2;
           control.read_valid = 1'b1;
           control.read_word  = 3'd5;
           control.read_age   = 2'd0;
+          control.tap_age = 2'd1;
         end
         6'd14: begin
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
           control.load_valid = 1'b1;
           control.load_word  = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd0;
+          control.tap_age = 2'd1;
         end
         6'd15: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd4;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd0;
+          control.stage_valid = 1'b1;
         end
         6'd16: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd5;
-          control.read_valid = 1'b1;
-          control.read_word  = 3'd0;
-          control.read_age   = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd0;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd17: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd6;
-        end
-        6'd18: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
-          control.load_valid = 1'b1;
-          control.load_word  = 3'd7;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd1;
         end
-        6'd19: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd3;
-          control.lane[2].b_select = 5'd6;
-          control.lane[2].round22  = 1'b0;
+        6'd18: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.load_valid = 1'b1;
+          control.load_word  = 3'd7;
         end
-        6'd20: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd1;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+        6'd19: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd1;
         end
+        6'd20: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
+        end
         6'd21: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd2;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd4;
-          control.lane[2].b_select = 5'd3;
-          control.lane[2].round22  = 1'b0;
-        end
-        6'd22: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd23: begin
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd4;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd24: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd3;
           control.read_age   = 2'd1;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
+        end
+        6'd22: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd23: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd24: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
         6'd25: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd1;
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd5;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd0;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
         6'd26: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd2;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
         6'd27: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd6;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd1;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd1;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd28: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd6;
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd4;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
           control.decision = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd4;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd4;
           control.read_age   = 2'd1;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd2;
         end
         6'd29: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd7;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
           control.eps_valid     = 1'b1;
           control.eps_component = 1'b0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+          control.eps_index     = 3'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd2;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd30: begin
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd5;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
           control.eps_valid     = 1'b1;
-          control.eps_component = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd1;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd5;
-          control.lane[2].b_select = 5'd5;
-          control.lane[2].round22  = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd1;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd2;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd2;
-          control.write_age   = 2'd1;
+          control.stage_valid = 1'b1;
         end
         6'd31: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd8;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd2;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd2;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd3;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd32: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd3;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd5;
           control.read_age   = 2'd1;
         end
-        6'd32: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd9;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd5;
-          control.lane[2].b_select = 5'd6;
-          control.lane[2].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd3;
-        end
         6'd33: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd6;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd4;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd7;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd4;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
         6'd34: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd7;
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd10;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd0;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd6;
-          control.lane[0].b_select = 5'd10;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd3;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd35: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
-          control.normalize = 1'b1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd1;
         end
+        6'd35: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd2;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.normalize = 1'b1;
+        end
         6'd36: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd8;
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd11;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd10;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.seed = 1'b1;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
         6'd37: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd9;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd4;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd2;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd3;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
         end
         6'd38: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd12;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd4;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.stage_valid = 1'b1;
+        end
+        6'd39: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd10;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd4;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd40: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+          control.stage_valid = 1'b1;
+        end
+        6'd41: begin
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+        end
+        6'd42: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd5;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd43: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+          control.stage_valid = 1'b1;
+        end
+        6'd44: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd1;
         end
-        6'd39: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd13;
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd10;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd2;
-        end
-        6'd40: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd41: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd14;
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd11;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd5;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd2;
-          control.write_age   = 2'd1;
-        end
-        6'd42: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd43: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd12;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
-        end
-        6'd44: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd13;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd6;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+        6'd45: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
         6'd46: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd14;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd7;
-          control.write_low   = 2'd1;
-          control.write_high  = 2'd0;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
         end
         6'd47: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
+        end
+        6'd49: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd6;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd51: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
         end
         6'd52: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
+        end
+        6'd53: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd7;
+          control.write_low_staged  = 1'b0;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd56: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
         end
         6'd57: begin
           control.round_final = 1'b1;
         end
         6'd58: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd2;
-          control.lane[2].b_select = 5'd4;
-          control.lane[2].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
+        end
+        6'd59: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
         end
         6'd60: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd5;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd6;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
+        end
+        6'd61: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
         end
         6'd62: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd1;
-          control.lane[2].back_kind  = 3'd3;
-          control.lane[2].back_index = 4'd2;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
         end
         6'd63: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         default: ;
       endcase
@@ -1741,113 +2142,141 @@ package rls_schedule_pkg;
     if (lanes == 5 && antenna == 1) begin
       case (phase)
         6'd0: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd2;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         6'd1: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd2: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd4;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd14;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd7;
-          control.write_low   = 2'd1;
-          control.write_high  = 2'd0;
-          control.write_age   = 2'd2;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         6'd3: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd4: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd5;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd5: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd6: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd6;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
+          control.read_valid = 1'b1;
+          control.read_word  = 3'd0;
+          control.read_age   = 2'd1;
           control.tap_age = 2'd1;
         end
         6'd7: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd8: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd7;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd0;
           control.read_age   = 2'd0;
           control.tap_age = 2'd1;
         end
         6'd9: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd5;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd10: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd6;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd11: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd7;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd0;
           control.read_valid = 1'b1;
@@ -1856,8 +2285,14 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd12: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd8;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd1;
           control.read_valid = 1'b1;
@@ -1866,8 +2301,14 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd13: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd9;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd2;
           control.read_valid = 1'b1;
@@ -1876,439 +2317,518 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd14: begin
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd1;
           control.load_valid = 1'b1;
           control.load_word  = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd0;
+          control.tap_age = 2'd1;
         end
         6'd15: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd4;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd0;
+          control.stage_valid = 1'b1;
         end
         6'd16: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd5;
-          control.read_valid = 1'b1;
-          control.read_word  = 3'd0;
-          control.read_age   = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd0;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd17: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd6;
-        end
-        6'd18: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
-          control.load_valid = 1'b1;
-          control.load_word  = 3'd7;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd1;
+          control.tap_age = 2'd1;
+        end
+        6'd18: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.load_valid = 1'b1;
+          control.load_word  = 3'd7;
         end
         6'd19: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd0;
-        end
-        6'd20: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd1;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd21: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd2;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd22: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd23: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd24: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd6;
-          control.lane[0].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd1;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
-        6'd25: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd0;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+        6'd20: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
         end
-        6'd26: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd2;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
-        end
-        6'd27: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd1;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd28: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd4;
-          control.decision = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
+        6'd21: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd3;
           control.read_age   = 2'd1;
         end
-        6'd29: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd5;
-          control.eps_valid     = 1'b1;
-          control.eps_component = 1'b0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd0;
+        6'd22: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
-        6'd30: begin
-          control.eps_valid     = 1'b1;
-          control.eps_component = 1'b1;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd1;
+        6'd23: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
-        6'd31: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd6;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd1;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd2;
+        6'd24: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
-        6'd32: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd7;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd3;
+        6'd25: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
-        6'd33: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd4;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd4;
+        6'd26: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
-        6'd34: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd5;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd11;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd2;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+        6'd27: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd1;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
-        6'd35: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd9;
-          control.lane[1].round22  = 1'b0;
-          control.normalize = 1'b1;
+        6'd28: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.decision = 1'b1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd4;
           control.read_age   = 2'd1;
-        end
-        6'd36: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd6;
-          control.seed = 1'b1;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
-        6'd37: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd7;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd10;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd3;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+        6'd29: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd2;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
-        6'd38: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd8;
+        6'd30: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd1;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd1;
+          control.stage_valid = 1'b1;
+        end
+        6'd31: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd2;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd2;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd3;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd32: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd3;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd5;
           control.read_age   = 2'd1;
         end
+        6'd33: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd4;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd3;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd4;
+        end
+        6'd34: begin
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd0;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd4;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd35: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd36: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.normalize = 1'b1;
+        end
+        6'd37: begin
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd3;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.seed = 1'b1;
+        end
+        6'd38: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd4;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
+          control.stage_valid = 1'b1;
+        end
         6'd39: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd9;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd7;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd4;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd40: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd41: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd10;
-        end
-        6'd42: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd43: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd8;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
-        end
-        6'd44: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd9;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd5;
-          control.lane[0].b_select = 5'd11;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd4;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd45: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd10;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd46: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd10;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd1;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd1;
         end
-        6'd47: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
+        6'd41: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd5;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
-        6'd48: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd11;
-        end
-        6'd49: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd12;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd50: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd51: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd13;
-        end
-        6'd52: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd53: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd11;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd5;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd0;
-          control.write_age   = 2'd1;
-        end
-        6'd54: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd12;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd1;
-        end
-        6'd56: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd13;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd6;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd57: begin
-          control.round_final = 1'b1;
+        6'd42: begin
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd1;
         end
+        6'd43: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
+        end
+        6'd44: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd0;
+        end
+        6'd45: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd46: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd47: begin
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd48: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
+        end
+        6'd49: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd1;
+          control.stage_valid = 1'b1;
+        end
+        6'd50: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd6;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd51: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd7;
+          control.write_low_staged  = 1'b0;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd52: begin
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+        end
+        6'd53: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
+        end
+        6'd57: begin
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+        end
         6'd58: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
+          control.round_final = 1'b1;
+        end
+        6'd59: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
         end
         6'd60: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd14;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
+        end
+        6'd61: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
         end
         6'd62: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd1;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd6;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
+        end
+        6'd63: begin
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
         end
         default: ;
       endcase
@@ -2318,103 +2838,142 @@ package rls_schedule_pkg;
     if (lanes == 6 && antenna == 0) begin
       case (phase)
         6'd0: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd3;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd4;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd1: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         6'd2: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd3: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd5;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd4: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd5: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd6;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd6: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
+          control.read_valid = 1'b1;
+          control.read_word  = 3'd0;
+          control.read_age   = 2'd1;
           control.tap_age = 2'd1;
         end
         6'd7: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd7;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd8: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd5;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd0;
           control.read_age   = 2'd0;
           control.tap_age = 2'd1;
         end
         6'd9: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd6;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd10: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd7;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd11: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd8;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd0;
           control.read_valid = 1'b1;
@@ -2423,8 +2982,14 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd12: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd9;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd1;
           control.read_valid = 1'b1;
@@ -2433,449 +2998,531 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd13: begin
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd2;
           control.read_valid = 1'b1;
           control.read_word  = 3'd5;
           control.read_age   = 2'd0;
+          control.tap_age = 2'd1;
         end
         6'd14: begin
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
           control.load_valid = 1'b1;
           control.load_word  = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd0;
+          control.tap_age = 2'd1;
         end
         6'd15: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd4;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd0;
+          control.stage_valid = 1'b1;
         end
         6'd16: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd5;
-          control.read_valid = 1'b1;
-          control.read_word  = 3'd0;
-          control.read_age   = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd0;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd17: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd6;
-        end
-        6'd18: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
-          control.load_valid = 1'b1;
-          control.load_word  = 3'd7;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd1;
         end
-        6'd19: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd3;
-          control.lane[2].b_select = 5'd6;
-          control.lane[2].round22  = 1'b0;
+        6'd18: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.load_valid = 1'b1;
+          control.load_word  = 3'd7;
         end
-        6'd20: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd1;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+        6'd19: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd1;
         end
+        6'd20: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
+        end
         6'd21: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd2;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd4;
-          control.lane[2].b_select = 5'd3;
-          control.lane[2].round22  = 1'b0;
-        end
-        6'd22: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd23: begin
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd4;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd24: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd3;
           control.read_age   = 2'd1;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
+        end
+        6'd22: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd23: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd24: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
         6'd25: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd1;
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd5;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd0;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
         6'd26: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd2;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
         6'd27: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd6;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd1;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd1;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd28: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd6;
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd4;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
           control.decision = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd4;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd4;
           control.read_age   = 2'd1;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd2;
         end
         6'd29: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd7;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
           control.eps_valid     = 1'b1;
           control.eps_component = 1'b0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+          control.eps_index     = 3'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd2;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd30: begin
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd5;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
           control.eps_valid     = 1'b1;
-          control.eps_component = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd1;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd5;
-          control.lane[2].b_select = 5'd5;
-          control.lane[2].round22  = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd1;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd2;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd2;
-          control.write_age   = 2'd1;
+          control.stage_valid = 1'b1;
         end
         6'd31: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd8;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd2;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd2;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd3;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd32: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd3;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd5;
           control.read_age   = 2'd1;
         end
-        6'd32: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd9;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd5;
-          control.lane[2].b_select = 5'd6;
-          control.lane[2].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd3;
-        end
         6'd33: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd6;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd4;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd7;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd4;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
         6'd34: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd7;
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd10;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd0;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd6;
-          control.lane[0].b_select = 5'd10;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd3;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd35: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
-          control.normalize = 1'b1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd1;
         end
+        6'd35: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd2;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.normalize = 1'b1;
+        end
         6'd36: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd8;
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd11;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd10;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.seed = 1'b1;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
         6'd37: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd9;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd4;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd2;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd3;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
         end
         6'd38: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd12;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd4;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.stage_valid = 1'b1;
+        end
+        6'd39: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd10;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd4;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd40: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+          control.stage_valid = 1'b1;
+        end
+        6'd41: begin
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+        end
+        6'd42: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd5;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd43: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+          control.stage_valid = 1'b1;
+        end
+        6'd44: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd1;
         end
-        6'd39: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd13;
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd10;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd2;
-        end
-        6'd40: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd41: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd14;
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd11;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd5;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd2;
-          control.write_age   = 2'd1;
-        end
-        6'd42: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd43: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd12;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
-        end
-        6'd44: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd13;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd6;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+        6'd45: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
         6'd46: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd14;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd7;
-          control.write_low   = 2'd1;
-          control.write_high  = 2'd0;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
         end
         6'd47: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
+        end
+        6'd49: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd6;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd51: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
         end
         6'd52: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
+        end
+        6'd53: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd7;
+          control.write_low_staged  = 1'b0;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd56: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
         end
         6'd57: begin
           control.round_final = 1'b1;
         end
         6'd58: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd2;
-          control.lane[2].b_select = 5'd4;
-          control.lane[2].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
+        end
+        6'd59: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
         end
         6'd60: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd5;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd6;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
+        end
+        6'd61: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
         end
         6'd62: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd1;
-          control.lane[2].back_kind  = 3'd3;
-          control.lane[2].back_index = 4'd2;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
         end
         6'd63: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         default: ;
       endcase
@@ -2885,103 +3532,141 @@ package rls_schedule_pkg;
     if (lanes == 6 && antenna == 1) begin
       case (phase)
         6'd0: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd3;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd4;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         6'd1: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd2: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
         end
         6'd3: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd5;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
-          control.tap_age = 2'd1;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
         end
         6'd4: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd5: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd6;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd6: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
+          control.read_valid = 1'b1;
+          control.read_word  = 3'd0;
+          control.read_age   = 2'd1;
           control.tap_age = 2'd1;
         end
         6'd7: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd7;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.tap_age = 2'd1;
         end
         6'd8: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd5;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd13;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd0;
           control.read_age   = 2'd0;
           control.tap_age = 2'd1;
         end
         6'd9: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd6;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd10: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd7;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd9;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd0;
-          control.tap_age = 2'd1;
         end
         6'd11: begin
-          control.lane[0].back_kind  = 3'd4;
-          control.lane[0].back_index = 4'd8;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd0;
           control.read_valid = 1'b1;
@@ -2990,8 +3675,14 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd12: begin
-          control.lane[1].back_kind  = 3'd4;
-          control.lane[1].back_index = 4'd9;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd1;
           control.read_valid = 1'b1;
@@ -3000,449 +3691,532 @@ package rls_schedule_pkg;
           control.tap_age = 2'd1;
         end
         6'd13: begin
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd10;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd2;
           control.read_valid = 1'b1;
           control.read_word  = 3'd5;
           control.read_age   = 2'd0;
+          control.tap_age = 2'd1;
         end
         6'd14: begin
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd1;
           control.load_valid = 1'b1;
           control.load_word  = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd0;
+          control.tap_age = 2'd1;
         end
         6'd15: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd4;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd0;
+          control.stage_valid = 1'b1;
         end
         6'd16: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd1;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd5;
-          control.read_valid = 1'b1;
-          control.read_word  = 3'd0;
-          control.read_age   = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd0;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd17: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd4;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.load_valid = 1'b1;
           control.load_word  = 3'd6;
-        end
-        6'd18: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd3;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
-          control.load_valid = 1'b1;
-          control.load_word  = 3'd7;
           control.read_valid = 1'b1;
           control.read_word  = 3'd1;
           control.read_age   = 2'd1;
+          control.tap_age = 2'd1;
+        end
+        6'd18: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd3;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.load_valid = 1'b1;
+          control.load_word  = 3'd7;
         end
         6'd19: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd3;
-          control.lane[2].b_select = 5'd6;
-          control.lane[2].round22  = 1'b0;
-        end
-        6'd20: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd1;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd2;
           control.read_age   = 2'd1;
         end
+        6'd20: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
+        end
         6'd21: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd2;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd4;
-          control.lane[2].b_select = 5'd3;
-          control.lane[2].round22  = 1'b0;
-        end
-        6'd22: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-        end
-        6'd23: begin
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd4;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd24: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd4;
-          control.lane[0].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd3;
           control.read_age   = 2'd1;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
+        end
+        6'd22: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd23: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd24: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
         6'd25: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd1;
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd5;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd4;
-          control.lane[1].b_select = 5'd5;
-          control.lane[1].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd0;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
         6'd26: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd2;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd2;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
         6'd27: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd3;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd4;
-          control.lane[0].b_select = 5'd6;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd1;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd3;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd1;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd28: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd6;
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd4;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd4;
+          control.back_lane  = 2'd0;
           control.decision = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd5;
-          control.lane[1].b_select = 5'd4;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd4;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd4;
           control.read_age   = 2'd1;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd2;
         end
         6'd29: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd7;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd5;
+          control.back_lane  = 2'd1;
           control.eps_valid     = 1'b1;
           control.eps_component = 1'b0;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
+          control.eps_index     = 3'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd2;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd30: begin
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd5;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd6;
+          control.back_lane  = 2'd0;
           control.eps_valid     = 1'b1;
-          control.eps_component = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd1;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd5;
-          control.lane[2].b_select = 5'd5;
-          control.lane[2].round22  = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd1;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd2;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd2;
-          control.write_age   = 2'd1;
+          control.stage_valid = 1'b1;
         end
         6'd31: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd8;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd7;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd2;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd2;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd3;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd32: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd3;
+          control.gamma_valid = 1'b1;
+          control.gamma_index = 3'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd5;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
+          control.pi_valid = 1'b1;
+          control.pi_index = 3'd3;
           control.read_valid = 1'b1;
           control.read_word  = 3'd5;
           control.read_age   = 2'd1;
         end
-        6'd32: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd9;
-          control.gamma_valid = 1'b1;
-          control.gamma_index = 3'd2;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd5;
-          control.lane[2].b_select = 5'd6;
-          control.lane[2].round22  = 1'b0;
-          control.pi_valid = 1'b1;
-          control.pi_index = 3'd3;
-        end
         6'd33: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd6;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b0;
+          control.eps_index     = 3'd4;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd3;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd7;
+          control.round22    = 1'b0;
           control.pi_valid = 1'b1;
           control.pi_index = 3'd4;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
         6'd34: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd7;
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd10;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd0;
           control.gamma_valid = 1'b1;
           control.gamma_index = 3'd4;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd6;
-          control.lane[0].b_select = 5'd10;
-          control.lane[0].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd3;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
-        end
-        6'd35: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd6;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
-          control.normalize = 1'b1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd6;
           control.read_age   = 2'd1;
         end
+        6'd35: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
         6'd36: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd8;
-          control.lane[2].back_kind  = 3'd5;
-          control.lane[2].back_index = 4'd11;
-          control.seed = 1'b1;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd1;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.normalize = 1'b1;
         end
         6'd37: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd9;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd7;
-          control.lane[1].b_select = 5'd11;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd8;
-          control.lane[2].b_select = 5'd16;
-          control.lane[2].round22  = 1'b0;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd4;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd2;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd3;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.seed = 1'b1;
         end
         6'd38: begin
-          control.lane[0].back_kind  = 3'd5;
-          control.lane[0].back_index = 4'd12;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd8;
+          control.back_lane  = 2'd0;
+          control.eps_valid     = 1'b1;
+          control.eps_component = 1'b1;
+          control.eps_index     = 3'd4;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
+          control.stage_valid = 1'b1;
+        end
+        6'd39: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd9;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd2;
+          control.a_select   = 4'd10;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd4;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd40: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd10;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd6;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+          control.stage_valid = 1'b1;
+        end
+        6'd41: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd11;
+          control.back_lane  = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd7;
+          control.b_select   = 4'd8;
+          control.round22    = 1'b0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd5;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
+        end
+        6'd42: begin
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
           control.read_valid = 1'b1;
           control.read_word  = 3'd7;
           control.read_age   = 2'd1;
         end
-        6'd39: begin
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd13;
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd10;
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd8;
-          control.lane[0].b_select = 5'd16;
-          control.lane[0].round22  = 1'b0;
-          control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd2;
-        end
-        6'd40: begin
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
-        6'd41: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd5;
-          control.lane[1].back_index = 4'd14;
-          control.lane[2].back_kind  = 3'd6;
-          control.lane[2].back_index = 4'd11;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd5;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd2;
-          control.write_age   = 2'd1;
-        end
-        6'd42: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd8;
-          control.lane[1].b_select = 5'd16;
-          control.lane[1].round22  = 1'b0;
-        end
         6'd43: begin
-          control.lane[0].back_kind  = 3'd6;
-          control.lane[0].back_index = 4'd12;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd12;
+          control.back_lane  = 2'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
           control.stage_valid = 1'b1;
-          control.stage_lane  = 2'd0;
         end
         6'd44: begin
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd13;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd6;
-          control.write_low   = 2'd3;
-          control.write_high  = 2'd1;
-          control.write_age   = 2'd1;
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd0;
+        end
+        6'd45: begin
+          control.back_kind  = 3'd5;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd1;
         end
         6'd46: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd6;
-          control.lane[1].back_index = 4'd14;
-          control.write_valid = 1'b1;
-          control.write_word  = 3'd7;
-          control.write_low   = 2'd1;
-          control.write_high  = 2'd0;
-          control.write_age   = 2'd1;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd8;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
         end
         6'd47: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd0;
-          control.lane[0].b_select = 5'd0;
-          control.lane[0].round22  = 1'b1;
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd9;
+          control.b_select   = 4'd11;
+          control.round22    = 1'b0;
+        end
+        6'd48: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd0;
+          control.b_select   = 4'd0;
+          control.round22    = 1'b1;
+        end
+        6'd50: begin
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd13;
+          control.back_lane  = 2'd0;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd6;
+          control.write_low_staged  = 1'b1;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd51: begin
-          control.lane[0].back_kind  = 3'd1;
-          control.lane[0].back_index = 4'd0;
+          control.back_kind  = 3'd6;
+          control.back_index = 4'd14;
+          control.back_lane  = 2'd1;
+          control.write_valid       = 1'b1;
+          control.write_word        = 3'd7;
+          control.write_low_staged  = 1'b0;
+          control.write_high_staged = 1'b0;
+          control.write_age         = 2'd1;
         end
         6'd52: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd1;
-          control.lane[0].b_select = 5'd1;
-          control.lane[0].round22  = 1'b1;
+          control.back_kind  = 3'd1;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
         end
-        6'd56: begin
-          control.lane[0].back_kind  = 3'd2;
-          control.lane[0].back_index = 4'd0;
+        6'd53: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd1;
+          control.b_select   = 4'd1;
+          control.round22    = 1'b1;
         end
         6'd57: begin
-          control.round_final = 1'b1;
+          control.back_kind  = 3'd2;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
         end
         6'd58: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd2;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd3;
-          control.lane[1].round22  = 1'b0;
-          control.lane[2].issue    = 1'b1;
-          control.lane[2].a_select = 4'd2;
-          control.lane[2].b_select = 5'd4;
-          control.lane[2].round22  = 1'b0;
+          control.round_final = 1'b1;
+        end
+        6'd59: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd2;
+          control.round22    = 1'b0;
         end
         6'd60: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd2;
-          control.lane[0].b_select = 5'd5;
-          control.lane[0].round22  = 1'b0;
-          control.lane[1].issue    = 1'b1;
-          control.lane[1].a_select = 4'd2;
-          control.lane[1].b_select = 5'd6;
-          control.lane[1].round22  = 1'b0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd3;
+          control.round22    = 1'b0;
+        end
+        6'd61: begin
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd4;
+          control.round22    = 1'b0;
         end
         6'd62: begin
-          control.lane[0].back_kind  = 3'd3;
-          control.lane[0].back_index = 4'd0;
-          control.lane[1].back_kind  = 3'd3;
-          control.lane[1].back_index = 4'd1;
-          control.lane[2].back_kind  = 3'd3;
-          control.lane[2].back_index = 4'd2;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd1;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd5;
+          control.round22    = 1'b0;
         end
         6'd63: begin
-          control.lane[0].issue    = 1'b1;
-          control.lane[0].a_select = 4'd3;
-          control.lane[0].b_select = 5'd12;
-          control.lane[0].round22  = 1'b0;
+          control.back_kind  = 3'd3;
+          control.back_index = 4'd0;
+          control.back_lane  = 2'd0;
+          control.issue      = 1'b1;
+          control.issue_lane = 2'd0;
+          control.a_select   = 4'd2;
+          control.b_select   = 4'd6;
+          control.round22    = 1'b0;
         end
         default: ;
       endcase

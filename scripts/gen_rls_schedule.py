@@ -26,14 +26,21 @@ TAP_BOUND      = 128    # BM of the context's next frame captures taps here
 MATRIX_BOUND   = 137
 LOAD_OFFSET    = 144    # tap load of the next burst, from the frame of B59
 LANE_COUNTS    = (4, 5, 6)
+RECIPROCAL_EVENTS = ("normalize", "seed", "final")
+LINV_LAST      = 2 * FRAME
+FRAME_HELD     = ("gamma", "eps", "epsstep")    # read the sample or LAMBDA held by the sequencer
+EPS_STEPS      = 5      # one tap of the prediction error a cycle
 
 ENTRIES = [(i, j) for i in range(5) for j in range(i, 5)]
 
-# Operand selects, as decoded in rls_datapath
-A_SOURCES = ["m", "x", "r", "k0", "k1", "k2", "k3", "k4", "result"]
+# Operand selects, as decoded in rls_datapath. Each antenna has one operand
+# bus and one write-back unit, so at most one product issues in a cycle.
+A_SOURCES = ["m", "x", "r", "k0", "k1", "k2", "k3", "k4", "result0", "result1", "result2"]
 B_SOURCES = ["x", "f", "pi0", "pi1", "pi2", "pi3", "pi4",
-             "piold0", "piold1", "piold2", "piold3", "piold4",
-             "eps0", "eps1", "epsold0", "epsold1", "linv"]
+             "piold3", "piold4", "eps0", "eps1", "linv"]
+
+# Only the last two pi are kept into the next frame, and eps is not kept
+OLD_PI = (3, 4)
 
 # Write-back kinds, as decoded in rls_datapath
 WB_KINDS = {"none": 0, "f": 1, "x": 2, "k": 3, "tap": 4, "t": 5, "p": 6}
@@ -60,6 +67,7 @@ class Scheduler:
         self.port_busy = [False] * FRAME
         self.tap_busy = [False] * FRAME
         self.z_busy = [False] * FRAME
+        self.issue_busy = [False] * FRAME
         self.stage_busy = [False] * FRAME
         self.capture_busy = [False] * FRAME
         self.events = []     # (cycle, kind, fields)
@@ -71,6 +79,10 @@ class Scheduler:
     def take_lane(self, lane, cycle):
         self.lane_busy[lane][cycle % FRAME] = True
         self.lane_busy[lane][(cycle + 1) % FRAME] = True
+        self.issue_busy[cycle % FRAME] = True
+
+    def issue_free(self, cycle):
+        return not self.issue_busy[cycle % FRAME]
 
     def add_product(self, name, lane, cycle, a, b, round22, kind, index, **extra):
         self.take_lane(lane, cycle)
@@ -83,14 +95,17 @@ class Scheduler:
     def first_slot(self, earliest, test, limit=200):
         for cycle in range(earliest, earliest + limit):
             for lane in range(self.lanes):
-                if self.lane_free(lane, cycle) and test(lane, cycle):
+                if self.lane_free(lane, cycle) and self.issue_free(cycle) and test(lane, cycle):
                     return lane, cycle
         raise ScheduleError("no lane slot from cycle %d" % earliest)
 
 
-def build(lanes):
-    """Return the event list and products of one antenna with this lane count."""
+def build(lanes, taken=None):
+    """Return the event list and products of one antenna with this lane count.
+    taken holds the reciprocal cycles of the other antenna, which shares the
+    normalization, seed table and final rounding."""
     s = Scheduler(lanes)
+    taken = taken or {kind: set() for kind in RECIPROCAL_EVENTS}
 
     # Prefetch and pi, gamma and eps
     read = {}
@@ -113,11 +128,18 @@ def build(lanes):
         s.events.append((cycle, "pi", dict(index=i, age=0)))
         s.events.append((cycle + 1, "gamma", dict(index=i, age=0)))
         cycle += 1
+    # eps of one component adds a tap a cycle, I first, then Q
     eps_cycle = {}
+    eps_done = {}
     for component in range(2):
-        eps_cycle[component] = DECISION_CYCLE + 1 + component
+        eps_cycle[component] = DECISION_CYCLE + 1 + EPS_STEPS * component
+        eps_done[component] = eps_cycle[component] + EPS_STEPS - 1
         s.events.append((eps_cycle[component], "eps", dict(index=component, age=0)))
+        for step in range(1, EPS_STEPS):
+            s.events.append((eps_cycle[component] + step, "epsstep", dict(index=component, step=step, age=0)))
     normalize = pi_cycle[4] + 2
+    while normalize % FRAME in taken["normalize"] or (normalize + 1) % FRAME in taken["seed"]:
+        normalize += 1
     s.events.append((normalize, "normalize", dict(age=0)))
     s.events.append((normalize + 1, "seed", dict(age=0)))
 
@@ -129,6 +151,8 @@ def build(lanes):
         s.add_product("N%d" % (number + 1), lane, cycle, a, b, True, kind, 0)
         ready = cycle + LANE_LATENCY + 1
     final = ready
+    while final % FRAME in taken["final"]:
+        final += 1
     s.events.append((final, "final", dict(age=0)))
 
     # Gains
@@ -146,12 +170,12 @@ def build(lanes):
     def pi_source(j, cycle):
         if cycle <= FRAME + pi_cycle[j]:
             return "pi%d" % j
-        if cycle <= 2 * FRAME + pi_cycle[j]:
+        if j in OLD_PI and cycle <= 2 * FRAME + pi_cycle[j]:
             return "piold%d" % j
         return None
 
-    # Matrix, one word at a time. S(e) follows M(e) on the same lane five or
-    # six cycles later and takes t from the lane's own result register.
+    # Matrix, one word at a time. S(e) follows M(e) on the same lane six or
+    # five cycles later and takes t from the lane's own result register.
     write_cycle = {}
     for word in range(8):
         members = [e for e in (2 * word, 2 * word + 1) if e < 15]
@@ -169,17 +193,17 @@ def build(lanes):
     previous = 0
     for i in range(5):
         for component in range(2):
-            earliest = max(gain_ready[i], eps_cycle[component] + 1, previous + 1)
+            earliest = max(gain_ready[i], eps_done[component] + 1, previous + 1)
 
             def tap_test(lane, cycle):
                 if s.tap_busy[(cycle + LANE_LATENCY) % FRAME]:
                     return False
-                if cycle > 2 * FRAME + eps_cycle[component]:
+                if cycle > FRAME + eps_cycle[component]:
                     return False
                 return cycle + LANE_LATENCY + 1 < TAP_BOUND
 
             lane, cycle = s.first_slot(earliest, tap_test)
-            source = "eps%d" % component if cycle <= FRAME + eps_cycle[component] else "epsold%d" % component
+            source = "eps%d" % component
             s.add_product("G%d%d" % (i, component), lane, cycle, "k%d" % i, source, False,
                           "tap", 2 * i + component)
             s.tap_busy[(cycle + LANE_LATENCY) % FRAME] = True
@@ -194,6 +218,7 @@ def place_word(s, word, members, start, pi_source, load):
     trial = []
     lane_backup = [row[:] for row in s.lane_busy]
     z_backup = s.z_busy[:]
+    issue_backup = s.issue_busy[:]
     for e in members:
         i, j = ENTRIES[e]
         found = None
@@ -201,13 +226,13 @@ def place_word(s, word, members, start, pi_source, load):
             source = pi_source(j, cycle)
             if source is None:
                 break
-            if s.z_busy[(cycle + LANE_LATENCY) % FRAME]:
+            if s.z_busy[(cycle + LANE_LATENCY) % FRAME] or not s.issue_free(cycle):
                 continue
             for lane in range(s.lanes):
                 if not s.lane_free(lane, cycle):
                     continue
-                for gap in (5, 6):
-                    if s.lane_free(lane, cycle + gap):
+                for gap in (6, 5):
+                    if s.lane_free(lane, cycle + gap) and s.issue_free(cycle + gap):
                         found = (lane, cycle, gap, source)
                         break
                 if found:
@@ -215,7 +240,7 @@ def place_word(s, word, members, start, pi_source, load):
             if found:
                 break
         if not found:
-            restore(s, lane_backup, z_backup)
+            restore(s, lane_backup, z_backup, issue_backup)
             return None
         lane, cycle, gap, source = found
         s.take_lane(lane, cycle)
@@ -232,7 +257,7 @@ def place_word(s, word, members, start, pi_source, load):
             reread = request
             break
     if reread is None:
-        restore(s, lane_backup, z_backup)
+        restore(s, lane_backup, z_backup, issue_backup)
         return None
 
     # Memory write at the later S write-back, the earlier one held in stage
@@ -243,13 +268,13 @@ def place_word(s, word, members, start, pi_source, load):
         first = min(backs)
         stage_span = list(range(first[0] + 1, write + 1))
     if s.port_busy[write % FRAME] or write % FRAME == reread % FRAME:
-        restore(s, lane_backup, z_backup)
+        restore(s, lane_backup, z_backup, issue_backup)
         return None
     if any(s.stage_busy[c % FRAME] for c in stage_span):
-        restore(s, lane_backup, z_backup)
+        restore(s, lane_backup, z_backup, issue_backup)
         return None
     if write + 1 >= 2 * FRAME + READ_FIRST + word or write >= LOAD_OFFSET:
-        restore(s, lane_backup, z_backup)
+        restore(s, lane_backup, z_backup, issue_backup)
         return None
     s.port_busy[write % FRAME] = True
     s.port_busy[reread % FRAME] = True
@@ -277,9 +302,10 @@ def place_word(s, word, members, start, pi_source, load):
     return write
 
 
-def restore(s, lane_backup, z_backup):
+def restore(s, lane_backup, z_backup, issue_backup):
     s.lane_busy = lane_backup
     s.z_busy = z_backup
+    s.issue_busy = issue_backup
 
 
 # ============================================================================
@@ -302,20 +328,31 @@ def control_table(s, lanes):
             raise ScheduleError("two %s events in phase %d" % (key, offset % FRAME))
         entry[key] = value
 
+    # The first frame of the next burst reloads linv as it starts
+    for product in s.products:
+        if product["b"] == "linv" and product["cycle"] > LINV_LAST:
+            raise ScheduleError("%s issues at %d, after linv of the next burst" % (product["name"], product["cycle"]))
+
     for product in s.products:
         lane = product["lane"]
-        put(product["cycle"], "issue%d" % lane,
-            dict(a=A_SOURCES.index(product["a"]), b=B_SOURCES.index(product["b"]),
-                 round22=int(product["round22"])))
+        a_name = "result%d" % lane if product["a"] == "result" else product["a"]
+        issue = dict(lane=lane, a=A_SOURCES.index(a_name), b=B_SOURCES.index(product["b"]),
+                     round22=int(product["round22"]))
+        put(product["cycle"], "issue%d" % lane, issue)
+        put(product["cycle"], "issue", issue)
         back = product["cycle"] + LANE_LATENCY
-        put(back, "back%d" % lane, dict(kind=WB_KINDS[product["kind"]], index=product["index"],
-                                        age=age_of(back)))
+        written = dict(lane=lane, kind=WB_KINDS[product["kind"]], index=product["index"], age=age_of(back))
+        put(back, "back%d" % lane, written)
+        put(back, "back", written)
         if product["kind"] == "tap":
             put(back, "tap", dict(age=age_of(back)))
     for offset, kind, fields in s.events:
         fields = dict(fields)
         fields["age"] = age_of(offset)
+        if kind in FRAME_HELD and fields["age"] != 0:
+            raise ScheduleError("%s at offset %d reads a frame input after its frame" % (kind, offset))
         put(offset, kind, fields)
+
     return table
 
 
@@ -424,7 +461,8 @@ class Checker:
                         e = ENTRIES.index(tuple(sorted((i, j))))
                         expect("P%d" % e, ("P", e, n))
                 writes["pi%d" % i] = ("pi", i, n)
-                writes["piold%d" % i] = reg.get("pi%d" % i)
+                if i in OLD_PI:
+                    writes["piold%d" % i] = reg.get("pi%d" % i)
             if "gamma" in entry and owner("gamma") >= 0:
                 n = owner("gamma")
                 i = entry["gamma"]["index"]
@@ -441,8 +479,21 @@ class Checker:
                     for index in range(10):
                         if n >= 2 and taps[(n % 2, index)] != n - 2:
                             self.error(cycle, "eps of update %d reads tap %d of version %d" % (n, index, taps[(n % 2, index)]))
-                writes["eps%d" % c] = ("eps", c, n)
-                writes["epsold%d" % c] = reg.get("eps%d" % c)
+                writes["eps%d" % c] = ("epspart", c, 0, n)
+            if "epsstep" in entry and owner("epsstep") >= 0:
+                n = owner("epsstep")
+                c = entry["epsstep"]["index"]
+                step = entry["epsstep"]["step"]
+                if checked(n):
+                    expect("u", ("u", n))
+                    expect("eps%d" % c, ("epspart", c, step - 1, n))
+                    for index in range(10):
+                        if n >= 2 and taps[(n % 2, index)] != n - 2:
+                            self.error(cycle, "eps of update %d reads tap %d of version %d" % (n, index, taps[(n % 2, index)]))
+                if step == EPS_STEPS - 1:
+                    writes["eps%d" % c] = ("eps", c, n)
+                else:
+                    writes["eps%d" % c] = ("epspart", c, step, n)
             if "normalize" in entry and owner("normalize") >= 0:
                 n = owner("normalize")
                 if checked(n):
@@ -467,8 +518,6 @@ class Checker:
                 if key in entry:
                     issue = entry[key]
                     a_name = A_SOURCES[issue["a"]]
-                    if a_name == "result":
-                        a_name = "result%d" % lane
                     b_name = B_SOURCES[issue["b"]]
                     b_value = "linv" if b_name == "linv" else reg.get(b_name)
                     pipe[lane].append((cycle + LANE_LATENCY, reg.get(a_name), b_value, issue["round22"]))
@@ -618,6 +667,16 @@ def inject(s, fault):
     elif fault == "tap-order":
         taps = [p for p in s.products if p["kind"] == "tap"]
         taps[0]["cycle"], taps[1]["cycle"] = taps[1]["cycle"], taps[0]["cycle"]
+    elif fault == "late-scaling":
+        for product in s.products:
+            if product["kind"] == "p":
+                product["cycle"] = LINV_LAST + 1
+                break
+    elif fault == "late-error":
+        for k, (offset, kind, fields) in enumerate(s.events):
+            if kind == "epsstep":
+                s.events[k] = (offset + FRAME, kind, fields)
+                break
     elif fault == "lane-collision":
         first = s.products[0]
         for product in s.products[1:]:
@@ -635,10 +694,11 @@ def analyse(lanes, fault=None):
     if LOAD_START + 4 + 10 <= TAP_READ_LAST:
         print("lanes %d: tap load of half B overlaps the branch metrics of B60" % lanes)
         ok = False
+    taken = {kind: set() for kind in RECIPROCAL_EVENTS}
     for antenna in range(2):
         count = antenna_lanes(lanes, antenna)
         try:
-            s = build(count)
+            s = build(count, None if fault == "reciprocal-clash" else taken)
             if fault:
                 inject(s, fault)
             table = control_table(s, count)
@@ -647,6 +707,12 @@ def analyse(lanes, fault=None):
             return False, None
         checker = Checker(table, count)
         passed = checker.run()
+        for offset, kind, fields in s.events:
+            if kind in RECIPROCAL_EVENTS:
+                if offset % FRAME in taken[kind]:
+                    checker.errors.append("%s at phase %d meets the other antenna on the shared reciprocal"
+                                          % (kind, offset % FRAME))
+                taken[kind].add(offset % FRAME)
         steady = range(2, checker.updates - 2)
         tap_loop = max(checker.tap_applied.get(n, 0) for n in steady)
         matrix_loop = max(checker.matrix_written.get(n, 0) for n in steady) + 1
@@ -675,12 +741,13 @@ def emit(path, everything):
     lines += [rule, "// rls_schedule_pkg.sv",
               "// Generated by scripts/gen_rls_schedule.py, do not edit", rule, ""]
     lines += ["package rls_schedule_pkg;", "", "  import eq_pkg::*;", ""]
+    lines += STEP_TYPE
     lines += ["  localparam int SCHEDULE_DECISION_CYCLE = %d;" % DECISION_CYCLE,
               "  localparam int SCHEDULE_READ_LATENCY   = %d;" % READ_LATENCY,
               "  localparam int SCHEDULE_TAP_READ_CYCLE = %d;" % TAP_READ_LAST, ""]
-    lines += ["  function automatic rls_control_t rls_control(input int lanes, input int antenna,",
-              "                                               input logic [5:0] phase);",
-              "    rls_control_t control;",
+    lines += ["  function automatic rls_step_t rls_control(input int lanes, input int antenna,",
+              "                                            input logic [5:0] phase);",
+              "    rls_step_t control;",
               "    control = '0;"]
     for lanes, results in everything:
         for antenna, (count, table, s) in enumerate(results):
@@ -702,31 +769,68 @@ def emit(path, everything):
     Path(path).write_text("\n".join(lines))
 
 
+STEP_TYPE = [
+    "  typedef struct packed {",
+    "    logic       issue;",
+    "    logic [1:0] issue_lane;",
+    "    logic [3:0] a_select;",
+    "    logic [3:0] b_select;",
+    "    logic       round22;",
+    "    logic [2:0] back_kind;",
+    "    logic [3:0] back_index;",
+    "    logic [1:0] back_lane;",
+    "    logic [1:0] tap_age;",
+    "    logic       stage_valid;",
+    "    logic       write_valid;",
+    "    logic [2:0] write_word;",
+    "    logic       write_low_staged;",
+    "    logic       write_high_staged;",
+    "    logic [1:0] write_age;",
+    "    logic       read_valid;",
+    "    logic [2:0] read_word;",
+    "    logic [1:0] read_age;",
+    "    logic       load_valid;",
+    "    logic [2:0] load_word;",
+    "    logic       pi_valid;",
+    "    logic [2:0] pi_index;",
+    "    logic       gamma_valid;",
+    "    logic [2:0] gamma_index;",
+    "    logic       eps_valid;",
+    "    logic       eps_component;",
+    "    logic [2:0] eps_index;",
+    "    logic       decision;",
+    "    logic       normalize;",
+    "    logic       seed;",
+    "    logic       round_final;",
+    "  } rls_step_t;",
+    "",
+]
+
+
 def entry_lines(entry):
     out = []
     for key in sorted(entry):
         field = entry[key]
-        if key.startswith("issue"):
-            lane = int(key[5:])
-            out += ["control.lane[%d].issue    = 1'b1;" % lane,
-                    "control.lane[%d].a_select = 4'd%d;" % (lane, field["a"]),
-                    "control.lane[%d].b_select = 5'd%d;" % (lane, field["b"]),
-                    "control.lane[%d].round22  = 1'b%d;" % (lane, field["round22"])]
-        elif key.startswith("back"):
-            lane = int(key[4:])
-            out += ["control.lane[%d].back_kind  = 3'd%d;" % (lane, field["kind"]),
-                    "control.lane[%d].back_index = 4'd%d;" % (lane, field["index"])]
+        if key == "issue":
+            out += ["control.issue      = 1'b1;",
+                    "control.issue_lane = 2'd%d;" % field["lane"],
+                    "control.a_select   = 4'd%d;" % field["a"],
+                    "control.b_select   = 4'd%d;" % field["b"],
+                    "control.round22    = 1'b%d;" % field["round22"]]
+        elif key == "back":
+            out += ["control.back_kind  = 3'd%d;" % field["kind"],
+                    "control.back_index = 4'd%d;" % field["index"],
+                    "control.back_lane  = 2'd%d;" % field["lane"]]
         elif key == "tap":
             out += ["control.tap_age = 2'd%d;" % field["age"]]
         elif key == "stage":
-            out += ["control.stage_valid = 1'b1;",
-                    "control.stage_lane  = 2'd%d;" % field["lane"]]
+            out += ["control.stage_valid = 1'b1;"]
         elif key == "write":
-            out += ["control.write_valid = 1'b1;",
-                    "control.write_word  = 3'd%d;" % field["word"],
-                    "control.write_low   = 2'd%d;" % field["low"],
-                    "control.write_high  = 2'd%d;" % field["high"],
-                    "control.write_age   = 2'd%d;" % field["age"]]
+            out += ["control.write_valid       = 1'b1;",
+                    "control.write_word        = 3'd%d;" % field["word"],
+                    "control.write_low_staged  = 1'b%d;" % int(field["low"] == 3),
+                    "control.write_high_staged = 1'b%d;" % int(field["high"] == 3),
+                    "control.write_age         = 2'd%d;" % field["age"]]
         elif key == "read":
             out += ["control.read_valid = 1'b1;",
                     "control.read_word  = 3'd%d;" % field["word"],
@@ -737,9 +841,10 @@ def entry_lines(entry):
         elif key in ("pi", "gamma"):
             out += ["control.%s_valid = 1'b1;" % key,
                     "control.%s_index = 3'd%d;" % (key, field["index"])]
-        elif key == "eps":
+        elif key in ("eps", "epsstep"):
             out += ["control.eps_valid     = 1'b1;",
-                    "control.eps_component = 1'b%d;" % field["index"]]
+                    "control.eps_component = 1'b%d;" % field["index"],
+                    "control.eps_index     = 3'd%d;" % field.get("step", 0)]
         elif key in ("decision", "normalize", "seed"):
             out += ["control.%s = 1'b1;" % key]
         elif key == "final":
@@ -753,7 +858,8 @@ def main():
                         help="report one lane count only")
     parser.add_argument("--output", default=str(Path(__file__).resolve().parent.parent / "rtl" / "rls_schedule_pkg.sv"))
     parser.add_argument("--check-only", action="store_true", help="do not write the package")
-    parser.add_argument("--inject", choices=["read-before-write", "late-tap", "lane-collision", "tap-order"],
+    parser.add_argument("--inject", choices=["read-before-write", "late-tap", "lane-collision", "tap-order",
+                                             "late-scaling", "late-error", "reciprocal-clash"],
                         help="corrupt the schedule to show that the checker rejects it")
     parser.add_argument("--keep-going", action="store_true",
                         help="write the package to --output even when a check fails, for testbench fault runs")

@@ -32,11 +32,11 @@ module rls_arith_tb;
   logic               round22;
   logic signed [23:0] a_value;
   logic signed [23:0] b_value;
-  logic signed [47:0] accumulator;
+  logic signed [35:0] accumulator;
 
   rls_lane u_lane (.*);
 
-  // Exact product plus half an LSB at bit 20 or 22
+  // Bits 47:12 of the exact product plus half an LSB at bit 20 or 22
   task automatic lane_product(input longint a, input longint b, input bit wide_round, output longint result);
     issue   <= 1'b1;
     round22 <= wide_round;
@@ -52,7 +52,7 @@ module rls_arith_tb;
     longint result;
     longint expected;
     lane_product(a, b, wide_round, result);
-    expected = a * b + (wide_round ? (longint'(1) <<< 21) : (longint'(1) <<< 19));
+    expected = (a * b + (wide_round ? (longint'(1) <<< 21) : (longint'(1) <<< 19))) >>> 12;
     checks++;
     if (result != expected) begin
       errors++;
@@ -64,37 +64,45 @@ module rls_arith_tb;
   // Reciprocal
   // ==========================================================================
 
-  logic               normalize;
-  logic signed [28:0] gamma_sum;
-  logic signed [23:0] estimate;
-  logic signed [23:0] mantissa;
+  logic [1:0]         normalize;
+  logic               seed_antenna;
+  logic               round_antenna;
+  logic [1:0][28:0]   gamma_sum;
+  logic [1:0][23:0]   estimate;
+  logic [1:0][23:0]   mantissa;
   logic signed [23:0] seed;
   logic signed [23:0] reciprocal;
 
   rls_reciprocal u_reciprocal (.*);
 
-  // Newton steps on the lane, rounded and saturated as the write-back does
-  task automatic check_reciprocal(input longint gamma);
+  // Newton steps on the lane, rounded and saturated as the write-back does.
+  // The other antenna's inputs carry a different value, so a wrong select
+  // shows.
+  task automatic check_reciprocal(input longint gamma, input int antenna);
     longint x;
     longint t;
     longint f;
     longint product;
     longint expected;
 
-    gamma_sum <= 29'(gamma);
-    normalize <= 1'b1;
+    gamma_sum[antenna]     <= 29'(gamma);
+    gamma_sum[1 - antenna] <= 29'(gamma + 12345);
+    normalize[antenna]     <= 1'b1;
+    seed_antenna           <= 1'(antenna);
+    round_antenna          <= 1'(antenna);
     @(posedge drive_clk);
-    normalize <= 1'b0;
+    normalize <= '0;
     @(posedge drive_clk);
     x = seed;
     for (int iteration = 0; iteration < 2; iteration++) begin
-      lane_product(mantissa, x, 1'b1, product);
-      t = sat(product >>> 22, 24);
+      lane_product($signed(mantissa[antenna]), x, 1'b1, product);
+      t = sat(product >>> 10, 24);
       f = sat((longint'(1) <<< 23) - t, 24);
       lane_product(x, f, 1'b1, product);
-      x = sat(product >>> 22, 24);
+      x = sat(product >>> 10, 24);
       end
-    estimate <= 24'(x);
+    estimate[antenna]     <= 24'(x);
+    estimate[1 - antenna] <= 24'(x + 777);
     repeat (2) @(posedge drive_clk);
     expected = recip(gamma < (1 <<< 19) ? (1 <<< 19) : gamma);
     checks++;
@@ -106,7 +114,7 @@ module rls_arith_tb;
 
   initial begin
     issue     = 1'b0;
-    normalize = 1'b0;
+    normalize = '0;
     repeat (3) @(posedge drive_clk);
     rst_n = 1'b1;
     @(posedge drive_clk);
@@ -123,14 +131,14 @@ module rls_arith_tb;
       check_lane(longint'($signed(24'($urandom))), longint'($signed(24'($urandom))), 1'($urandom_range(0, 1)));
 
     // Every exponent, its edges and gamma at the clamp
-    check_reciprocal(1 <<< 19);
-    check_reciprocal(100);
-    check_reciprocal((1 <<< 27) - 1);
+    check_reciprocal(1 <<< 19, 0);
+    check_reciprocal(100, 1);
+    check_reciprocal((1 <<< 27) - 1, 0);
     for (int e = 19; e <= 26; e++) begin
-      check_reciprocal(longint'(1) <<< e);
-      check_reciprocal((longint'(1) <<< (e + 1)) - 1);
+      check_reciprocal(longint'(1) <<< e, e % 2);
+      check_reciprocal((longint'(1) <<< (e + 1)) - 1, 1 - e % 2);
       repeat (200)
-        check_reciprocal((longint'(1) <<< e) + longint'($urandom_range(0, (1 << e) - 1)));
+        check_reciprocal((longint'(1) <<< e) + longint'($urandom_range(0, (1 << e) - 1)), $urandom_range(0, 1));
     end
 
     if (errors == 0)
