@@ -207,9 +207,11 @@ in both modes and ``scripts/check_floorplan.py``, and fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal or
 turned macro, an unconnected supply pin, a pin on the wrong edge, a halo
 with cells in it, a broken or mixed scan chain, or register columns under
-98% at their sites. Each stage is keyed on the checksums of its inputs, so
-an unchanged stage is not run again in a fresh checkout. The thread count
-is set by ``THREADS`` (4 by default).
+98% at their sites. ``make congestion`` runs a global route on the placed
+design for an overflow estimate, and ``make picture`` draws it. Each stage
+is keyed on the checksums of its inputs, so an unchanged stage is not run
+again in a fresh checkout. The thread count is set by ``THREADS`` (4 by
+default).
 
 The clock tree, routing and the final views follow as stages 10 and on,
 each opening the database before it. Stages after the clock tree set

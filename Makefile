@@ -1,0 +1,111 @@
+# ============================================================================
+# Makefile
+# Build targets of damietta_eq
+# ============================================================================
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+
+TOP        := damietta_eq
+THREADS    ?= 4
+FLOW       ?= build/flow
+RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC   := constraints/func.sdc
+SHIFT_SDC  := constraints/shift.sdc
+NETLIST    := $(FLOW)/synth/$(TOP).v
+FLOW_HOME  ?= /opt/orfs/flow
+
+export FLOW_HOME
+export FLOW_DIR     = $(abspath $(FLOW))
+export FLOW_NETLIST = $(abspath $(NETLIST))
+export FLOW_SDC     = $(abspath $(FUNC_SDC))
+export FLOW_THREADS = $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# The checkout is laid anew each session, so stages follow the checksums of
+# their inputs instead of file times. A stamp is rewritten only when the sum
+# changes.
+define stamp
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1)
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW)/synth.sum: FORCE
+	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC))
+
+$(NETLIST): $(FLOW)/synth.sum
+	$(call run_synthesis,$(TOP),$(RTL_FILES),$(FUNC_SDC),$(FLOW)/synth,$(THREADS))
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+COMMON_SCRIPTS := flow/settings.tcl flow/load.tcl flow/save.tcl $(FUNC_SDC)
+
+# $(eval $(call layout_stage,STAGE,SCRIPT,PREVIOUS,EXTRA_INPUTS))
+define layout_stage
+$(FLOW)/$(1).sum: $(3) FORCE
+	$$(call stamp,$$@,$(2) $(3) $(COMMON_SCRIPTS) $(4))
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).sum
+	$$(call run_layout,$(2),$(FLOW)/logs/$(1).log)
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST)))
+$(eval $(call layout_stage,2_macros,flow/macros.tcl,$(FLOW)/1_floorplan.odb))
+$(eval $(call layout_stage,3_pins,flow/pins.tcl,$(FLOW)/2_macros.odb))
+$(eval $(call layout_stage,4_scan,flow/scan.tcl,$(FLOW)/3_pins.odb))
+$(eval $(call layout_stage,5_pdn,flow/pdn.tcl,$(FLOW)/4_scan.odb))
+$(eval $(call layout_stage,6_columns,flow/columns.tcl,$(FLOW)/5_pdn.odb,flow/register_columns.txt))
+$(eval $(call layout_stage,7_global_place,flow/global_place.tcl,$(FLOW)/6_columns.odb))
+$(eval $(call layout_stage,8_scan_chains,flow/scan_chains.tcl,$(FLOW)/7_global_place.odb))
+$(eval $(call layout_stage,9_place,flow/place.tcl,$(FLOW)/8_scan_chains.odb))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# $(call run_check,SDC)
+define run_check
+export CHECK_STAGE=9_place CHECK_SDC=$(abspath $(1)) && $(call run_layout,flow/check.tcl,$(FLOW)/logs/check_$(notdir $(basename $(1))).log)
+endef
+
+check-flow: $(FLOW)/9_place.odb
+	$(call run_check,$(FUNC_SDC))
+	$(call run_check,$(SHIFT_SDC))
+
+congestion: $(FLOW)/9_place.odb
+	$(call run_layout,flow/congestion.tcl,$(FLOW)/logs/congestion.log)
+
+picture: $(FLOW)/9_place.odb
+	PICTURE_DEF=$(abspath $(FLOW)/9_place.def) PICTURE_PNG=$(abspath $(FLOW)/place.png) QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
+
+check-floorplan: $(FLOW)/9_place.odb
+	python3 scripts/check_floorplan.py --flow $(FLOW) --settings flow/settings.tcl --def $(FLOW)/9_place.def
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+synth:     $(NETLIST)
+floorplan: $(FLOW)/5_pdn.odb
+place:     $(FLOW)/9_place.odb
+ci-flow:   check-flow check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW)
+
+.PHONY: synth floorplan place ci-flow check-flow check-floorplan congestion picture clean-flow

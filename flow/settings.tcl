@@ -1,0 +1,164 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of damietta_eq by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Paths and run
+# ----------------------------------------------------------------------------
+
+set design        damietta_eq
+set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow_dir      $::env(FLOW_DIR)
+set report_dir    $flow_dir/reports
+set netlist       $::env(FLOW_NETLIST)
+set sdc_file      $::env(FLOW_SDC)
+set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# Views of the flow's platform, which sign-off reads too. Its technology LEF
+# names the vias and pitches that the layout must use. SRAMs that the
+# platform lacks come from the kit.
+set tech_lef      $platform/lef/sg13g2_tech.lef
+set cell_lef      $platform/lef/sg13g2_stdcell.lef
+set slow_libs     [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set sram_sizes    {512x64 256x64 256x16}
+set sram_lefs     {}
+foreach size $sram_sizes {
+    set name RM_IHPSG13_1P_${size}_c2_bm_bist
+    set lef $platform/lef/$name.lef
+    set lib $platform/lib/${name}_slow_1p08V_125C.lib
+    if {![file exists $lef]} { set lef $kit/sg13g2_sram/lef/$name.lef }
+    if {![file exists $lib]} { set lib $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib }
+    lappend sram_lefs $lef
+    lappend slow_libs $lib
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site              CoreSite
+set site_width        0.48
+set row_height        3.78
+set core_utilization  0.56
+set outline_ratio     1.25
+set core_margin_x     11.52
+set core_margin_y     11.34
+
+# Empty sizes are derived from the netlist at the floorplan stage. The outline
+# is written here once the RTL is frozen.
+set core_width        {}
+set core_height       {}
+
+# Scan twins of the mapped flip-flops, also used for the utilization
+set scan_twins {
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_1
+}
+
+# Routing tracks, pitch x and y per layer
+set track_pitches {
+    Metal1     0.48  0.42
+    Metal2     0.48  0.42
+    Metal3     0.48  0.42
+    Metal4     0.48  0.42
+    Metal5     0.48  0.42
+    TopMetal1  2.28  2.28
+}
+set signal_layers     Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set sram_master_pattern  RM_IHPSG13_1P_*
+
+# West column from the south core edge upward, each macro with its
+# orientation and the gap above it. Pin edges face the channels.
+set west_gutter     40.0
+set channel_a       55.0
+set channel_b       55.0
+set channel_c      100.0
+set back_to_back     5.0
+set west_column [list \
+    u_mmem1.u_macro  MX  $channel_c    \
+    u_mmem0.u_macro  R0  $back_to_back \
+    u_smem3.u_macro  MX  $channel_b    \
+    u_smem2.u_macro  R0  $back_to_back \
+    u_smem1.u_macro  MX  $channel_a    \
+    u_smem0.u_macro  R0  0.0           ]
+
+# East pair around the traceback channel at mid-height
+set east_gutter     20.0
+set channel_d       55.0
+set east_pair [list \
+    u_svmem0.u_macro  MX  $channel_d \
+    u_svmem1.u_macro  R0  0.0        ]
+
+set halo_pin_edge   10.0
+set halo_other       5.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_horizontal  Metal3
+set pin_layer_vertical    Metal4
+set pin_corner_keepout    20.0
+
+set west_pins   {smp_*}
+set east_pins   {dec_*}
+set south_pins  {s_axi_* irq clk aclk rst_n aresetn scan_en test_mode scan_in* scan_out*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_net       VDD
+set ground_net      VSS
+set rail_width       0.44
+set m5_sram_width    2.00
+set m5_sram_pitch   20.00
+set m5_sram_offset   4.00
+set tm1_width        4.00
+set tm1_pitch       30.00
+set tm1_offset      10.00
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains        16
+set scan_aclk_chain    15
+set scan_data_pin      SCD
+set scan_enable_pin    SCE
+set reset_ports        {rst_n aresetn}
+
+# ----------------------------------------------------------------------------
+# Register columns
+# ----------------------------------------------------------------------------
+
+set column_list    [file join [file dirname [info script]] register_columns.txt]
+set column_target  0.98
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density  0.62
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Capacity held back per layer. Metal2 crowds with cell pins, and a crowded
+# Metal2 slows detailed routing most.
+set route_adjustments {
+    Metal2  0.65
+    Metal3  0.50
+    Metal4  0.15
+    Metal5  0.15
+}
