@@ -1,0 +1,31 @@
+// ============================================================================
+// reset_sync.sv
+// Reset synchronizer, assertion and release
+// ============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic reset_n,
+  output logic reset_early_n
+);
+
+  logic stage_q;
+  logic sync_q;
+
+  // Both edges of the pin pass through two flops
+  always_ff @(posedge clk) begin
+    stage_q <= reset_in_n;
+    sync_q  <= stage_q;
+  end
+
+  // In test mode the pin drives the domain reset directly, so that the tester
+  // controls every reset during scan shift and capture.
+  assign reset_n       = test_mode ? reset_in_n : sync_q;
+
+  // Port ready flops load this one cycle ahead of reset_n, so that they rise
+  // in the first cycle after the reset ends and fall as it takes effect.
+  assign reset_early_n = test_mode ? reset_in_n : stage_q;
+
+endmodule
