@@ -1,0 +1,98 @@
+{
+  "top": "damietta_eq",
+  "files": [
+    "rtl/eq_pkg.sv",
+    "rtl/rls_schedule_pkg.sv",
+    "rtl/acs.sv",
+    "rtl/axi_regs.sv",
+    "rtl/branch_metric.sv",
+    "rtl/clock_gate.sv",
+    "rtl/damietta_eq.sv",
+    "rtl/eq_sequencer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/rls_datapath.sv",
+    "rtl/rls_engine.sv",
+    "rtl/rls_lane.sv",
+    "rtl/rls_reciprocal.sv",
+    "rtl/sample_writer.sv",
+    "rtl/sram_256x16.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/tap_file.sv",
+    "rtl/traceback.sv",
+    "rtl/training_correlator.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "aclk",
+      "period_ns": 17.02,
+      "target_ns": 17.02
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "damietta_eq_tb",
+    "files": [
+      "model/eq_model_pkg.sv",
+      "tb/eq_channel_pkg.sv",
+      "tb/eq_bench_pkg.sv",
+      "tb/eq_scoreboard_pkg.sv",
+      "tb/eq_stream_pkg.sv",
+      "tb/eq_axi_pkg.sv",
+      "tb/damietta_eq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=antennas",
+      "+test=levels",
+      "+test=control",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=core_crossing",
+      "+test=axi_crossing",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/eq_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slot_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
