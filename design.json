@@ -60,7 +60,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -70,7 +70,9 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=core_crossing",
       "+test=axi_crossing",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=random +seed=5",
+      "+test=random +seed=6 +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },
   "spec": "doc/specification.rst",

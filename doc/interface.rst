@@ -109,22 +109,45 @@ Bits outside a register's fields read 0. Writes honour ``s_axi_wstrb`` byte
 by byte. Carrier ``c`` (0 to 3) has its own pair of registers at
 ``0x010 + 0x10 c``.
 
-==========  =============  ====  ==========  =================================
-Address     Name           Type  Reset       Function
-==========  =============  ====  ==========  =================================
-0x000       ID             RO    0xDA3E0100  Block identifier
-0x004       CTRL           RW    0x00000000  Bit 0 IRQ_EN, interrupt enable
-0x008       STATUS         RO    0x00000000  Bits 3:0 burst queued, one bit a
-                                             carrier. Bit 4 equalizer busy.
-                                             Bits 15:8 bursts completed,
-                                             modulo 256
-0x00C       IRQ_STATUS     W1C   0x00000000  Bit 0 BURST_DONE, set when the
-                                             last word of a burst is taken
-0x010+0x10c LAMBDA_c       RW    0x0000F800  Bits 15:0 forgetting factor
-                                             times 65,536
-0x014+0x10c TSC_c          RW    0x00000000  Bits 25:0 training code, bit t
-                                             for burst symbol 61 + t
-==========  =============  ====  ==========  =================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 8 14 50
+
+   * - Address
+     - Name
+     - Type
+     - Reset
+     - Function
+   * - 0x000
+     - ID
+     - RO
+     - 0xDA3E0100
+     - Block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000000
+     - Bit 0 IRQ_EN, interrupt enable
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x00000000
+     - Bits 3:0 burst queued, one bit a carrier. Bit 4 equalizer busy. Bits 15:8 bursts completed, modulo 256
+   * - 0x00C
+     - IRQ_STATUS
+     - W1C
+     - 0x00000000
+     - Bit 0 BURST_DONE, set when the last word of a burst is taken
+   * - 0x010 + 0x10 c
+     - LAMBDA_c
+     - RW
+     - 0x0000F800
+     - Bits 15:0 forgetting factor times 65,536
+   * - 0x014 + 0x10 c
+     - TSC_c
+     - RW
+     - 0x00000000
+     - Bits 25:0 training code, bit t for burst symbol 61 + t
 
 ``irq`` is 1 while ``IRQ_STATUS[0]`` and ``CTRL[0]`` are both 1.
 

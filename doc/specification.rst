@@ -309,13 +309,28 @@ computes the branch metrics and the ACS step, and yields ``dt(s - 2)``. The
 RLS update that this decision drives runs through the rest of the frame and
 the next one.
 
-Two loops close through the RLS lanes. The tap loop runs from the tentative
-decision to the first branch metric of the same context's next frame, and
-must close within 128 cycles. The matrix loop runs from the decision through
-the write-back of the matrix to the prefetch that reads it for the next
-update, 9 cycles into the context's next frame, so it must close within 137
-cycles. The schedule of each lane count is a static table that the schedule
-generator writes and checks, each matrix read after its write included.
+Two loops close through the RLS lanes. The tap loop runs from the start of
+a context's frame to the first tap read of the same context's next frame,
+and must close within 128 cycles. The matrix loop runs from the start of the
+frame through the write-back of the matrix to the prefetch that reads it for
+the next update, 9 cycles into the context's next frame, so it must close
+within 137 cycles. The schedule of each lane count is a static table that
+the schedule generator writes and checks, each matrix read after its write
+included. The frame events and the closing cycle of each loop are listed
+below for the lane counts, as the generator reports them.
+
+================================  ========  ========  ========
+Event, cycles from frame start    4 lanes   5 lanes   6 lanes
+================================  ========  ========  ========
+Branch metrics read the taps      1 to 20   1 to 20   1 to 20
+Tentative decision                28        28        28
+Tap loop closes (limit 128)       83        83        80
+Matrix loop closes (limit 137)    126       117       119
+================================  ========  ========  ========
+
+With four lanes, lanes 0 and 1 serve antenna 0 and lanes 2 and 3 antenna 1,
+each antenna issuing at most one pass a cycle. The two antennas share one
+reciprocal unit, used in different cycles.
 
 9.2 Burst sequence
 ------------------
@@ -338,16 +353,15 @@ The throughput figures below hold at any lane count from 4 to 6. The step
 figure is the interval between the last decision words of two bursts that
 run back to back, divided by 122.
 
-=========================================  ==========
-Figure                                     Cycles
-=========================================  ==========
-Frame, one symbol step of one context      64
-Symbol step of one context                 128
-Burst, back to back                        7,808
-Timeslot of four bursts, with training,
-load and traceback                         about 31,700
-Limit, 400 us at 117.5 MHz                 47,000
-=========================================  ==========
+=================================================  ============
+Figure                                             Cycles
+=================================================  ============
+Frame, one symbol step of one context              64
+Symbol step of one context                         128
+Burst, back to back                                7,808
+Timeslot of four bursts, training to last word     about 32,100
+Limit, 400 us at 117.5 MHz                         47,000
+=================================================  ============
 
 The timeslot figure counts from the cycle in which the last sample of the
 timeslot's first complete burst is accepted to the cycle in which the last
@@ -417,20 +431,26 @@ release, so that every register of a domain enters and leaves reset on one
 edge of that domain's clock and the other domain sees only timed changes.
 The resets are listed below.
 
-=========  =======  ===============  ========================================
-Reset      Clock    Minimum length   Effect of this reset alone
-=========  =======  ===============  ========================================
-rst_n      clk      8 ``clk`` cycles Clears the core: burst slots, queue,
-                                     contexts, traceback and output. Queued
-                                     and partial bursts and unsent decision
-                                     words are lost. ``smp_ready`` and
-                                     ``dec_valid`` are low during reset.
-aresetn    aclk     4 ``aclk``       Returns every register to its reset
-                    cycles           value and drops any AXI4-Lite transfer
-                                     in progress. ``s_axi_awready``,
-                                     ``s_axi_wready`` and ``s_axi_arready``
-                                     are low during reset.
-=========  =======  ===============  ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 60
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - Clears the core: burst slots, queue, contexts, traceback and output.
+       Queued and partial bursts and unsent decision words are lost.
+       ``smp_ready`` and ``dec_valid`` are low during reset.
+   * - ``aresetn``
+     - ``aclk``
+     - 4 ``aclk`` cycles
+     - Returns every register to its reset value and drops any AXI4-Lite
+       transfer in progress. ``s_axi_awready``, ``s_axi_wready`` and
+       ``s_axi_arready`` are low during reset.
 
 A reset takes effect two cycles of its clock after the pin falls and ends
 two cycles after the pin rises. A burst whose training starts while the
