@@ -138,7 +138,8 @@ module traceback (
   end
 
   // A traced buffer is never written, since a burst only takes a free one
-  assert property (@(posedge clk) !(write_hit[0] && read_hit[0]) && !(write_hit[1] && read_hit[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   !(write_hit[0] && read_hit[0]) && !(write_hit[1] && read_hit[1]));
 
   // --------------------------------------------------------------------------
   // Trace
@@ -299,8 +300,15 @@ module traceback (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free && skid_valid_q) begin
+  // Output register, known from reset on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_data    <= '0;
+      dec_carrier <= '0;
+      dec_half    <= 1'b0;
+      dec_word    <= '0;
+      dec_last_q  <= 1'b0;
+    end else if (output_free && skid_valid_q) begin
       dec_data    <= skid_data_q;
       dec_carrier <= skid_carrier_q;
       dec_half    <= skid_half_q;
@@ -313,6 +321,9 @@ module traceback (
       dec_word    <= {1'b0, push_word};
       dec_last_q  <= push_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (!output_free && push) begin
       skid_data_q    <= push_data;
       skid_carrier_q <= trace_carrier_q;
