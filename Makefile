@@ -8,7 +8,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := place
 
 TOP        := damietta_eq
-THREADS    ?= 4
+THREADS    ?= 8
 FLOW       ?= build/flow
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC   := constraints/func.sdc
@@ -71,7 +71,23 @@ $(eval $(call layout_stage,5_pdn,flow/pdn.tcl,$(FLOW)/4_scan.odb))
 $(eval $(call layout_stage,6_columns,flow/columns.tcl,$(FLOW)/5_pdn.odb,flow/register_columns.txt))
 $(eval $(call layout_stage,7_global_place,flow/global_place.tcl,$(FLOW)/6_columns.odb))
 $(eval $(call layout_stage,8_scan_chains,flow/scan_chains.tcl,$(FLOW)/7_global_place.odb))
-$(eval $(call layout_stage,9_place,flow/place.tcl,$(FLOW)/8_scan_chains.odb))
+$(eval $(call layout_stage,9_place,flow/place.tcl,$(FLOW)/8_scan_chains.odb,flow/buffer_trees.tcl))
+$(eval $(call layout_stage,10_cts,flow/cts.tcl,$(FLOW)/9_place.odb,flow/clock_report.tcl))
+$(eval $(call layout_stage,11_global_route,flow/global_route.tcl,$(FLOW)/10_cts.odb,flow/clock_report.tcl))
+$(eval $(call layout_stage,12_route,flow/route.tcl,$(FLOW)/11_global_route.odb,flow/clock_report.tcl))
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+FINAL := $(FLOW)/final/$(TOP)
+
+$(FINAL).gds: $(FLOW)/12_route.odb scripts/stream_gds.py flow/settings.tcl
+	klayout -zz -r scripts/stream_gds.py -rd settings_file=flow/settings.tcl -rd def_file=$(FINAL).def \
+		-rd gds_file=$@ > $(FLOW)/logs/stream.log 2>&1 || { tail -20 $(FLOW)/logs/stream.log; exit 1; }
+
+$(FLOW)/final/power_sources.toml: $(FLOW)/12_route.odb scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(FINAL).def --out $@
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -93,6 +109,13 @@ picture: $(FLOW)/9_place.odb
 	PICTURE_DEF=$(abspath $(FLOW)/9_place.def) PICTURE_PNG=$(abspath $(FLOW)/place.png) QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
 
+$(FINAL).png: $(FLOW)/12_route.odb flow/picture.tcl
+	PICTURE_DEF=$(abspath $(FINAL).def) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(FLOW)/logs/picture_final.log 2>&1
+
+clocks: $(FLOW)/12_route.odb
+	$(call run_layout,flow/report_clocks.tcl,$(FLOW)/logs/clocks.log)
+
 check-floorplan: $(FLOW)/9_place.odb
 	python3 scripts/check_floorplan.py --flow $(FLOW) --settings flow/settings.tcl --def $(FLOW)/9_place.def
 
@@ -103,9 +126,38 @@ check-floorplan: $(FLOW)/9_place.odb
 synth:     $(NETLIST)
 floorplan: $(FLOW)/5_pdn.odb
 place:     $(FLOW)/9_place.odb
+cts:       $(FLOW)/10_cts.odb
+route:     $(FLOW)/12_route.odb
+gds:       $(FINAL).gds
+finish:    $(FINAL).gds $(FINAL).png $(FLOW)/final/power_sources.toml
 ci-flow:   check-flow check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW)
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan congestion picture clean-flow
+.PHONY: synth floorplan place cts route gds finish clocks ci-flow check-flow check-floorplan congestion picture clean-flow
+
+# ----------------------------------------------------------------------------
+# Verification and sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/damietta_eq.toml
+
+bench:
+	tests/bench/run.sh
+
+unit-tests:
+	tests/unit/run.sh
+	tests/unit_periphery/run.sh
+
+model-tests:
+	tests/model/run.sh
+
+schedule:
+	python3 scripts/gen_rls_schedule.py
+
+ci:
+	scripts/ci.sh
+
+.PHONY: bench unit-tests model-tests schedule ci
+include tests/checks.mk

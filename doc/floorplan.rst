@@ -130,26 +130,33 @@ other.
 The grid is listed below. Signals use Metal2 to Metal5 and the cells'
 Metal1 pins, and TopMetal2 is left to the chip.
 
-==========  ==========  ==========  ==========  ============================
+==========  ==========  ==========  ==========  ==============================
 Layer       Direction   Width (um)  Pitch (um)  Use
-==========  ==========  ==========  ==========  ============================
+==========  ==========  ==========  ==========  ==============================
 Metal1      East        0.44        Rows        Followpin rails
-Metal5      East        2.00        20          Straps over each SRAM
+Metal5      East        1.20        30.24       Straps across the whole core
 TopMetal1   North       4.00        30          Straps and supply pins
-==========  ==========  ==========  ==========  ============================
+==========  ==========  ==========  ==========  ==============================
 
-The rails join the TopMetal1 straps through stacked vias. Over each SRAM the
-Metal5 straps cross the macro's Metal4 supply pins (VDD!, VDDARRAY! and
-VSS!) and join TopMetal1 above them. VDD! covers the 38.8 um band beside the
-pin edge and VDDARRAY! the array, so the Metal5 pitch over the SRAMs is
-20 um, which puts straps of both nets across both bands. VDD! and VDDARRAY!
-are both connected to VDD. The SRAM grid has a halo of 1 um, because its
-5 um halo left the first rail beside three macros without a via.
+The rails join the TopMetal1 straps through stacked vias at every crossing,
+and the Metal5 straps join TopMetal1 where they cross a strap of their own
+net. The Metal5 pitch is eight rows, with the VDD and VSS straps four rows
+apart, and every strap runs midway between two rails. A Metal5 strap that
+covers a rail of the other net blocks that rail's stacked vias along its
+whole length, and a strap wider than about 1.4 um blocks the stacked vias of
+the rails beside it through its spacing. Either leaves rails with no via to
+TopMetal1, and the grid generator then stops with PDN-0179 (unable to repair
+all channels). At 1.2 um the straps leave about 1.1 um to the rail edges.
 
-Horizontal Metal5 straps over the logic area are not drawn. With them,
-the grid generator left rows in the channels and the west gutter without a
-via to TopMetal1 and stopped (PDN-0179). The static drop has not been
-analysed yet.
+Over each SRAM the Metal5 straps cross the macro's Metal4 supply pins, and a
+macro grid adds the vias. VDD! covers the 38.8 um band beside the pin edge
+and VDDARRAY! the array, and both are connected to VDD. With a pitch of
+30.24 um every band is crossed by straps of both nets, and every crossing
+gets its via. The SRAM grid has a halo of 1 um, because its 5 um halo left
+the first rail beside three macros without a via.
+
+The feed points of the supply, where the chip's TopMetal2 straps cross the
+TopMetal1 straps, are given in ``doc/clocks_power.rst``.
 
 6. Scan
 =======
@@ -198,22 +205,32 @@ Database            Script                Work
 6_columns           columns.tcl           Register columns
 7_global_place      global_place.tcl      First global placement
 8_scan_chains       scan_chains.tcl       Scan stitching by location
-9_place             place.tcl             Incremental placement, design repair, legalization
+9_place             place.tcl             Incremental placement, control port trees,
+                                          design and setup repair, legalization
+10_cts              cts.tcl               Clock trees, aclk balance, setup and hold repair
+11_global_route     global_route.tcl      Global routing, antenna diodes, fill cells
+12_route            route.tcl             Detailed routing, final database, DEF, netlist
+                                          and parasitics in ``build/flow/final``
 ==================  ====================  =================================================
 
-``make synth``, ``make floorplan`` and ``make place`` build up to the
-netlist, 5_pdn and 9_place. ``make ci-flow`` also runs ``flow/check.tcl``
-in both modes and ``scripts/check_floorplan.py``, and fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal or
-turned macro, an unconnected supply pin, a pin on the wrong edge, a halo
-with cells in it, a broken or mixed scan chain, or register columns under
-98% at their sites. ``make congestion`` runs a global route on the placed
-design for an overflow estimate, and ``make picture`` draws it. Each stage
-is keyed on the checksums of its inputs, so an unchanged stage is not run
-again in a fresh checkout. The thread count is set by ``THREADS`` (4 by
-default).
+Every stage from 1_floorplan on reads the slow and the fast corner. Setup is
+repaired at the slow corner and hold at both.
 
-The clock tree, routing and the final views follow as stages 10 and on,
-each opening the database before it. Stages after the clock tree set
-``::clock_tree_built`` before they read the SDC, so that the clocks are
-propagated and the port budgets count from the tree's mean arrival.
+``make synth``, ``make floorplan``, ``make place``, ``make cts`` and ``make
+route`` build up to the netlist, 5_pdn, 9_place, 10_cts and 12_route. ``make
+gds`` streams the routed DEF with the cell and SRAM layouts of the kit,
+``make finish`` adds a small picture and the supply feed points, and ``make
+clocks`` checks the clock trees of the routed design. ``make ci-flow`` also
+runs ``flow/check.tcl`` in both modes and ``scripts/check_floorplan.py``,
+and fails on an unconstrained endpoint, a constraint that matches nothing,
+an illegal or turned macro, an unconnected supply pin, a pin on the wrong
+edge, a halo with cells in it, a broken or mixed scan chain, or register
+columns under 98% at their sites. ``make congestion`` runs a global route on
+the placed design for an overflow estimate, and ``make picture`` draws it.
+Each stage is keyed on the checksums of its inputs, so an unchanged stage is
+not run again in a fresh checkout. The thread count is set by ``THREADS``
+(8 by default).
+
+Stages after the clock tree set ``::clock_tree_built`` before they read the
+SDC, so that the clocks are propagated and the port budgets count from the
+tree's mean arrival.

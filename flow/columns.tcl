@@ -1,6 +1,6 @@
 # ============================================================================
 # columns.tcl
-# Bit-ordered register columns from the name list
+# Register columns and SRAM read capture registers
 # ============================================================================
 
 set previous_stage 5_pdn
@@ -146,5 +146,111 @@ puts "register columns: $total_placed of $total_matched bits placed"
 if {$total_placed < $column_target * $total_matched} {
     error "register columns: only $total_placed of $total_matched bits found a site"
 }
+
+# ----------------------------------------------------------------------------
+# Read capture registers
+# ----------------------------------------------------------------------------
+
+# An SRAM read leaves under 1 ns for the wire to its capture register at the
+# slow corner, and the read pins drive at most a few fF. Each capture
+# register is placed in front of its own read pin, in the first two rows
+# outside the pin-edge halo, alternating so that two registers fit in the
+# 11.24 um between pins. The inverters between pin and register are left to
+# the placer.
+proc capture_register {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+        if {[llength $loads] != 1} { return "" }
+        set load   [lindex $loads 0]
+        set inst   [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$load getMTerm] getName] eq "D" && [dict exists $::scan_twins_reverse $master]} {
+            return $inst
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm Y] getNet]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set net [[$inst findITerm X] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set ::scan_twins_reverse {}
+foreach twin [dict values $scan_twins] {
+    dict set ::scan_twins_reverse $twin 1
+}
+
+set pin_halo   [expr {round($halo_pin_edge * $dbu)}]
+set site       [expr {round($site_width * $dbu)}]
+set row_step   [expr {round($row_height * $dbu)}]
+set core_y     [$core yMin]
+set capture_report [open $report_dir/capture_registers.txt w]
+set capture_found  0
+set capture_placed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set first [expr {$core_y + (([$box yMin] - $pin_halo - $core_y) / $row_step - 1) * $row_step}]
+        set step  [expr {-$row_step}]
+    } else {
+        set first [expr {$core_y + (([$box yMax] + $pin_halo - $core_y + $row_step - 1) / $row_step) * $row_step}]
+        set step  $row_step
+    }
+    set found  0
+    set placed 0
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]]} {
+            set pin_box [$iterm getBBox]
+            lappend pins [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $iterm]
+        }
+    }
+    set index 0
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin pin_x iterm
+        set flop [capture_register $iterm]
+        if {$flop eq ""} continue
+        incr found
+        set width  [[$flop getMaster] getWidth]
+        set height [[$flop getMaster] getHeight]
+        set cell_x [expr {$pin_x - $width / 2}]
+        set cell_x [expr {[$core xMin] + (($cell_x - [$core xMin]) / $site) * $site}]
+        set done 0
+        foreach offset [list [expr {$index % 2}] [expr {1 - $index % 2}] 2 3] {
+            set cell_y [expr {$first + $offset * $step}]
+            set box_try [list $cell_x $cell_y [expr {$cell_x + $width}] [expr {$cell_y + $height}]]
+            set row_found ""
+            if {[dict exists $rows $cell_y]} {
+                foreach row [dict get $rows $cell_y] {
+                    set row_box [$row getBBox]
+                    if {$cell_x >= [$row_box xMin] && $cell_x + $width <= [$row_box xMax]} { set row_found $row }
+                }
+            }
+            if {$row_found eq "" || [overlaps $box_try $blocked] || [overlaps $box_try $taken]} continue
+            $flop setOrient [$row_found getOrient]
+            $flop setLocation $cell_x $cell_y
+            $flop setPlacementStatus FIRM
+            lappend taken $box_try
+            incr placed
+            set done 1
+            break
+        }
+        incr index
+    }
+    puts $capture_report [format "%-22s %4d capture registers %4d placed" [$inst getName] $found $placed]
+    incr capture_found  $found
+    incr capture_placed $placed
+}
+puts $capture_report [format "%-22s %4d capture registers %4d placed" total $capture_found $capture_placed]
+close $capture_report
+puts "capture registers: $capture_placed of $capture_found placed at their read pins"
 
 source [file join [file dirname [info script]] save.tcl]

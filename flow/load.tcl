@@ -8,8 +8,13 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 file mkdir $report_dir
 
+# Setup is repaired at the slow corner and hold at both.
+define_corners slow fast
 foreach lib $slow_libs {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
 }
 read_db $flow_dir/$previous_stage.odb
 
@@ -19,3 +24,6 @@ read_db $flow_dir/$previous_stage.odb
 set ::scan_ports_free 1
 read_sdc $sdc_file
 source $platform/setRC.tcl
+foreach {layer ohms} $via_resistances {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}

@@ -24,27 +24,33 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # Core grid
 # ----------------------------------------------------------------------------
 
-# TopMetal1 carries the block's supply pins. TopMetal2 stays with the chip.
-# The rails join TopMetal1 by stacked vias. Horizontal Metal5 straps in the
-# core left rows between them without a via to TopMetal1 (PDN-0179), so
-# Metal5 straps stand only over the SRAMs.
+# TopMetal1 carries the block's supply pins and TopMetal2 stays with the
+# chip. The rails join TopMetal1 by stacked vias at every crossing.
+#
+# Each Metal5 strap runs midway between two rails. A strap that covers a rail
+# of the other net, or one wider than about 1.4 um between rails, blocks the
+# stacked vias of the rails beside it, which are then left without a via to
+# TopMetal1 and stop the grid generator (PDN-0179).
+set m5_offset [expr {($row_height - $m5_width) / 2.0}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe  -grid core -layer Metal1    -width $rail_width -followpins
+add_pdn_stripe  -grid core -layer Metal5    -width $m5_width   -pitch $m5_pitch  -offset $m5_offset
 add_pdn_stripe  -grid core -layer TopMetal1 -width $tm1_width  -pitch $tm1_pitch -offset $tm1_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
-# SRAM grid
+# SRAM supply pins
 # ----------------------------------------------------------------------------
 
-# The SRAM supply pins run north and south on Metal4, VDD! in the band
-# beside the pin edge and VDDARRAY! over the array. The Metal5 pitch here is
-# finer than the core's so that straps of both nets cross both bands.
+# The SRAM supply pins run north and south on Metal4, VDD! in the 38.8 um
+# band beside the pin edge and VDDARRAY! over the array. The core's Metal5
+# straps cross both bands with straps of both nets, so the macro grid only
+# adds the vias.
 define_pdn_grid -name sram -macro -cells $sram_master_pattern -voltage_domains CORE -halo 1.0
-add_pdn_stripe  -grid sram -layer Metal5 -width $m5_sram_width -pitch $m5_sram_pitch -offset $m5_sram_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-pdngen
+pdngen -failed_via_report $report_dir/pdn_failed_vias.rpt
 
 source [file join [file dirname [info script]] save.tcl]

@@ -12,8 +12,11 @@ foreach lef $sram_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply straps hide the cells, so only the special nets' pins show.
-save_image -width 1200 \
+# The supply straps and the signal wires hide the cells, so only the cells,
+# the macros and the clock wires show.
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
     $::env(PICTURE_PNG)

@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Placement after stitching, with design repair and reports
+# Placement after stitching, with repair and reports
 # ============================================================================
 
 set previous_stage 8_scan_chains
@@ -8,10 +8,44 @@ set stage          9_place
 source [file join [file dirname [info script]] load.tcl]
 
 set_routing_layers -signal $signal_layers
-global_placement -timing_driven -density $place_density -incremental -keep_resize_below_overflow 0
+global_placement -timing_driven -routability_driven -density $place_density -incremental -keep_resize_below_overflow 0
 
+# ----------------------------------------------------------------------------
+# Control port trees
+# ----------------------------------------------------------------------------
+
+# The design repair strings a port's loads into a chain of buffers, and
+# leaves a port under case analysis (test_mode) unbuffered, so both control
+# ports get a tree of their own first.
+source [file join [file dirname [info script]] buffer_trees.tcl]
+set tree_report [open $report_dir/buffer_trees.txt w]
+foreach port $tree_ports {
+    lassign [build_buffer_tree $port $tree_buffer $tree_fanout] loads levels buffers
+    puts $tree_report [format "%-12s %6d loads %2d levels %5d buffers" $port $loads $levels $buffers]
+}
+close $tree_report
+
+# Every port that switches gets a buffer of its own beside its pin. The port
+# buffering takes a port under case analysis for a constant, so that one
+# gets its buffer by hand.
+buffer_ports -inputs -outputs
+foreach port $case_ports {
+    insert_buffer -buffer_cell $tree_buffer -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_input -net_name ${port}_buffered
+}
+
+# ----------------------------------------------------------------------------
+# Design and setup repair
+# ----------------------------------------------------------------------------
+
+# Setup repair starts from a legal placement. New cells that it leaves
+# overlapping are moved by the legalizer alone, and a cell on a critical
+# path that moves 200 um costs more than the repair gained.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement
 
@@ -20,8 +54,8 @@ check_placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 > $report_dir/place_setup.rpt
-report_checks -path_delay min -group_path_count 10 > $report_dir/place_hold.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} > $report_dir/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
 
 # Cells by unit, named by the first level of the instance name. Cells that
@@ -51,9 +85,12 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu2}]
 
 set report [open $report_dir/place.txt w]
-puts $report [format "%-26s %12.3f ns"  "setup wns"    [sta::worst_slack -max]]
-puts $report [format "%-26s %12.3f ns"  "setup tns"    [sta::total_negative_slack -max]]
-puts $report [format "%-26s %12.3f ns"  "hold wns"     [sta::worst_slack -min]]
+foreach corner {slow fast} {
+    set scene [sta::find_corner $corner]
+    puts $report [format "%-26s %12.3f ns" "setup wns $corner" [expr {1e9 * [sta::worst_slack_scene $scene max]}]]
+    puts $report [format "%-26s %12.3f ns" "setup tns $corner" [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+    puts $report [format "%-26s %12.3f ns" "hold wns $corner"  [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+}
 puts $report [format "%-26s %12d"       "cells"        [tcl::mathop::+ {*}[dict values $counts]]]
 puts $report [format "%-26s %12.1f um2" "cell area"    $cell_area]
 puts $report [format "%-26s %12.4f"     "utilization"  [expr {$cell_area / ($core_area - $macro_area)}]]

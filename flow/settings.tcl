@@ -22,16 +22,42 @@ set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS
 set tech_lef      $platform/lef/sg13g2_tech.lef
 set cell_lef      $platform/lef/sg13g2_stdcell.lef
 set slow_libs     [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs     [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set sram_sizes    {512x64 256x64 256x16}
 set sram_lefs     {}
+set sram_gds      {}
 foreach size $sram_sizes {
     set name RM_IHPSG13_1P_${size}_c2_bm_bist
-    set lef $platform/lef/$name.lef
-    set lib $platform/lib/${name}_slow_1p08V_125C.lib
-    if {![file exists $lef]} { set lef $kit/sg13g2_sram/lef/$name.lef }
-    if {![file exists $lib]} { set lib $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib }
+    set lef  $platform/lef/$name.lef
+    set slow $platform/lib/${name}_slow_1p08V_125C.lib
+    set fast $platform/lib/${name}_fast_1p32V_m55C.lib
+    if {![file exists $lef]}  { set lef  $kit/sg13g2_sram/lef/$name.lef }
+    if {![file exists $slow]} { set slow $kit/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib }
+    if {![file exists $fast]} { set fast $kit/sg13g2_sram/lib/${name}_fast_1p32V_m55C.lib }
     lappend sram_lefs $lef
-    lappend slow_libs $lib
+    lappend sram_gds  $kit/sg13g2_sram/gds/$name.gds
+    lappend slow_libs $slow
+    lappend fast_libs $fast
+}
+set cell_gds      $platform/gds/sg13g2_stdcell.gds
+set layer_map     $platform/sg13g2.map
+
+# Resistance of one via cut in ohms, the kit's values. The platform's RC
+# script gives a tenth of these, and sign-off times with the kit's.
+set via_resistances {
+    Via1     20.0
+    Via2     20.0
+    Via3     20.0
+    Via4     20.0
+    TopVia1   4.0
+    TopVia2   2.2
+}
+
+# Capacitance of the extracted wires at each corner, against the rules'
+# nominal values, as sign-off scales it
+set capacitance_spread {
+    slow  1.12
+    fast  0.88
 }
 
 # ----------------------------------------------------------------------------
@@ -120,9 +146,8 @@ set south_pins  {s_axi_* irq clk aclk rst_n aresetn scan_en test_mode scan_in* s
 set power_net       VDD
 set ground_net      VSS
 set rail_width       0.44
-set m5_sram_width    2.00
-set m5_sram_pitch   20.00
-set m5_sram_offset   4.00
+set m5_width         1.20
+set m5_pitch        30.24
 set tm1_width        4.00
 set tm1_pitch       30.00
 set tm1_offset      10.00
@@ -150,9 +175,41 @@ set column_target  0.98
 
 set place_density  0.62
 
+# A small gate at the slow corner that drives more than about 400 um of wire
+# breaks the Liberty slew limit on extracted wires, so longer wires are cut
+# by repeaters.
+set max_wire_length 400
+
+# Ports whose nets get a buffer tree of their own, and its cell
+set tree_ports     {scan_en test_mode}
+set tree_buffer    sg13g2_buf_4
+set tree_fanout    8
+
+# Ports under case analysis in the flow, which get their port buffer by hand
+set case_ports     {test_mode}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Liberty limits every clock net to a fanout of 8, the leaves included.
+set cts_cluster_size      8
+set cts_cluster_diameter 60.0
+set cts_max_skew          0.15
+set aclk_balance_limit    0.10
+set hold_margin           0.10
+
+# Hold uncertainty on the SRAM clock pins during hold repair only, the
+# constraints' 0.05 ns and 0.10 ns more
+set sram_hold_uncertainty 0.15
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
+
+# Margins of the design repair on global routes, in percent of each limit
+set route_cap_margin   20
+set route_slew_margin  20
 
 # Capacity held back per layer. Metal2 crowds with cell pins, and a crowded
 # Metal2 slows detailed routing most.
@@ -162,3 +219,13 @@ set route_adjustments {
     Metal4  0.15
     Metal5  0.15
 }
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# Decap cells break rule M1.b of the kit's deck, so the rows are filled with
+# plain fill cells only.
+set antenna_cell     sg13g2_antennanp
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_margin   10

@@ -1,0 +1,99 @@
+..
+   ===========================================================================
+   clocks_power.rst
+   Damietta-EQ clock trees and supply feed points
+   ===========================================================================
+
+======================================
+Damietta-EQ clock trees and supply
+======================================
+
+1. Clock trees
+==============
+
+Each clock enters on its own pin on the south edge and drives one buffer
+tree. The ``clk`` tree reaches every register of the core, the clock gates
+and the clock pins of all eight SRAMs, which are sinks of the tree like any
+register and get no latency of their own. The ``aclk`` tree reaches the
+registers of the AXI4-Lite block. Every net of both trees drives at most 8
+loads, since the kit's Liberty limits the fanout of every net, clock nets
+included. The leaf clusters hold at most 8 sinks within 60 um, and the tree
+builder keeps the skew under 150 ps so that it spends no skew on data paths
+and the port registers stay at the mean arrival.
+
+The ``aclk`` tree is much smaller than the ``clk`` tree and comes out about
+1 ns earlier. Because the two clocks are timed as synchronous, delay cells
+are put at the root of the ``aclk`` tree, one at a time, until its mean
+insertion delay is within 50 ps of that of ``clk``. The integration notes
+ask for the two trees to be within 100 ps.
+
+The trees of the routed layout are listed below, timed on extracted wires at
+the slow and the fast corner with the derates of the constraints.
+
+=========  ======  ======  ========  ========  ========  ========  ========
+Clock      Sinks   Levels  Buffers   Min (ns)  Mean (ns) Max (ns)  Skew (ns)
+=========  ======  ======  ========  ========  ========  ========  ========
+clk        7,276   10      2,146     1.469     1.577     1.688     0.219
+aclk       264     6       50        1.582     1.590     1.601     0.018
+=========  ======  ======  ========  ========  ========  ========  ========
+
+The mean insertion delay of ``aclk`` is 13 ps later than that of ``clk``.
+
+The registers that take or drive the ports of each interface are listed
+below with their spread about the mean arrival of their clock. Sign-off
+holds them within the larger of 2% of the period and 300 ps.
+
+==========  ======  =========  ========  ========  ================
+Interface   Clock   Registers  Min (ns)  Max (ns)  Off mean (ns)
+==========  ======  =========  ========  ========  ================
+Sample      clk     151        1.524     1.654     0.077
+Decision    clk     79         1.480     1.566     0.097
+Control     aclk    91         1.585     1.594     0.005
+==========  ======  =========  ========  ========  ================
+
+``flow/clock_report.tcl`` measures these figures, and ``make clocks`` fails
+when a clock net drives more than 8 loads, when the two trees differ by more
+than 100 ps, or when a port register lies more than 300 ps off its mean.
+
+2. Control port trees
+=====================
+
+``scan_en`` drives 7,540 loads, the scan enables of the scan cells and the
+clock gates. It gets a tree of ``sg13g2_buf_4`` of fanout 8 (4 levels, 1,078
+buffers) after scan stitching, built by splitting the loads in two along
+their wider spread until each group fits one buffer. ``test_mode`` drives 5 loads and
+needs no tree. Both ports are static in every mode, so their trees are not
+balanced.
+
+3. Hold margins
+===============
+
+Hold is repaired after the clock tree and again on the global routes, at
+both corners, with a margin of 0.1 ns. The SRAM data and address inputs need
+up to 1.4 ns of hold at the slow corner and lose part of their margin on
+routed wires, so during these repairs the SRAM clock pins carry 0.1 ns more
+hold uncertainty than the constraints give. The routed layout meets hold by
+0.194 ns at the slow corner and 0.053 ns at the fast corner.
+
+4. Supply feed points
+=====================
+
+The block is fed from the chip's TopMetal2 straps, which run east to west
+with one VDD and one VSS strap in each 150 um, and join the block's
+TopMetal1 straps at every crossing. Their place on the chip is not known
+yet, so the VDD straps are taken at 37.5 um and the VSS straps at 112.5 um
+into each 150 um, counted from the block's south edge. Each crossing with a
+TopMetal1 strap of the same net is a feed point of static IR-drop analysis.
+
+The feed points of the routed layout are listed below.
+
+=======  ===============  ==================  ===========
+Net      TopMetal1 straps  TopMetal2 straps    Feed points
+=======  ===============  ==================  ===========
+VDD      57               9                   513
+VSS      58               9                   514
+=======  ===============  ==================  ===========
+
+``scripts/power_sources.py`` reads the TopMetal1 straps from the routed DEF
+and writes the ``[power]`` entries of the sign-off configuration to
+``build/flow/final/power_sources.toml`` (``make finish``).

@@ -1,0 +1,59 @@
+# ============================================================================
+# route.tcl
+# Detailed routing, antenna check and final database
+# ============================================================================
+
+set ::clock_tree_built 1
+set previous_stage 11_global_route
+set stage          12_route
+source [file join [file dirname [info script]] load.tcl]
+
+set_routing_layers -signal $signal_layers
+set route_start [clock seconds]
+detailed_route \
+    -output_drc  $report_dir/route_drc.rpt \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer    Metal5 \
+    -verbose 1
+puts "route: detailed routing took [expr {[clock seconds] - $route_start}] s"
+
+check_antennas -report_file $report_dir/route_antennas.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# The database and DEF are written before any extraction, which drops the
+# router's patches.
+source [file join [file dirname [info script]] save.tcl]
+file mkdir $flow_dir/final
+write_db  $flow_dir/final/$design.odb
+write_def $flow_dir/final/$design.def
+write_verilog $flow_dir/final/$design.v
+
+# The extraction takes the kit's via resistances, and each corner's copy of
+# the parasitics scales the capacitance as sign-off does.
+foreach {layer ohms} $via_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $flow_dir/final/$design.spef
+
+set handle [open $flow_dir/final/$design.spef]
+set nominal [read $handle]
+close $handle
+foreach {corner factor} $capacitance_spread {
+    set handle [open $flow_dir/final/${design}_$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $factor PF"]
+    close $handle
+    read_spef -corner $corner $flow_dir/final/${design}_$corner.spef
+}
+unset nominal
+source [file join [file dirname [info script]] clock_report.tcl]
+write_timing_summary $report_dir/route.txt
+write_clock_report   $report_dir/clocks_route.txt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $report_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} > $report_dir/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_electrical.rpt
