@@ -3,7 +3,7 @@
 # Sign-off configuration of the damietta_eq block
 # ============================================================================
 
-include = "signoff/damietta_eq.limits.toml"
+include = ["signoff/damietta_eq.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
