@@ -45,9 +45,10 @@ proc build_buffer_tree {port master fanout} {
         set next {}
         set index 0
         foreach group [split_loads $loads $fanout] {
-            set name "${port}_tree_${level}_${index}"
-            set driver [odb::dbInst_create $block $cell $name]
-            set branch [odb::dbNet_create $block $name]
+            # Buffer and net take different names, since a Verilog module
+            # can't hold an instance and a net of one name.
+            set driver [odb::dbInst_create $block $cell "${port}_buffer_${level}_${index}"]
+            set branch [odb::dbNet_create $block "${port}_tree_${level}_${index}"]
             set x 0
             set y 0
             foreach load $group {

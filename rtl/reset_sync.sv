@@ -21,11 +21,23 @@ module reset_sync (
   end
 
   // In test mode the pin drives the domain reset directly, so that the tester
-  // controls every reset during scan shift and capture.
-  assign reset_n       = test_mode ? reset_in_n : sync_q;
+  // controls every reset during scan shift and capture. The bypass is a kit
+  // multiplexer so that synthesis can't merge the pin into the synchronized
+  // reset, which would leave a timed path from the raw pin in functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (sync_q),
+    .A1 (reset_in_n),
+    .S  (test_mode),
+    .X  (reset_n)
+  );
 
   // Port ready flops load this one cycle ahead of reset_n, so that they rise
   // in the first cycle after the reset ends and fall as it takes effect.
-  assign reset_early_n = test_mode ? reset_in_n : stage_q;
+  sg13g2_mux2_1 u_early_bypass (
+    .A0 (stage_q),
+    .A1 (reset_in_n),
+    .S  (test_mode),
+    .X  (reset_early_n)
+  );
 
 endmodule
