@@ -26,6 +26,9 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
+# The layout stages source a hook of this folder where one stands for them.
+export FLOW_HOOKS := $(abspath $(TOOLS_DIR)/hooks)
+
 # $(call run_layout,SCRIPT,LOG), with the flow's variables in the environment
 run_layout = mkdir -p $(dir $(2)) && $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
