@@ -28,16 +28,16 @@ insertion delay is within 50 ps of that of ``clk``. The integration notes
 ask for the two trees to be within 100 ps.
 
 The trees of the routed layout are listed below, timed on extracted wires at
-the slow and the fast corner with the derates of the constraints.
+the slow corner with the derates of the constraints.
 
 =========  ======  ======  ========  ========  ========  ========  ========
 Clock      Sinks   Levels  Buffers   Min (ns)  Mean (ns) Max (ns)  Skew (ns)
 =========  ======  ======  ========  ========  ========  ========  ========
-clk        7,276   10      2,146     1.469     1.577     1.688     0.219
-aclk       264     6       50        1.582     1.590     1.601     0.018
+clk        7,276   12      2,338     1.495     1.615     1.741     0.246
+aclk       264     6       51        1.613     1.621     1.631     0.017
 =========  ======  ======  ========  ========  ========  ========  ========
 
-The mean insertion delay of ``aclk`` is 13 ps later than that of ``clk``.
+The mean insertion delay of ``aclk`` is 5 ps later than that of ``clk``.
 
 The registers that take or drive the ports of each interface are listed
 below with their spread about the mean arrival of their clock. Sign-off
@@ -46,9 +46,9 @@ holds them within the larger of 2% of the period and 300 ps.
 ==========  ======  =========  ========  ========  ================
 Interface   Clock   Registers  Min (ns)  Max (ns)  Off mean (ns)
 ==========  ======  =========  ========  ========  ================
-Sample      clk     151        1.524     1.654     0.077
-Decision    clk     79         1.480     1.566     0.097
-Control     aclk    91         1.585     1.594     0.005
+Sample      clk     151        1.551     1.712     0.096
+Decision    clk     79         1.587     1.666     0.051
+Control     aclk    91         1.614     1.631     0.010
 ==========  ======  =========  ========  ========  ================
 
 ``flow/clock_report.tcl`` measures these figures, and ``make clocks`` fails
@@ -73,7 +73,7 @@ both corners, with a margin of 0.1 ns. The SRAM data and address inputs need
 up to 1.4 ns of hold at the slow corner and lose part of their margin on
 routed wires, so during these repairs the SRAM clock pins carry 0.1 ns more
 hold uncertainty than the constraints give. The routed layout meets hold by
-0.194 ns at the slow corner and 0.053 ns at the fast corner.
+0.300 ns at the slow corner and 0.070 ns at the fast corner.
 
 4. Supply feed points
 =====================

@@ -209,12 +209,18 @@ Database            Script                Work
                                           design and setup repair, legalization
 10_cts              cts.tcl               Clock trees, aclk balance, setup and hold repair
 11_global_route     global_route.tcl      Global routing, antenna diodes, fill cells
-12_route            route.tcl             Detailed routing, final database, DEF, netlist
-                                          and parasitics in ``build/flow/final``
+12_route            route.tcl             Detailed routing, repair on extracted wires,
+                                          final database, DEF, netlist and parasitics
+                                          in ``build/flow/final``
 ==================  ====================  =================================================
 
 Every stage from 1_floorplan on reads the slow and the fast corner. Setup is
-repaired at the slow corner and hold at both.
+repaired at the slow corner and hold at both. Estimates and extraction take
+the kit's via resistances (20 ohm a cut from Via1 to Via4), and the routed
+design is timed with the capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one, as sign-off reads it. The repair on extracted wires
+runs where the layout tool has one (``tools/``), with 0.35 ns of setup
+margin, since the tool extracts at the nominal capacitance.
 
 ``make synth``, ``make floorplan``, ``make place``, ``make cts`` and ``make
 route`` build up to the netlist, 5_pdn, 9_place, 10_cts and 12_route. ``make

@@ -17,6 +17,23 @@ detailed_route \
     -verbose 1
 puts "route: detailed routing took [expr {[clock seconds] - $route_start}] s"
 
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# The kit's via resistances go into the database before any extraction. The
+# repair needs free sites, so the fill goes first and comes back after it.
+foreach {layer ohms} $via_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set repair_hook [file join [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : ""}] route_repair.tcl]
+if {[file exists $repair_hook]} {
+    remove_fillers
+    source $repair_hook
+    filler_placement $fill_cells
+    check_placement
+}
+
 check_antennas -report_file $report_dir/route_antennas.rpt
 global_connect
 
@@ -32,11 +49,8 @@ write_db  $flow_dir/final/$design.odb
 write_def $flow_dir/final/$design.def
 write_verilog $flow_dir/final/$design.v
 
-# The extraction takes the kit's via resistances, and each corner's copy of
-# the parasitics scales the capacitance as sign-off does.
-foreach {layer ohms} $via_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+# Each corner's copy of the parasitics scales the capacitance as sign-off
+# does.
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
 write_spef $flow_dir/final/$design.spef

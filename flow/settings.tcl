@@ -211,6 +211,11 @@ set sram_hold_uncertainty 0.15
 set route_cap_margin   20
 set route_slew_margin  20
 
+# Repair on extracted wires, where the layout tool has one
+set route_repair_rounds        3
+set route_repair_setup_margin  0.35
+set route_repair_hold_margin   0.05
+
 # Capacity held back per layer. Metal2 crowds with cell pins, and a crowded
 # Metal2 slows detailed routing most.
 set route_adjustments {

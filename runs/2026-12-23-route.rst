@@ -15,7 +15,7 @@ This run took the netlist of run 2026-12-23-place-timing (the top level that
 joins the loop units outside the repository) from the floorplan to a routed
 database, its GDS and the supply feed points, with eight threads. Four
 layouts were routed, each after a fix to the one before. The last one is
-summarized here and took about 5 minutes from the floorplan to the GDS.
+summarized here and took about 7 minutes from the floorplan to the GDS.
 
 ==============================  ===========
 Stage                           Wall time
@@ -25,7 +25,7 @@ Columns and global placement    40 s
 Scan stitching and placement    44 s
 Clock trees and repair          76 s
 Global routing and repair       60 s
-Detailed routing and files      55 s
+Detailed routing and repair     about 4 min
 GDS stream                      18 s
 ==============================  ===========
 
@@ -71,45 +71,66 @@ gates of the correlator that drove about 1.1 mm. A wire-length limit of
 the repair on global routes added 1,744 buffers and lost 1.1 ns
 (``u_sequencer.new_burst_q`` to ``frame_sample``), so that repair has none.
 
-4. Results
+4. Extraction as sign-off reads it
+==================================
+
+The sign-off run on the fourth layout failed setup by 0.42 ns
+(``u_correlator.carrier_q`` to ``sample_q_q``) and slew on two correlator
+nets, where the flow's own extraction had read +0.29 ns. Sign-off takes the
+kit's via resistance (20 ohm a cut from Via1 to Via4, a tenth of that in
+the platform's RC script) and scales the extracted capacitance by 1.12 at
+the slow corner and 0.88 at the fast one. The flow now does the same in its
+estimates and on its extraction, and the route stage runs the layout tool's
+repair on extracted wires (three rounds, 0.35 ns of setup margin, since
+that repair extracts at the nominal capacitance). A margin of 0.15 ns left
+-0.13 ns.
+
+5. Results
 ==========
 
 The figures of the first and the last layout are listed below. Timing is
-the layout tool's, on its own extraction, at both corners.
+the flow's, on its extraction scaled as in sign-off, at both corners, and
+the sign-off column is the run ``signoff run ... --only
+slack,electrical,clocks`` on the last layout.
 
-==============================  ================  ================
-Figure                          First layout      Last layout
-==============================  ================  ================
-Placed cells                    56,168            56,330
-Cell area                       not recorded      934,124 um2
-Utilization                     not recorded      0.621
-Setup WNS, slow corner          -0.446 ns         +0.219 ns
-Setup TNS, slow corner          -3.09 ns          0
-Setup WNS, fast corner          +3.160 ns         +2.945 ns
-Hold WNS, slow corner           -0.071 ns         +0.300 ns
-Hold WNS, fast corner           -0.122 ns         +0.054 ns
+==============================  ================  ================  ================
+Figure                          First layout      Last layout       Sign-off, last
+==============================  ================  ================  ================
+Placed cells                    56,168            55,981
+Cell area                       not recorded      929,022 um2
+Utilization                     not recorded      0.617
+Setup WNS, slow corner          -0.446 ns         -0.124 ns         -0.002 ns
+Setup TNS, slow corner          -3.09 ns          -0.18 ns          1 endpoint
+Setup WNS, fast corner          +3.160 ns         +2.879 ns         +2.878 ns
+Hold WNS, slow corner           -0.071 ns         +0.300 ns         +0.299 ns
+Hold WNS, fast corner           -0.122 ns         +0.070 ns         +0.071 ns
 Router violations               0                 0
 Antenna violations              0                 0
-clk insertion, mean             1.826 ns          1.714 ns
-clk skew                        0.473 ns          0.285 ns
-aclk insertion, mean            1.880 ns          1.771 ns
-clk mean - aclk mean            -0.054 ns         -0.057 ns
-==============================  ================  ================
+clk insertion, mean             1.826 ns          1.615 ns          1.533 ns
+clk skew                        0.473 ns          0.246 ns          0.227 ns
+aclk insertion, mean            1.880 ns          1.621 ns          1.536 ns
+clk mean - aclk mean            -0.054 ns         -0.005 ns         -0.003 ns
+Port register skew                                0.097 ns          0.104 ns
+Electrical (sign-off)                                               19 of 19 passed
+Clocks (sign-off)                                                   16 of 16 passed
+==============================  ================  ================  ================
 
-The worst setup paths of the last layout are listed below.
+The one path that misses is listed below, from the flow's report. The
+correlator's read request reaches the enables of the sample writer's input
+registers, which stand at the west pins, across the die.
 
 ::
 
-   0.22 clk u_rls.control_q[0][11]$_SDFF_PP0_ u_rls.g_antenna[0].u_datapath.gamma_q[28]$_DFF_P_
-   0.28 clk u_rls.g_antenna[0].u_datapath.g_lane[0].u_lane.b_operand_q[13]$_DFF_P_ ...product_q[28]$_DFF_P_
-   0.28 clk u_sequencer.new_burst_q$_DFFE_PN0P_ u_sequencer.frame_sample[34]$_DFFE_PP_
-   0.29 clk u_correlator.carrier_q[1]$_DFF_P_ u_correlator.sample_q_q[13]$_DFFE_PP_
+   0.94    3.02 v max_length84438/X (sg13g2_buf_1)
+   0.85    8.88 ^ u_sample_writer._2360_/X (sg13g2_buf_1)
+           9.53 ^ u_sample_writer.input_carrier_q[0]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+  -0.12   slack (VIOLATED)
 
 The tightest hold paths are the status bits from ``clk`` into ``aclk``
-(0.054 ns at the fast corner, with the 0.15 ns of hold uncertainty between
+(0.07 ns at the fast corner, with the 0.15 ns of hold uncertainty between
 the clocks).
 
-5. Global routing
+6. Global routing
 =================
 
 With the capacity held back per layer (0.65, 0.50, 0.15 and 0.15 on Metal2
@@ -141,7 +162,7 @@ The detailed router closed every layout with no violation in 5 iterations,
 in under a minute. Routing was therefore started with this overflow, which
 is against the capacity held back and not against the tracks.
 
-6. Not checked
+7. Not checked
 ==============
 
 The GDS was streamed and holds the kit's SRAM layouts, but DRC and LVS were
