@@ -100,4 +100,7 @@ foreach unit [lsort [dict keys $counts]] {
 }
 close $report
 
+# The buffer trees are made by odb calls, which leave their supply pins open
+global_connect
+
 source [file join [file dirname [info script]] save.tcl]
