@@ -17,6 +17,7 @@ measured, with the run that measured it. The figures come from commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Trial placement, slow corner | WNS no worse than -0.43 ns | WNS +0.140 ns, TNS 0, 54,100 cells, 59.4% of the free core | flow, placement stage |
 | Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | -0.388 ns on 236 endpoints | signoff-second |
 | Control clock `aclk` | 17.02 ns | met | signoff-second |
 | Hold, slow and fast corners | >= 0 | +0.080 ns | signoff-second |
