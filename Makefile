@@ -159,5 +159,10 @@ schedule:
 ci:
 	scripts/ci.sh
 
-.PHONY: bench unit-tests model-tests schedule ci
+# The whole sign-off of a rebuilt layout, then the project's own checks
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) check-floorplan equiv reset-sim scan-sim
+
+.PHONY: bench unit-tests model-tests schedule ci signoff
 include tests/checks.mk

@@ -11,18 +11,20 @@ Damietta-EQ chip integration notes
 1. Views
 ========
 
-The macro is delivered as the views below, all built by ``make handoff``
-from one routed database.
+The macro is delivered as the views below. ``make finish`` builds the GDS,
+the routed database, its netlist and the parasitics in ``build/flow/final``
+from one routed database. The abstract and the timing views are not built
+yet.
 
 ===================  =====================================================
 View                 Use
 ===================  =====================================================
 GDS                  Layout, with the SRAM layouts merged
-LEF                  Abstract for the chip's placement and routing
-Liberty              Timing views at the slow, typical and fast corners
 Netlist              Routed gate-level netlist with scan
-SPEF                 Parasitics of the routed block at each corner
+SPEF                 Parasitics of the routed block, slow and fast corners
 SDC                  Constraints of the ``func`` and ``shift`` modes
+LEF                  Abstract for the chip's placement (not yet built)
+Liberty              Timing views at three corners (not yet built)
 ===================  =====================================================
 
 2. Clocks and resets

@@ -47,7 +47,8 @@ routed design. The items still open stand in `signoff/pending`:
 - sign-off's RTL comparison cannot read the RTL, whose unpacked-array
   indexes leave memory cells;
 - the placed size is 56,816 cells against the planned 31,000;
-- no whole run has been recorded in `runs/signoff.csv` yet.
+- no whole run has been recorded in `runs/signoff.csv` yet;
+- the hand-off abstract (LEF) and timing views (Liberty) are not built yet.
 
 The RTL is not frozen, so the outline is still derived from the netlist at
 the floorplan stage. The project's own checks (equivalence in two steps,
