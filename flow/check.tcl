@@ -1,6 +1,6 @@
 # ============================================================================
 # check.tcl
-# Placed-design checks of constraints, macros and supplies
+# Placed-design checks of constraints, port paths, macros and supplies
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -54,6 +54,50 @@ set text [string trim [read $handle]]
 close $handle
 if {$text ne ""} {
     lappend faults "check_setup in $mode reports:\n$text"
+}
+
+# ----------------------------------------------------------------------------
+# Paths from inputs to outputs
+# ----------------------------------------------------------------------------
+
+# Every input lands in a register and every output leaves one, so the timer
+# must find no path between ports, constrained or not. Each output is asked
+# alone, because the timer leaves out unconstrained paths from a report that
+# holds a constrained one. An answer with neither a path nor the timer's
+# empty answer is a fault too.
+set port_file $report_dir/port_paths_$mode.txt
+close [open $port_file w]
+set inputs [all_inputs -no_clocks]
+foreach output [all_outputs] {
+    set handle [open $port_file a]
+    puts $handle "== [get_full_name $output]"
+    close $handle
+    report_checks -from $inputs -to $output -unconstrained >> $port_file
+}
+set handle [open $port_file]
+set answers {}
+foreach line [split [read $handle] \n] {
+    if {[regexp {^== (.*)$} $line -> output]} {
+        dict set answers $output none
+    } elseif {[string match "Startpoint:*" $line]} {
+        dict set answers $output path
+    } elseif {$line eq "No paths found." && [dict get $answers $output] eq "none"} {
+        dict set answers $output clear
+    }
+}
+close $handle
+set reached {}
+foreach output [all_outputs] {
+    set name [get_full_name $output]
+    set answer [expr {[dict exists $answers $name] ? [dict get $answers $name] : "none"}]
+    if {$answer eq "path"} {
+        lappend reached $name
+    } elseif {$answer ne "clear"} {
+        lappend faults "no answer for output $name in [file tail $port_file]"
+    }
+}
+if {[llength $reached]} {
+    lappend faults "paths from inputs reach [llength $reached] outputs in $mode: [join [lrange $reached 0 4] {, }]"
 }
 
 # ----------------------------------------------------------------------------

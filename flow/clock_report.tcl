@@ -105,6 +105,11 @@ proc write_clock_report {file_name} {
     set means {}
     foreach clock {clk aclk} {
         set values [dict values [clock_arrivals $clock]]
+        if {![llength $values]} {
+            puts $report [format "%-8s %7d" $clock 0]
+            lappend faults "$clock reaches no register clock pin"
+            continue
+        }
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         dict set means $clock $mean
         set low  [tcl::mathfunc::min {*}$values]
@@ -116,24 +121,27 @@ proc write_clock_report {file_name} {
             lappend faults "$clock tree drives $fanout loads from $net"
         }
     }
-    set balance [expr {[dict get $means clk] - [dict get $means aclk]}]
-    puts $report [format "\n%-26s %9.3f ns" "clk mean - aclk mean" $balance]
-    if {abs($balance) > [dict get $clock_limits tree_balance]} {
-        lappend faults [format "clk and aclk trees differ by %.3f ns" $balance]
+    if {[dict size $means] == 2} {
+        set balance [expr {[dict get $means clk] - [dict get $means aclk]}]
+        puts $report [format "\n%-26s %9.3f ns" "clk mean - aclk mean" $balance]
+        if {abs($balance) > [dict get $clock_limits tree_balance]} {
+            lappend faults [format "clk and aclk trees differ by %.3f ns" $balance]
+        }
     }
 
     puts $report [format "\n%-10s %-6s %9s %9s %9s %9s" interface clock registers "min ns" "max ns" "off mean"]
     foreach {name clock patterns} $port_interfaces {
-        set mean [dict get $means $clock]
         set values {}
         foreach pin [port_register_clock_pins $patterns] {
             set arrival [get_property $pin arrival_max_rise]
             if {$arrival ne ""} { lappend values $arrival }
         }
-        if {![llength $values]} {
-            puts $report [format "%-10s %-6s %9d" $name $clock 0]
+        if {![llength $values] || ![dict exists $means $clock]} {
+            puts $report [format "%-10s %-6s %9d" $name $clock [llength $values]]
+            lappend faults "$name port registers have no $clock arrival"
             continue
         }
+        set mean [dict get $means $clock]
         set low  [tcl::mathfunc::min {*}$values]
         set high [tcl::mathfunc::max {*}$values]
         set off  [expr {max($high - $mean, $mean - $low)}]

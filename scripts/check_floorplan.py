@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_floorplan.py
-# Floorplan and scan targets of the placed design
+# Floorplan, scan and register-column targets of the layout
 # ============================================================================
 
 import argparse
@@ -17,6 +17,8 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = ["Metal1", "Metal5", "TopMetal1"]
 TURNED = {"W", "E", "FW", "FE"}
 PIN_EDGE_SOUTH = {"N", "FN"}
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+              "MY": "FN", "MYR90": "FW", "MX": "FS", "MXR90": "FE"}
 TOLERANCE_RATIO = 0.01
 TOLERANCE_UTILIZATION = 0.01
 
@@ -306,28 +308,59 @@ def check_scan(result, design, outputs, settings):
     result.check(visited == scan_cells, "scan cells in chains %d of %d" % (len(visited), len(scan_cells)))
 
 
-def check_columns(result, design, sites_file, settings):
-    if not os.path.exists(sites_file):
-        result.check(False, "register column sites %s missing" % sites_file)
+def read_column_summary(path):
+    expected = {}
+    total = None
+    for line in open(path):
+        match = re.match(r"(\S+)\s+(\d+) matched\s+(\d+) placed$", line.strip())
+        if not match:
+            raise ValueError("unparsed line in %s: %s" % (path, line.strip()))
+        if match.group(1) == "total":
+            total = int(match.group(2))
+        else:
+            expected[match.group(1)] = int(match.group(2))
+    if total is None or total != sum(expected.values()):
+        raise ValueError("%s has no total of its patterns" % path)
+    return expected
+
+
+def check_columns(result, design, label, reports, settings):
+    sites_file = os.path.join(reports, "register_columns.tsv")
+    summary_file = os.path.join(reports, "register_columns.txt")
+    for path in (sites_file, summary_file):
+        if not os.path.exists(path):
+            result.check(False, "register columns in %s: %s missing" % (label, path))
+            return
+    try:
+        expected = read_column_summary(summary_file)
+    except ValueError as error:
+        result.check(False, "register columns in %s: %s" % (label, error))
         return
+
+    # The columns stage counts flip-flops of either scan twin that each
+    # pattern matches, and so does this check.
+    flops = set(settings["scan_twins"].split())
+    matched = sum(1 for pattern in expected for name, component in design["components"].items()
+                  if component[0] in flops and fnmatch.fnmatchcase(name, pattern))
+
     dbu = design["dbu"]
-    wanted = at_site = 0
+    at_site = 0
     for line in open(sites_file):
         if line.startswith("#"):
             continue
         name, pattern, x, y, orient = line.rstrip("\n").split("\t")
-        wanted += 1
         component = design["components"].get(name)
-        if component and component[1] == round(float(x) * dbu) and component[2] == round(float(y) * dbu):
+        if component and component[1:] == (round(float(x) * dbu), round(float(y) * dbu), DEF_ORIENT[orient]):
             at_site += 1
-    summary_file = os.path.join(os.path.dirname(sites_file), "register_columns.txt")
-    matched = wanted
-    for line in open(summary_file):
-        if line.startswith("total"):
-            matched = int(line.split()[1])
+
+    wanted = sum(expected.values())
     target = float(settings["column_target"])
-    result.check(matched > 0 and at_site >= target * matched,
-                 "register columns %d matched, %d at their sites (%.1f%%)" % (matched, at_site, 100.0 * at_site / max(matched, 1)))
+    result.check(wanted > 0 and matched >= target * wanted,
+                 "register columns in %s: %d of %d bits matched (%.2f%%)"
+                 % (label, matched, wanted, 100.0 * matched / max(wanted, 1)))
+    result.check(wanted > 0 and at_site >= target * wanted,
+                 "register columns in %s: %d of %d bits at their sites (%.2f%%)"
+                 % (label, at_site, wanted, 100.0 * at_site / max(wanted, 1)))
 
 
 # ----------------------------------------------------------------------------
@@ -339,6 +372,7 @@ def main():
     parser.add_argument("--flow", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--routed", help="routed DEF whose register columns are checked too")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -354,7 +388,9 @@ def main():
     check_pins(result, design, settings)
     check_layers(result, design, settings)
     check_scan(result, design, outputs, settings)
-    check_columns(result, design, os.path.join(reports, "register_columns.tsv"), settings)
+    check_columns(result, design, "placed DEF", reports, settings)
+    if arguments.routed:
+        check_columns(result, read_def(arguments.routed), "routed DEF", reports, settings)
 
     os.makedirs(reports, exist_ok=True)
     with open(os.path.join(reports, "check_floorplan.txt"), "w") as handle:
