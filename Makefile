@@ -75,6 +75,7 @@ $(eval $(call layout_stage,9_place,flow/place.tcl,$(FLOW)/8_scan_chains.odb,flow
 $(eval $(call layout_stage,10_cts,flow/cts.tcl,$(FLOW)/9_place.odb,flow/clock_report.tcl))
 $(eval $(call layout_stage,11_global_route,flow/global_route.tcl,$(FLOW)/10_cts.odb,flow/clock_report.tcl))
 $(eval $(call layout_stage,12_route,flow/route.tcl,$(FLOW)/11_global_route.odb,flow/clock_report.tcl $(wildcard tools/hooks/*.tcl)))
+$(eval $(call layout_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,flow/clock_report.tcl))
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -82,12 +83,27 @@ $(eval $(call layout_stage,12_route,flow/route.tcl,$(FLOW)/11_global_route.odb,f
 
 FINAL := $(FLOW)/final/$(TOP)
 
-$(FINAL).gds: $(FLOW)/12_route.odb scripts/stream_gds.py flow/settings.tcl
+$(FINAL).gds: $(FLOW)/13_eco.odb scripts/stream_gds.py flow/settings.tcl
 	klayout -zz -r scripts/stream_gds.py -rd settings_file=flow/settings.tcl -rd def_file=$(FINAL).def \
 		-rd gds_file=$@ > $(FLOW)/logs/stream.log 2>&1 || { tail -20 $(FLOW)/logs/stream.log; exit 1; }
 
-$(FLOW)/final/power_sources.toml: $(FLOW)/12_route.odb scripts/power_sources.py
+$(FLOW)/final/power_sources.toml: $(FLOW)/13_eco.odb scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(FINAL).def --out $@
+
+# Abstract and timing views, one session each
+VIEW_CORNERS := slow typ fast
+VIEW_THREADS := 4
+VIEWS        := $(FINAL).lef $(VIEW_CORNERS:%=$(FINAL)_%.lib) $(FINAL)_func.sdc $(FINAL)_shift.sdc
+
+$(FINAL).lef: $(FLOW)/13_eco.odb flow/views.tcl
+	export VIEW=abstract FLOW_THREADS=$(VIEW_THREADS) && $(call run_layout,flow/views.tcl,$(FLOW)/logs/views_abstract.log)
+
+$(FINAL)_%.lib: $(FLOW)/13_eco.odb flow/views.tcl
+	export VIEW=$* FLOW_THREADS=$(VIEW_THREADS) && $(call run_layout,flow/views.tcl,$(FLOW)/logs/views_$*.log)
+
+$(FINAL)_%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -109,15 +125,29 @@ picture: $(FLOW)/9_place.odb
 	PICTURE_DEF=$(abspath $(FLOW)/9_place.def) PICTURE_PNG=$(abspath $(FLOW)/place.png) QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
 
-$(FINAL).png: $(FLOW)/12_route.odb flow/picture.tcl
+$(FINAL).png: $(FLOW)/13_eco.odb flow/picture.tcl
 	PICTURE_DEF=$(abspath $(FINAL).def) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > $(FLOW)/logs/picture_final.log 2>&1
 
-clocks: $(FLOW)/12_route.odb
+clocks: $(FLOW)/13_eco.odb
 	$(call run_layout,flow/report_clocks.tcl,$(FLOW)/logs/clocks.log)
 
 check-floorplan: $(FLOW)/9_place.odb
 	python3 scripts/check_floorplan.py --flow $(FLOW) --settings flow/settings.tcl --def $(FLOW)/9_place.def
+
+check-routed: $(FLOW)/13_eco.odb
+	python3 scripts/check_floorplan.py --flow $(FLOW) --settings flow/settings.tcl --def $(FLOW)/9_place.def \
+		--routed $(FINAL).def
+
+# The layout holds far more cells than the specification's size, so this
+# check fails until the design shrinks. Sign-off runs on past it.
+SIZE_LIMIT := 31000
+
+placed-size: $(FLOW)/13_eco.odb
+	python3 scripts/check_size.py --settings flow/settings.tcl --limit $(SIZE_LIMIT) --report $(FLOW)/reports/placed_size.txt \
+		--placed $(FLOW)/9_place.def --routed $(FINAL).def
+
+.PHONY: check-routed placed-size
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -128,14 +158,16 @@ floorplan: $(FLOW)/5_pdn.odb
 place:     $(FLOW)/9_place.odb
 cts:       $(FLOW)/10_cts.odb
 route:     $(FLOW)/12_route.odb
+eco:       $(FLOW)/13_eco.odb
 gds:       $(FINAL).gds
 finish:    $(FINAL).gds $(FINAL).png $(FLOW)/final/power_sources.toml
+views:     $(VIEWS)
 ci-flow:   check-flow check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW)
 
-.PHONY: synth floorplan place cts route gds finish clocks ci-flow check-flow check-floorplan congestion picture clean-flow
+.PHONY: synth floorplan place cts route eco gds finish views clocks ci-flow check-flow check-floorplan congestion picture clean-flow
 
 # ----------------------------------------------------------------------------
 # Verification and sign-off
@@ -159,10 +191,16 @@ schedule:
 ci:
 	scripts/ci.sh
 
-# The whole sign-off of a rebuilt layout, then the project's own checks
+# The whole sign-off of a rebuilt layout, then the project's own checks.
+# Each check runs even when sign-off or an earlier check fails, and the
+# target fails at the end if any of them did.
+PROJECT_CHECKS := check-flow check-routed placed-size clocks equiv reset-sim scan-sim
+
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) check-floorplan equiv reset-sim scan-sim
+	failed=; \
+	signoff run $(SIGNOFF_CONFIG) || failed=" signoff"; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 .PHONY: bench unit-tests model-tests schedule ci signoff
 include tests/checks.mk

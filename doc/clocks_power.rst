@@ -27,6 +27,13 @@ are put at the root of the ``aclk`` tree, one at a time, until its mean
 insertion delay is within 50 ps of that of ``clk``. The integration notes
 ask for the two trees to be within 100 ps.
 
+The tree builder times the trees on placement estimates. On extracted wires
+the ``clk`` tree comes out 0.1 to 0.16 ns later than that, most of it in the
+long leaf nets into the macro channels, while the ``aclk`` tree barely
+moves. The ECO stage on the routed design therefore measures both trees on
+extracted wires again and adds delay cells at the ``aclk`` pin until the
+means are within 50 ps, before its setup and hold repair.
+
 The trees of the routed layout are listed below, timed on extracted wires at
 the slow corner with the derates of the constraints.
 

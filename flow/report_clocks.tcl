@@ -4,12 +4,12 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-set previous_stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "12_route"}]
+set previous_stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "13_eco"}]
 source [file join [file dirname [info script]] load.tcl]
 
 # The routed design is timed on its own extraction, an earlier stage on
 # estimates with the clocks propagated.
-if {$previous_stage eq "12_route"} {
+if {$previous_stage eq "13_eco"} {
     foreach corner {slow fast} {
         read_spef -corner $corner $flow_dir/final/${design}_$corner.spef
     }

@@ -41,28 +41,25 @@ global_connect
 # Results
 # ----------------------------------------------------------------------------
 
-# The database and DEF are written before any extraction, which drops the
-# router's patches.
+# The database is written before any extraction, which drops the router's
+# patches. The final views come from the ECO stage that follows.
 source [file join [file dirname [info script]] save.tcl]
-file mkdir $flow_dir/final
-write_db  $flow_dir/final/$design.odb
-write_def $flow_dir/final/$design.def
-write_verilog $flow_dir/final/$design.v
 
 # Each corner's copy of the parasitics scales the capacitance as sign-off
 # does.
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
-write_spef $flow_dir/final/$design.spef
+file mkdir $flow_dir/route
+write_spef $flow_dir/route/$design.spef
 
-set handle [open $flow_dir/final/$design.spef]
+set handle [open $flow_dir/route/$design.spef]
 set nominal [read $handle]
 close $handle
 foreach {corner factor} $capacitance_spread {
-    set handle [open $flow_dir/final/${design}_$corner.spef w]
+    set handle [open $flow_dir/route/${design}_$corner.spef w]
     puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $factor PF"]
     close $handle
-    read_spef -corner $corner $flow_dir/final/${design}_$corner.spef
+    read_spef -corner $corner $flow_dir/route/${design}_$corner.spef
 }
 unset nominal
 source [file join [file dirname [info script]] clock_report.tcl]

@@ -234,3 +234,12 @@ set route_adjustments {
 set antenna_cell     sg13g2_antennanp
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_margin   10
+
+# ----------------------------------------------------------------------------
+# ECO on the routed design
+# ----------------------------------------------------------------------------
+
+# The stage times sign-off's extraction, so it repairs to zero setup slack
+# and keeps the hold margin of the routed repair.
+set eco_setup_margin  0.0
+set eco_hold_margin   0.05

@@ -47,8 +47,7 @@ routed design. The items still open stand in `signoff/pending`:
 - sign-off's RTL comparison cannot read the RTL, whose unpacked-array
   indexes leave memory cells;
 - the placed size is 56,816 cells against the planned 31,000;
-- no whole run has been recorded in `runs/signoff.csv` yet;
-- the hand-off abstract (LEF) and timing views (Liberty) are not built yet.
+- no whole run has been recorded in `runs/signoff.csv` yet.
 
 The RTL is not frozen, so the outline is still derived from the netlist at
 the floorplan stage. The project's own checks (equivalence in two steps,
@@ -69,7 +68,8 @@ placement with the floorplan and constraint checks, proves the placed netlist
 equal to the RTL and runs early sign-off on the placed design. `make signoff`
 rebuilds the layout to GDS and runs the whole sign-off and the project's own
 checks. Other targets are `make bench`, `make unit-tests`, `make model-tests`,
-`make place`, `make route` and `make gds`.
+`make place`, `make route`, `make gds` and `make views`, which writes
+the abstract, timing views and constraints for chip integration.
 
 The project needs the `signoff` command, which is the sign-off of this
 design: only a `SIGNOFF PASS` from it is signed off. Synthesis, layout,
