@@ -25,14 +25,22 @@ module branch_metric (
   // Cycle 0 loads the sample, cycles 1 to 5 subtract the taps and cycles 6
   // to 20 walk the hypotheses 0 to 15 in Gray order.
   logic [4:0] cycle_q;
+  logic [4:0] cycle_next;
+
+  always_comb begin
+    if (frame_start)
+      cycle_next = 5'd1;
+    else if (cycle_q != '0)
+      cycle_next = cycle_q + 5'd1;
+    else
+      cycle_next = '0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       cycle_q <= '0;
-    else if (frame_start)
-      cycle_q <= 5'd1;
-    else if (cycle_q != '0)
-      cycle_q <= cycle_q + 5'd1;
+    else
+      cycle_q <= cycle_next;
   end
 
   assign metric_valid = (cycle_q == 5'(METRIC_CYCLE));
@@ -41,29 +49,41 @@ module branch_metric (
     return 4'(m ^ (m >> 1));
   endfunction
 
-  // Tap stepped in this cycle, whether it is doubled and whether the error
-  // of hypothesis j (bit 4 clear) adds it
-  logic [2:0] tap_select;
-  logic       tap_double;
-  logic       tap_add;
-
-  always_comb begin
-    tap_select = 3'd7;
-    tap_double = 1'b0;
-    tap_add    = 1'b0;
+  // Tap stepped in a cycle, whether it is doubled and whether the error of
+  // hypothesis j (bit 4 clear) adds it
+  function automatic logic [6:0] tap_step(input logic [4:0] cycle);
+    logic [4:0] select;
+    logic       double;
+    logic       add;
+    select = '0;
+    double = 1'b0;
+    add    = 1'b0;
     for (int k = 0; k < 5; k++) begin
-      if (cycle_q == 5'(k + 1))
-        tap_select = 3'(k);
+      if (cycle == 5'(k + 1))
+        select = 5'(1 << k);
     end
     for (int m = 1; m < 16; m++) begin
-      if (cycle_q == 5'(m + 5)) begin
+      if (cycle == 5'(m + 5)) begin
         for (int k = 3; k >= 0; k--)
-          if (((m >> k) & 1) == 1 && (m & ((1 << k) - 1)) == 0)
-            tap_select = 3'(k);
-        tap_double = 1'b1;
-        tap_add    = gray(m)[tap_select[1:0]];
+          if (((m >> k) & 1) == 1 && (m & ((1 << k) - 1)) == 0) begin
+            select = 5'(1 << k);
+            add    = gray(m)[k];
+          end
+        double = 1'b1;
       end
     end
+    return {add, double, select};
+  endfunction
+
+  // The step is decoded from the next cycle count and registered, one copy
+  // for each error component, so that the tap selects leave registers.
+  logic [3:0][4:0] tap_select_q;
+  logic [3:0]      tap_double_q;
+  logic [3:0]      tap_add_q;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      {tap_add_q[c], tap_double_q[c], tap_select_q[c]} <= tap_step(cycle_next);
   end
 
   // ==========================================================================
@@ -77,37 +97,33 @@ module branch_metric (
 
   assign half_lsb = (frame_shift == 4'd0) ? '0 : ERROR_WIDTH'(1) <<< (frame_shift - 4'd1);
 
+  // The frame start selects the sample at the error registers, so that the
+  // wide frame_start net stays off the adders.
   for (genvar c = 0; c < 4; c++) begin : g_component
 
     logic signed [17:0]            tap;
     logic signed [ERROR_WIDTH-1:0] operand;
-    logic signed [ERROR_WIDTH-1:0] base [2];
+    logic signed [ERROR_WIDTH-1:0] start;
     logic                          negate [2];
 
     always_comb begin
       tap = '0;
       for (int k = 0; k < 5; k++)
-        if (tap_select == 3'(k))
-          tap = active_taps[c / 2][2 * k + c % 2];
+        tap = tap | (active_taps[c / 2][2 * k + c % 2] & {18{tap_select_q[c][k]}});
     end
 
-    always_comb begin
-      if (frame_start)
-        operand = ERROR_WIDTH'($signed(frame_sample[16 * c +: 16])) <<< 2;
-      else if (tap_double)
-        operand = ERROR_WIDTH'(tap) <<< 1;
-      else
-        operand = ERROR_WIDTH'(tap);
-    end
-
-    assign negate[0] = !frame_start && !tap_add;
-    assign negate[1] = !frame_start && tap_add;
+    assign operand   = tap_double_q[c] ? ERROR_WIDTH'(tap) <<< 1 : ERROR_WIDTH'(tap);
+    assign start     = half_lsb + (ERROR_WIDTH'($signed(frame_sample[16 * c +: 16])) <<< 2);
+    assign negate[0] = !tap_add_q[c];
+    assign negate[1] = tap_add_q[c];
 
     for (genvar sign = 0; sign < 2; sign++) begin : g_sign
-      assign base[sign] = frame_start ? half_lsb : error_q[c][sign];
-
       always_ff @(posedge clk) begin
-        error_q[c][sign] <= base[sign] + (operand ^ {ERROR_WIDTH{negate[sign]}}) + ERROR_WIDTH'(negate[sign]);
+        if (frame_start)
+          error_q[c][sign] <= start;
+        else
+          error_q[c][sign] <= error_q[c][sign] + (operand ^ {ERROR_WIDTH{negate[sign]}}) +
+                              ERROR_WIDTH'(negate[sign]);
       end
     end
 

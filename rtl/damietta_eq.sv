@@ -130,6 +130,8 @@ module damietta_eq #(
 
   // Frames and loads
   logic             frame_start;
+  logic             frame_start_metric;
+  logic             frame_start_acs;
   logic             frame_half;
   logic [5:0]       frame_step;
   logic [63:0]      frame_sample;
@@ -343,6 +345,8 @@ module damietta_eq #(
     .release_carrier    (release_carrier),
     .release_slot       (release_slot),
     .frame_start        (frame_start),
+    .frame_start_metric (frame_start_metric),
+    .frame_start_acs    (frame_start_acs),
     .frame_half         (frame_half),
     .frame_step         (frame_step),
     .frame_sample       (frame_sample),
@@ -391,7 +395,7 @@ module damietta_eq #(
   branch_metric u_branch_metric (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .frame_start  (frame_start),
+    .frame_start  (frame_start_metric),
     .frame_sample (frame_sample),
     .frame_shift  (frame_shift),
     .active_taps  (active_taps),
@@ -402,7 +406,7 @@ module damietta_eq #(
   acs u_acs (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .frame_start    (frame_start),
+    .frame_start    (frame_start_acs),
     .frame_half     (frame_half),
     .frame_step     (frame_step),
     .frame_known    (frame_known),

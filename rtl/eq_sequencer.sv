@@ -40,8 +40,12 @@ module eq_sequencer (
   output logic [1:0]       release_carrier,
   output logic             release_slot,
 
-  // Loop units
+  // Loop units. The frame start comes in three copies of one value, for
+  // the RLS engine, the branch metrics and the ACS, each a register of its
+  // own to split the fanout.
   output logic             frame_start,
+  output logic             frame_start_metric,
+  output logic             frame_start_acs,
   output logic             frame_half,
   output logic [5:0]       frame_step,
   output logic [63:0]      frame_sample,
@@ -156,6 +160,7 @@ module eq_sequencer (
   logic [5:0]  known_a_q;
   logic [5:0]  known_b_q;
   logic [63:0] lag_stage_q;
+  logic        frame_load_q;
 
   logic        last_frame;
   logic        next_exists;
@@ -184,20 +189,44 @@ module eq_sequencer (
   assign launch = run_available && survivor_free && !new_burst_q &&
                   (!active_q || ((cycle_q == LOAD_CYCLE - 6'd1) && last_frame));
 
+  // The next frame and its carrier hold still from cycle 16 of a frame on,
+  // so the sample selects and the load of the frame registers are taken a
+  // cycle ahead. The selects come in one copy for each sample register.
+  logic [1:0][3:0] sample_select_q;
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 2; copy++)
+      sample_select_q[copy] <= 4'(1) << upcoming_carrier;
+  end
+
+  function automatic logic [63:0] select_sample(input logic [3:0][63:0] data, input logic [3:0] select);
+    logic [63:0] sample;
+    sample = '0;
+    for (int carrier = 0; carrier < 4; carrier++)
+      sample = sample | (data[carrier] & {64{select[carrier]}});
+    return sample;
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q       <= 1'b0;
-      cycle_q        <= 6'd0;
-      in_frame_q     <= 1'b0;
-      new_burst_q    <= 1'b0;
-      load_start     <= 1'b0;
-      frame_start    <= 1'b0;
-      seq_read_valid <= 1'b0;
-      release_valid  <= 1'b0;
+      active_q           <= 1'b0;
+      cycle_q            <= 6'd0;
+      in_frame_q         <= 1'b0;
+      new_burst_q        <= 1'b0;
+      load_start         <= 1'b0;
+      frame_start        <= 1'b0;
+      frame_start_metric <= 1'b0;
+      frame_start_acs    <= 1'b0;
+      frame_load_q       <= 1'b0;
+      seq_read_valid     <= 1'b0;
+      release_valid      <= 1'b0;
     end else begin
-      load_start    <= launch;
-      frame_start   <= 1'b0;
-      release_valid <= 1'b0;
+      load_start         <= launch;
+      frame_start        <= 1'b0;
+      frame_start_metric <= 1'b0;
+      frame_start_acs    <= 1'b0;
+      frame_load_q       <= active_q && (cycle_q == 6'd62) && next_exists;
+      release_valid      <= 1'b0;
 
       if (!active_q) begin
         if (launch) begin
@@ -223,9 +252,11 @@ module eq_sequencer (
 
       if (active_q && (cycle_q == 6'd63)) begin
         if (next_exists) begin
-          frame_start <= 1'b1;
-          in_frame_q  <= 1'b1;
-          new_burst_q <= 1'b0;
+          frame_start        <= 1'b1;
+          frame_start_metric <= 1'b1;
+          frame_start_acs    <= 1'b1;
+          in_frame_q         <= 1'b1;
+          new_burst_q        <= 1'b0;
         end else begin
           active_q   <= 1'b0;
           in_frame_q <= 1'b0;
@@ -252,15 +283,15 @@ module eq_sequencer (
       release_slot    <= upcoming_slot;
     end
     if (cycle_q == 6'd62) begin
-      lag_stage_q <= sample_data[upcoming_carrier];
+      lag_stage_q <= select_sample(sample_data, sample_select_q[0]);
     end
 
-    if (active_q && (cycle_q == 6'd63) && next_exists) begin
+    if (frame_load_q) begin
       frame_half       <= upcoming_half;
       frame_step       <= upcoming_step;
       frame_carrier    <= upcoming_carrier;
       frame_slot       <= upcoming_slot;
-      frame_sample     <= sample_data[upcoming_carrier];
+      frame_sample     <= select_sample(sample_data, sample_select_q[1]);
       frame_sample_lag <= lag_stage_q;
       if (new_burst_q) begin
         frame_shift  <= next_record[3:0];

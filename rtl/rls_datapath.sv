@@ -10,6 +10,7 @@ module rls_datapath #(
   input  logic                      rst_n,
   input  logic                      scan_enable,
   input  rls_schedule_pkg::rls_step_t control,
+  input  rls_schedule_pkg::rls_step_t control_next,
 
   // Update inputs
   input  logic [4:0]                regressor,
@@ -43,11 +44,16 @@ module rls_datapath #(
   // Matrix entries for pi
   // ==========================================================================
 
-  // Registers that load on an enable sit behind clock gates, one per group
-  logic signed [23:0] entry_q [15];
+  // Registers that load on an enable sit behind clock gates, one per group.
+  // Each group keeps its register in its own block, since a register array
+  // written from several clocks does not map to flip-flops in every tool.
+  logic signed [23:0] entry [15];
 
   for (genvar word = 0; word < 8; word++) begin : g_entry
-    logic entry_clk;
+    localparam int WIDTH = (word < 7) ? 48 : 24;
+
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_q;
 
     clock_gate u_clock_gate (
       .clk         (clk),
@@ -57,9 +63,13 @@ module rls_datapath #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q[2 * word] <= capture[23:0];
-      if (word < 7)
-        entry_q[2 * word + 1] <= capture[47:24];
+      entry_q <= capture[WIDTH-1:0];
+    end
+
+    assign entry[2 * word] = entry_q[23:0];
+
+    if (word < 7) begin : g_high
+      assign entry[2 * word + 1] = entry_q[47:24];
     end
   end
 
@@ -72,28 +82,60 @@ module rls_datapath #(
   endfunction
 
   // ==========================================================================
+  // Selects of pi, gamma and eps
+  // ==========================================================================
+
+  // The terms of the next pi row and the selects of gamma and eps are
+  // taken from the next cycle's control word and registered, so that no
+  // decode or wide select sits in front of the sums. The schedule loads the
+  // matrix entries two cycles ahead of their pi row for this.
+  logic [4:0][23:0] row_term_q;
+  logic [4:0]       gamma_row_q;
+  logic             gamma_first_q;
+  logic [9:0]       eps_tap_q;
+  logic [4:0]       eps_row_q;
+  logic [3:0]       eps_base_q;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 5; j++) begin
+      row_term_q[j] <= '0;
+      for (int i = 0; i < 5; i++)
+        if (control_next.pi_index == 3'(i))
+          row_term_q[j] <= entry[entry_index(i, j)];
+    end
+    for (int i = 0; i < 5; i++) begin
+      gamma_row_q[i] <= control_next.gamma_index == 3'(i);
+      eps_row_q[i]   <= control_next.eps_index == 3'(i);
+      for (int component = 0; component < 2; component++)
+        eps_tap_q[2 * i + component] <= control_next.eps_index == 3'(i) &&
+                                        control_next.eps_component == 1'(component);
+    end
+    gamma_first_q <= control_next.gamma_index == 3'd0;
+    for (int component = 0; component < 2; component++) begin
+      eps_base_q[component]     <= control_next.eps_index == 3'd0 && control_next.eps_component == 1'(component);
+      eps_base_q[2 + component] <= control_next.eps_index != 3'd0 && control_next.eps_component == 1'(component);
+    end
+  end
+
+  // ==========================================================================
   // pi and gamma
   // ==========================================================================
 
-  logic signed [23:0] row_term [5];
   logic signed [26:0] row_sum;
-  logic signed [23:0] pi_q     [5];
-  logic signed [23:0] pi_old_q [3:4];
+  logic signed [23:0] pi     [5];
+  logic signed [23:0] pi_old [3:4];
 
+  // A negative term enters inverted, and its missing one is added back with
+  // the count of negative terms.
   always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      row_term[j] = '0;
-      for (int i = 0; i < 5; i++)
-        if (control.pi_index == 3'(i))
-          row_term[j] = entry_q[entry_index(i, j)];
-    end
-    row_sum = '0;
+    row_sum = 27'(regressor[0]) + 27'(regressor[1]) + 27'(regressor[2]) + 27'(regressor[3]) + 27'(regressor[4]);
     for (int j = 0; j < 5; j++)
-      row_sum = regressor[j] ? row_sum - 27'(row_term[j]) : row_sum + 27'(row_term[j]);
+      row_sum = row_sum + 27'($signed(row_term_q[j] ^ {24{regressor[j]}}));
   end
 
   for (genvar i = 0; i < 5; i++) begin : g_pi
-    logic pi_clk;
+    logic               pi_clk;
+    logic signed [23:0] pi_q;
 
     clock_gate u_clock_gate (
       .clk         (clk),
@@ -103,15 +145,21 @@ module rls_datapath #(
     );
 
     always_ff @(posedge pi_clk) begin
-      pi_q[i] <= saturate24(32'(row_sum));
+      pi_q <= saturate24(32'(row_sum));
     end
+
+    assign pi[i] = pi_q;
 
     // Rows 3 and 4 come last, so only their matrix products run on past
     // the next update's pi
     if (i >= 3) begin : g_old
+      logic signed [23:0] pi_old_q;
+
       always_ff @(posedge pi_clk) begin
-        pi_old_q[i] <= pi_q[i];
+        pi_old_q <= pi_q;
       end
+
+      assign pi_old[i] = pi_old_q;
     end
   end
 
@@ -121,17 +169,15 @@ module rls_datapath #(
   logic signed [28:0] gamma_q;
 
   always_comb begin
-    gamma_term = pi_q[0];
-    gamma_sign = regressor[0];
-    for (int i = 1; i < 5; i++) begin
-      if (control.gamma_index == 3'(i)) begin
-        gamma_term = pi_q[i];
-        gamma_sign = regressor[i];
-      end
+    gamma_term = '0;
+    gamma_sign = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      gamma_term = gamma_term | (pi[i] & {24{gamma_row_q[i]}});
+      gamma_sign = gamma_sign | (regressor[i] & gamma_row_q[i]);
     end
   end
 
-  assign gamma_base = (control.gamma_index == 3'd0) ? 29'({lambda, 4'b0000}) : gamma_q;
+  assign gamma_base = gamma_first_q ? 29'({lambda, 4'b0000}) : gamma_q;
 
   logic gamma_clk;
 
@@ -151,25 +197,27 @@ module rls_datapath #(
   // ==========================================================================
 
   // One tap a cycle into the error of one component, starting from the sample
-  logic signed [20:0] eps_q     [2];
+  logic signed [20:0] eps [2];
   logic signed [20:0] error_base;
   logic signed [17:0] error_tap;
+  logic               error_sign;
   logic signed [20:0] error_sum;
 
   always_comb begin
-    if (control.eps_index == 3'd0)
-      error_base = control.eps_component ? 21'(sample_q) <<< 2 : 21'(sample_i) <<< 2;
-    else
-      error_base = control.eps_component ? eps_q[1] : eps_q[0];
-    error_tap = $signed(taps[control.eps_component]);
-    for (int i = 1; i < 5; i++)
-      if (control.eps_index == 3'(i))
-        error_tap = $signed(taps[2 * i + 32'(control.eps_component)]);
-    error_sum = regressor[control.eps_index] ? error_base + 21'(error_tap) : error_base - 21'(error_tap);
+    error_base = ((21'(sample_i) <<< 2) & {21{eps_base_q[0]}}) | ((21'(sample_q) <<< 2) & {21{eps_base_q[1]}}) |
+                 (eps[0] & {21{eps_base_q[2]}}) | (eps[1] & {21{eps_base_q[3]}});
+    error_tap  = '0;
+    error_sign = 1'b0;
+    for (int tap = 0; tap < 10; tap++)
+      error_tap = error_tap | (taps[tap] & {18{eps_tap_q[tap]}});
+    for (int i = 0; i < 5; i++)
+      error_sign = error_sign | (regressor[i] & eps_row_q[i]);
+    error_sum = error_sign ? error_base + 21'(error_tap) : error_base - 21'(error_tap);
   end
 
   for (genvar component = 0; component < 2; component++) begin : g_eps
-    logic eps_clk;
+    logic               eps_clk;
+    logic signed [20:0] eps_q;
 
     clock_gate u_clock_gate (
       .clk         (clk),
@@ -179,8 +227,10 @@ module rls_datapath #(
     );
 
     always_ff @(posedge eps_clk) begin
-      eps_q[component] <= error_sum;
+      eps_q <= error_sum;
     end
+
+    assign eps[component] = eps_q;
   end
 
   // ==========================================================================
@@ -201,8 +251,8 @@ module rls_datapath #(
   // Operand bus
   // ==========================================================================
 
-  logic signed [23:0] k_q      [5];
-  logic signed [23:0] result_q [LANES];
+  logic signed [23:0] k      [5];
+  logic signed [23:0] result [LANES];
   logic signed [23:0] a_value;
   logic signed [23:0] b_value;
   logic signed [35:0] accumulator [LANES];
@@ -212,31 +262,31 @@ module rls_datapath #(
       4'd0:    a_value = mantissa;
       4'd1:    a_value = x_q;
       4'd2:    a_value = r_q;
-      4'd3:    a_value = k_q[0];
-      4'd4:    a_value = k_q[1];
-      4'd5:    a_value = k_q[2];
-      4'd6:    a_value = k_q[3];
-      4'd7:    a_value = k_q[4];
-      4'd8:    a_value = result_q[0];
-      default: a_value = result_q[LANES - 1];
+      4'd3:    a_value = k[0];
+      4'd4:    a_value = k[1];
+      4'd5:    a_value = k[2];
+      4'd6:    a_value = k[3];
+      4'd7:    a_value = k[4];
+      4'd8:    a_value = result[0];
+      default: a_value = result[LANES - 1];
     endcase
     if (LANES > 2 && control.a_select == 4'd9)
-      a_value = result_q[1];
+      a_value = result[1];
   end
 
   always_comb begin
     case (control.b_select)
       4'd0:    b_value = x_q;
       4'd1:    b_value = f_q;
-      4'd2:    b_value = pi_q[0];
-      4'd3:    b_value = pi_q[1];
-      4'd4:    b_value = pi_q[2];
-      4'd5:    b_value = pi_q[3];
-      4'd6:    b_value = pi_q[4];
-      4'd7:    b_value = pi_old_q[3];
-      4'd8:    b_value = pi_old_q[4];
-      4'd9:    b_value = 24'(eps_q[0]);
-      4'd10:   b_value = 24'(eps_q[1]);
+      4'd2:    b_value = pi[0];
+      4'd3:    b_value = pi[1];
+      4'd4:    b_value = pi[2];
+      4'd5:    b_value = pi[3];
+      4'd6:    b_value = pi[4];
+      4'd7:    b_value = pi_old[3];
+      4'd8:    b_value = pi_old[4];
+      4'd9:    b_value = 24'(eps[0]);
+      4'd10:   b_value = 24'(eps[1]);
       default: b_value = linv;
     endcase
   end
@@ -291,7 +341,8 @@ module rls_datapath #(
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_result
-    logic result_clk;
+    logic               result_clk;
+    logic signed [23:0] result_q;
 
     clock_gate u_result_gate (
       .clk         (clk),
@@ -301,8 +352,10 @@ module rls_datapath #(
     );
 
     always_ff @(posedge result_clk) begin
-      result_q[lane] <= back_value;
+      result_q <= back_value;
     end
+
+    assign result[lane] = result_q;
   end
 
   // ==========================================================================
@@ -365,7 +418,8 @@ module rls_datapath #(
   end
 
   for (genvar i = 0; i < 5; i++) begin : g_gain
-    logic k_clk;
+    logic               k_clk;
+    logic signed [23:0] k_q;
 
     clock_gate u_clock_gate (
       .clk         (clk),
@@ -375,8 +429,10 @@ module rls_datapath #(
     );
 
     always_ff @(posedge k_clk) begin
-      k_q[i] <= back_value;
+      k_q <= back_value;
     end
+
+    assign k[i] = k_q;
   end
 
   // ==========================================================================

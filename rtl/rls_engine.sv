@@ -61,8 +61,11 @@ module rls_engine #(
   // ==========================================================================
 
   // The phase runs on through pauses between bursts so that the last
-  // updates of a burst complete. Entry 0 of the history is the newest frame
-  // from the cycle after its start.
+  // updates of a burst complete. The tap load of a burst sets it to the
+  // load cycle, 48 cycles ahead of the burst's first frame, so that every
+  // frame starts at phase 0 and the control word needs no override at a
+  // frame start. The last updates of a burst end before that load. Entry 0
+  // of the history is the newest frame from the cycle after its start.
   logic [5:0] phase;
   logic [5:0] phase_q;
   logic [2:0] live_q;
@@ -70,7 +73,7 @@ module rls_engine #(
   logic [1:0] carrier_q [3];
   logic [2:0] slot_q;
 
-  assign phase = frame_start ? 6'd0 : phase_q;
+  assign phase = load_start ? 6'(SCHEDULE_LOAD_CYCLE) : phase_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,35 +114,38 @@ module rls_engine #(
     linv_q <= frame_linv;
   end
 
-  // The control word is looked up a cycle ahead. A frame that starts off
-  // the phase count, after a pause, takes the phase 0 word directly.
-  rls_step_t control   [2];
-  rls_step_t control_q [2];
+  // The control word is looked up a cycle ahead
+  rls_step_t control      [2];
+  rls_step_t control_next [2];
+  rls_step_t control_q    [2];
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_control
+    assign control_next[antenna] = rls_control(RLS_MULTS, antenna, phase + 6'd1);
+
     always_ff @(posedge clk) begin
-      control_q[antenna] <= rls_control(RLS_MULTS, antenna, phase + 6'd1);
+      control_q[antenna] <= control_next[antenna];
     end
 
-    assign control[antenna] = frame_start ? rls_control(RLS_MULTS, antenna, 6'd0) : control_q[antenna];
+    assign control[antenna] = control_q[antenna];
   end
 
   // ==========================================================================
   // Regressor
   // ==========================================================================
 
-  // Bit i is dt(s - 2 - i), 1 for a symbol of -1
-  logic [4:0] regressor_q;
-  logic [3:0] history_q [2];
-  logic [3:0] older;
-  logic [4:0] regressor;
+  // Bit i is dt(s - 2 - i), 1 for a symbol of -1. Each antenna has its own
+  // copy, as every bit steers a whole column of the pi sum.
+  logic [1:0][4:0] regressor_q;
+  logic [3:0]      history_q [2];
+  logic [3:0]      older;
+  logic [4:0]      regressor;
 
   assign older     = (frame_step == 6'd0) ? frame_known[5:2] : history_q[half_q[0]];
   assign regressor = {older, decision};
 
   always_ff @(posedge clk) begin
     if (control[0].decision) begin
-      regressor_q          <= regressor;
+      regressor_q          <= {2{regressor}};
       history_q[half_q[0]] <= regressor[3:0];
     end
   end
@@ -170,29 +176,30 @@ module rls_engine #(
     rls_datapath #(
       .LANES (LANES)
     ) u_datapath (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_enable (scan_enable),
-      .control     (control[antenna]),
-      .regressor  (regressor_q),
-      .sample_i   (frame_sample_lag[32 * antenna +: 16]),
-      .sample_q   (frame_sample_lag[32 * antenna + 16 +: 16]),
-      .lambda     (frame_lambda),
-      .linv       (linv_q),
-      .taps       (active_taps[antenna]),
-      .capture    (capture_q[antenna]),
-      .tap_valid  (tap_valid[antenna]),
-      .tap_index  (tap_index[antenna]),
-      .tap_delta  (tap_delta[antenna]),
-      .write_data (write_data[antenna]),
-      .gamma      (gamma[antenna]),
-      .estimate   (estimate[antenna]),
-      .normalize  (normalize[antenna]),
-      .seed_read  (seed_read[antenna]),
-      .round_read (round_read[antenna]),
-      .mantissa   (mantissa[antenna]),
-      .seed       (seed),
-      .reciprocal (reciprocal)
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_enable  (scan_enable),
+      .control      (control[antenna]),
+      .control_next (control_next[antenna]),
+      .regressor    (regressor_q[antenna]),
+      .sample_i     (frame_sample_lag[32 * antenna +: 16]),
+      .sample_q     (frame_sample_lag[32 * antenna + 16 +: 16]),
+      .lambda       (frame_lambda),
+      .linv         (linv_q),
+      .taps         (active_taps[antenna]),
+      .capture      (capture_q[antenna]),
+      .tap_valid    (tap_valid[antenna]),
+      .tap_index    (tap_index[antenna]),
+      .tap_delta    (tap_delta[antenna]),
+      .write_data   (write_data[antenna]),
+      .gamma        (gamma[antenna]),
+      .estimate     (estimate[antenna]),
+      .normalize    (normalize[antenna]),
+      .seed_read    (seed_read[antenna]),
+      .round_read   (round_read[antenna]),
+      .mantissa     (mantissa[antenna]),
+      .seed         (seed),
+      .reciprocal   (reciprocal)
     );
 
     assign tap_request[antenna] = tap_valid[antenna] && live_q[control[antenna].tap_age];
@@ -403,6 +410,9 @@ module rls_engine #(
         else $error("tap load meets a tap correction");
       assert (!(control[0].decision && live_q[0] && !decision_valid))
         else $error("no tentative decision in its cycle");
+      assert (!(frame_start && phase != 6'd0))
+        else $error("frame start at phase %0d, not %0d cycles after its tap load", phase,
+                    FRAME_CYCLES - SCHEDULE_LOAD_CYCLE);
       assert (!(normalize[0] && normalize[1]) && !(seed_read[0] && seed_read[1]) && !(round_read[0] && round_read[1]))
         else $error("both antennas on the reciprocal");
     end

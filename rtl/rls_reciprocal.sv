@@ -30,8 +30,8 @@ module rls_reciprocal (
   logic        [26:0] gamma;
   logic        [3:0]  exponent;
   logic        [22:0] normalized;
-  logic        [22:0] mantissa_q [2];
-  logic        [3:0]  shift_q    [2];
+  logic        [22:0] held_mantissa [2];
+  logic        [3:0]  held_shift    [2];
 
   assign sum = normalize[1] ? gamma_sum[1] : gamma_sum[0];
 
@@ -66,7 +66,9 @@ module rls_reciprocal (
   end
 
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
-    logic normalize_clk;
+    logic        normalize_clk;
+    logic [22:0] mantissa_q;
+    logic [3:0]  shift_q;
 
     clock_gate u_normalize_gate (
       .clk         (clk),
@@ -76,11 +78,13 @@ module rls_reciprocal (
     );
 
     always_ff @(posedge normalize_clk) begin
-      mantissa_q[antenna] <= normalized;
-      shift_q[antenna]    <= exponent;
+      mantissa_q <= normalized;
+      shift_q    <= exponent;
     end
 
-    assign mantissa[antenna] = {1'b0, mantissa_q[antenna]};
+    assign held_mantissa[antenna] = mantissa_q;
+    assign held_shift[antenna]    = shift_q;
+    assign mantissa[antenna]      = {1'b0, mantissa_q};
   end
 
   // ==========================================================================
@@ -92,12 +96,12 @@ module rls_reciprocal (
   logic [3:0]  shift;
   logic [24:0] rounded;
 
-  assign seed_mantissa = seed_antenna ? mantissa_q[1] : mantissa_q[0];
+  assign seed_mantissa = seed_antenna ? held_mantissa[1] : held_mantissa[0];
   assign seed          = {1'b0, reciprocal_seed(seed_mantissa[21:16])};
 
   // The estimate is positive and below 2^23, so the rounding cannot overflow.
   assign value = round_antenna ? estimate[1] : estimate[0];
-  assign shift = round_antenna ? shift_q[1] : shift_q[0];
+  assign shift = round_antenna ? held_shift[1] : held_shift[0];
 
   always_comb begin
     rounded = ({value[23], value} + (25'd1 << (shift - 4'd1))) >> shift;

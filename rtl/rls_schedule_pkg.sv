@@ -44,6 +44,7 @@ package rls_schedule_pkg;
   localparam int SCHEDULE_DECISION_CYCLE = 28;
   localparam int SCHEDULE_READ_LATENCY   = 3;
   localparam int SCHEDULE_TAP_READ_CYCLE = 20;
+  localparam int SCHEDULE_LOAD_CYCLE     = 16;
 
   function automatic rls_step_t rls_control(input int lanes, input int antenna,
                                             input logic [5:0] phase);

@@ -54,8 +54,9 @@ module tap_file (
   // to 9, so the bank is back in place after every full update or load,
   // and the schedule keeps all readers out of the rotation. The banks hold
   // the taps inverted, which lets the half select map to one inverting gate
-  // a bit.
-  logic [17:0] tap_q [2][2][10];
+  // a bit. The banks are one packed array, because an unpacked one written
+  // from four clocks does not map to flip-flops in every tool.
+  logic [1:0][1:0][9:0][17:0] tap_q;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
@@ -83,10 +84,25 @@ module tap_file (
     end
   end
 
+  // ==========================================================================
+  // Taps of the frame's half
+  // ==========================================================================
+
+  // The half select follows frame_half a cycle late, one copy for each tap
+  // pair, to keep the wide select off the sequencer's register. Nothing
+  // reads the taps in the first cycle of a frame, where the select is
+  // still that of the frame before: the branch metrics load the sample then
+  // and the RLS schedule computes no error there.
+  logic [1:0][4:0] half_q;
+
+  always_ff @(posedge clk) begin
+    half_q <= {10{frame_half}};
+  end
+
   always_comb begin
     for (int antenna = 0; antenna < 2; antenna++)
       for (int index = 0; index < 10; index++)
-        active_taps[antenna][index] = ~tap_q[frame_half][antenna][index];
+        active_taps[antenna][index] = ~tap_q[half_q[antenna][index / 2]][antenna][index];
   end
 
   // ==========================================================================

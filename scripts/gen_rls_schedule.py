@@ -21,6 +21,7 @@ TAP_READ_LAST  = 20     # branch metrics read the taps of their context up to he
 LOAD_START     = 16     # tap load of the next burst, from the start of B60
 READ_FIRST     = 8      # prefetch read request of matrix word 0
 READ_LATENCY   = 3      # request to capture register
+TERM_LATENCY   = 2      # entry load to pi, the row terms registered between
 LANE_LATENCY   = 4      # low pass issue to write-back cycle
 TAP_BOUND      = 128    # BM of the context's next frame captures taps here
 MATRIX_BOUND   = 137
@@ -29,6 +30,7 @@ LANE_COUNTS    = (4, 5, 6)
 RECIPROCAL_EVENTS = ("normalize", "seed", "final")
 LINV_LAST      = 2 * FRAME
 FRAME_HELD     = ("gamma", "eps", "epsstep")    # read the sample or LAMBDA held by the sequencer
+START_FREE     = ("eps", "epsstep")    # read the taps, whose half switches a cycle after the frame start
 EPS_STEPS      = 5      # one tap of the prediction error a cycle
 
 ENTRIES = [(i, j) for i in range(5) for j in range(i, 5)]
@@ -122,7 +124,7 @@ def build(lanes, taken=None):
     pi_cycle = {}
     cycle = DECISION_CYCLE + 1
     for i in range(5):
-        ready = max(load[ENTRIES.index(tuple(sorted((i, j)))) // 2] for j in range(5)) + 1
+        ready = max(load[ENTRIES.index(tuple(sorted((i, j)))) // 2] for j in range(5)) + TERM_LATENCY
         cycle = max(cycle, ready)
         pi_cycle[i] = cycle
         s.events.append((cycle, "pi", dict(index=i, age=0)))
@@ -351,6 +353,8 @@ def control_table(s, lanes):
         fields["age"] = age_of(offset)
         if kind in FRAME_HELD and fields["age"] != 0:
             raise ScheduleError("%s at offset %d reads a frame input after its frame" % (kind, offset))
+        if kind in START_FREE and offset % FRAME == 0:
+            raise ScheduleError("%s at offset %d falls on a frame start" % (kind, offset))
         put(offset, kind, fields)
 
     return table
@@ -383,6 +387,7 @@ class Checker:
 
     def run(self):
         reg = {}
+        earlier = {}         # registers as they were a cycle before
         memory = {(context, word): ("mem", context, word, -1) for context in range(2) for word in range(8)}
         taps = {(context, t): -1 for context in range(2) for t in range(10)}
         cap = None
@@ -432,9 +437,10 @@ class Checker:
             if "read" in entry and "write" in entry:
                 self.error(cycle, "matrix port used twice")
 
-            def expect(name, content):
-                if reg.get(name) != content:
-                    self.error(cycle, "%s holds %s, expected %s" % (name, reg.get(name), content))
+            def expect(name, content, held=None):
+                held = reg if held is None else held
+                if held.get(name) != content:
+                    self.error(cycle, "%s holds %s, expected %s" % (name, held.get(name), content))
 
             def owner(key):
                 return self.update_of(cycle, entry[key]["age"])
@@ -459,7 +465,7 @@ class Checker:
                     expect("u", ("u", n))
                     for j in range(5):
                         e = ENTRIES.index(tuple(sorted((i, j))))
-                        expect("P%d" % e, ("P", e, n))
+                        expect("P%d" % e, ("P", e, n), earlier)
                 writes["pi%d" % i] = ("pi", i, n)
                 if i in OLD_PI:
                     writes["piold%d" % i] = reg.get("pi%d" % i)
@@ -578,6 +584,7 @@ class Checker:
                     word_count[n] = word_count.get(n, 0) + 1
                 pending_write.append((cycle + 1, n % 2, word, ("mem", n % 2, word, n)))
 
+            earlier = dict(reg)
             reg.update(writes)
 
         for n in range(self.updates):
@@ -677,6 +684,26 @@ def inject(s, fault):
             if kind == "epsstep":
                 s.events[k] = (offset + FRAME, kind, fields)
                 break
+    elif fault == "late-load":
+        # Load the last matrix word in the cycle before the pi row that needs it
+        pi_last = max(offset for offset, kind, fields in s.events if kind == "pi")
+        for k, (offset, kind, fields) in enumerate(s.events):
+            if kind == "read" and fields["word"] == 7 and "age" in fields:
+                s.events[k] = (pi_last - 1 - READ_LATENCY, kind, fields)
+            if kind == "load" and fields["word"] == 7:
+                s.events[k] = (pi_last - 1, kind, fields)
+    elif fault == "past-load":
+        # Move the last matrix write to a free port cycle after the next load
+        port = {offset % FRAME for offset, kind, fields in s.events if kind in ("read", "write")}
+        late = next(c for c in range(LOAD_OFFSET, LOAD_OFFSET + FRAME) if c % FRAME not in port)
+        for k, (offset, kind, fields) in enumerate(s.events):
+            if kind == "write" and fields["word"] == 7:
+                s.events[k] = (late, kind, fields)
+    elif fault == "start-error":
+        for k, (offset, kind, fields) in enumerate(s.events):
+            if kind == "epsstep":
+                s.events[k] = (FRAME, kind, fields)
+                break
     elif fault == "lane-collision":
         first = s.products[0]
         for product in s.products[1:]:
@@ -724,6 +751,9 @@ def analyse(lanes, fault=None):
         print("  matrix loop %3d cycles (bound %d)" % (matrix_loop, MATRIX_BOUND))
         last = max([p["cycle"] + LANE_LATENCY for p in s.products] + [o for o, k, f in s.events])
         print("  last event at cycle %d, %d frames in flight" % (last, age_of(last) + 1))
+        # The next burst's tap load sets the phase anew
+        if last >= LOAD_OFFSET:
+            checker.errors.append("last event at cycle %d reaches the next burst's load at %d" % (last, LOAD_OFFSET))
         if tap_loop > TAP_BOUND:
             checker.errors.append("tap loop %d exceeds %d" % (tap_loop, TAP_BOUND))
         if matrix_loop > MATRIX_BOUND:
@@ -744,7 +774,8 @@ def emit(path, everything):
     lines += STEP_TYPE
     lines += ["  localparam int SCHEDULE_DECISION_CYCLE = %d;" % DECISION_CYCLE,
               "  localparam int SCHEDULE_READ_LATENCY   = %d;" % READ_LATENCY,
-              "  localparam int SCHEDULE_TAP_READ_CYCLE = %d;" % TAP_READ_LAST, ""]
+              "  localparam int SCHEDULE_TAP_READ_CYCLE = %d;" % TAP_READ_LAST,
+              "  localparam int SCHEDULE_LOAD_CYCLE     = %d;" % LOAD_START, ""]
     lines += ["  function automatic rls_step_t rls_control(input int lanes, input int antenna,",
               "                                            input logic [5:0] phase);",
               "    rls_step_t control;",
@@ -859,7 +890,8 @@ def main():
     parser.add_argument("--output", default=str(Path(__file__).resolve().parent.parent / "rtl" / "rls_schedule_pkg.sv"))
     parser.add_argument("--check-only", action="store_true", help="do not write the package")
     parser.add_argument("--inject", choices=["read-before-write", "late-tap", "lane-collision", "tap-order",
-                                             "late-scaling", "late-error", "reciprocal-clash"],
+                                             "late-scaling", "late-error", "reciprocal-clash",
+                                             "start-error", "late-load", "past-load"],
                         help="corrupt the schedule to show that the checker rejects it")
     parser.add_argument("--keep-going", action="store_true",
                         help="write the package to --output even when a check fails, for testbench fault runs")
