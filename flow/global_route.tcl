@@ -13,7 +13,7 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -allow_congestion -congestion_report_file $report_dir/global_route_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/global_route_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Repair on global routes

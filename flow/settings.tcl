@@ -103,11 +103,14 @@ set signal_layers     Metal2-Metal5
 set sram_master_pattern  RM_IHPSG13_1P_*
 
 # West column from the south core edge upward, each macro with its
-# orientation and the gap above it. Pin edges face the channels.
-set west_gutter     40.0
-set channel_a       55.0
-set channel_b       55.0
-set channel_c      100.0
+# orientation and the gap above it. Pin edges face the channels. The trial
+# layout overflowed global routing at the west ends of channels A and B,
+# where the sample bus enters, and along every pin edge, so the gutter and
+# the channels take 60 of the 126 um that the column left free.
+set west_gutter     60.0
+set channel_a       70.0
+set channel_b       70.0
+set channel_c      130.0
 set back_to_back     5.0
 set west_column [list \
     u_mmem1.u_macro  MX  $channel_c    \
