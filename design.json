@@ -59,7 +59,9 @@
       "tb/damietta_eq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/reciprocal_seed.txt"
+    ],
     "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -72,7 +74,9 @@
       "+test=axi_crossing",
       "+test=backpressure",
       "+test=random +seed=5",
-      "+test=random +seed=6 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=random +seed=6 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=cases +case=reciprocal_seed",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -106,7 +106,7 @@ set_input_delay {*}$clk_outside  -min 0.00                         [get_ports rs
 set_input_delay {*}$aclk_outside -max [expr {0.25 * $aclk_period}] [get_ports aresetn]
 set_input_delay {*}$aclk_outside -min 0.00                         [get_ports aresetn]
 
-# Each reset pin is asynchronous to the block and enters a two-stage
+# Each reset pin is asynchronous to the block and enters a three-stage
 # synchronizer of its own clock. Its paths are bounded to one period of that
 # clock instead of a cycle check, and hold is not checked, since the
 # synchronizer takes either edge.

@@ -452,11 +452,17 @@ The resets are listed below.
        transfer in progress. ``s_axi_awready``, ``s_axi_wready`` and
        ``s_axi_arready`` are low during reset.
 
-A reset takes effect two cycles of its clock after the pin falls and ends
-two cycles after the pin rises. A burst whose training starts while the
-AXI4-Lite domain is in reset takes the reset values of the registers. During
-a core reset the control registers keep their values, and the status reads
-as after a core reset.
+Each synchronizer is a chain of three flip-flops, and its first flip-flop
+feeds only the second. The domain reset comes from the third. The port ready
+flops load from the second, one cycle ahead of the domain reset, so that
+they fall as the reset takes effect and rise in the first cycle after it.
+A reset takes effect three cycles of its clock after the pin falls and ends
+three cycles after the pin rises, so the domain is held in reset for as many
+cycles as the pin is low.
+
+A burst whose training starts while the AXI4-Lite domain is in reset takes
+the reset values of the registers. During a core reset the control
+registers keep their values, and the status reads as after a core reset.
 
 11.3 Modes
 ----------

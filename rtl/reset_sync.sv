@@ -12,12 +12,15 @@ module reset_sync (
 );
 
   logic stage_q;
+  logic middle_q;
   logic sync_q;
 
-  // Both edges of the pin pass through two flops
+  // Both edges of the pin pass through three flops. The first stage feeds
+  // only the second, so that a metastable first stage never reaches logic.
   always_ff @(posedge clk) begin
-    stage_q <= reset_in_n;
-    sync_q  <= stage_q;
+    stage_q  <= reset_in_n;
+    middle_q <= stage_q;
+    sync_q   <= middle_q;
   end
 
   // In test mode the pin drives the domain reset directly, so that the tester
@@ -34,7 +37,7 @@ module reset_sync (
   // Port ready flops load this one cycle ahead of reset_n, so that they rise
   // in the first cycle after the reset ends and fall as it takes effect.
   sg13g2_mux2_1 u_early_bypass (
-    .A0 (stage_q),
+    .A0 (middle_q),
     .A1 (reset_in_n),
     .S  (test_mode),
     .X  (reset_early_n)

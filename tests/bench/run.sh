@@ -42,6 +42,8 @@ runs=(
   "+test=backpressure"
   "+test=random +seed=5"
   "+test=random +seed=6 +verilator+rand+reset+2 +verilator+seed+9"
+  "+test=cases +case=reciprocal_seed"
+  "+test=scan"
 )
 
 if [[ -f design.json ]]; then

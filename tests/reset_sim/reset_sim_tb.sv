@@ -10,7 +10,7 @@ module reset_sim_tb;
   localparam realtime     CLK_HALF          = 4.255ns;
   localparam int          CORE_RESET_CYCLES = 8;
   localparam int          AXI_RESET_CYCLES  = 4;
-  localparam int          RESET_DELAY       = 2;
+  localparam int          RESET_DELAY       = 3;
   localparam int          WATCH_CYCLES      = 400;
   localparam int          READ_CYCLES       = 32;
   localparam int          REPORT_LIMIT      = 20;
@@ -235,7 +235,7 @@ module reset_sim_tb;
     join
     $display("rst_n rose after cycle %0d, aresetn after cycle %0d", core_end - RESET_DELAY, axi_end - 2 * RESET_DELAY);
 
-    // A reset ends two cycles of its own clock after its pin rises
+    // A reset ends three cycles of its own clock after its pin rises
     wait (cycle >= core_end && cycle >= axi_end);
     @(negedge clk);
     watching = 1'b1;

@@ -24,10 +24,11 @@ sources[tb_axi_regs]="rtl/axi_regs.sv rtl/reset_sync.sv"
 sources[tb_training_correlator]="model/eq_model_pkg.sv rtl/training_correlator.sv rtl/clock_gate.sv"
 sources[tb_traceback]="model/eq_model_pkg.sv rtl/traceback.sv rtl/sram_256x16.sv"
 sources[tb_eq_sequencer]="rtl/eq_sequencer.sv rtl/clock_gate.sv"
+sources[tb_clock_gate]="rtl/clock_gate.sv"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(tb_sample_writer tb_axi_regs tb_training_correlator tb_traceback tb_eq_sequencer)
+  benches=(tb_sample_writer tb_axi_regs tb_training_correlator tb_traceback tb_eq_sequencer tb_clock_gate)
 fi
 
 passed=0

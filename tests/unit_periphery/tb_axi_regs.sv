@@ -259,6 +259,10 @@ module tb_axi_regs;
     check("ready one cycle after pin", {s_axi_awready, s_axi_wready, s_axi_arready}, 3'b000);
     @(posedge aclk);
     #1;
+    check("ready two cycles after pin", {s_axi_awready, s_axi_wready, s_axi_arready}, 3'b000);
+    check("reset two cycles after pin", 32'(aresetn), 32'd0);
+    @(posedge aclk);
+    #1;
     check("reset ended", 32'(aresetn), 32'd1);
     check("ready in first cycle after reset", {s_axi_awready, s_axi_wready, s_axi_arready}, 3'b111);
 
@@ -345,7 +349,7 @@ module tb_axi_regs;
     @(negedge aclk);
     s_axi_awvalid = 1'b0;
     aresetn_pin = 1'b0;
-    repeat (2) @(posedge aclk);
+    repeat (3) @(posedge aclk);
     #1;
     for (int cycle = 0; cycle < 4; cycle++) begin
       check("ready in mid-traffic reset", {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}, 5'b00000);
@@ -354,7 +358,7 @@ module tb_axi_regs;
     end
     @(negedge aclk);
     aresetn_pin = 1'b1;
-    repeat (3) @(posedge aclk);
+    repeat (4) @(posedge aclk);
     model_reset();
     model[2] = {16'd0, core_status};
     for (int word = 0; word < 24; word++) begin

@@ -292,12 +292,14 @@ module tb_sample_writer;
     end
     @(negedge clk);
     rst_pin = 1'b1;
-    @(posedge clk);
-    #1;
-    checks++;
-    if (smp_ready !== 1'b0) begin
-      $display("ERROR ready one cycle after the pin");
-      errors++;
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge clk);
+      #1;
+      checks++;
+      if (smp_ready !== 1'b0 || rst_n !== 1'b0) begin
+        $display("ERROR ready or reset released %0d cycles after the pin", edge_count);
+        errors++;
+      end
     end
     @(posedge clk);
     #1;
@@ -378,13 +380,20 @@ module tb_sample_writer;
     repeat (2) @(posedge clk);
     #1;
     checks++;
+    if (smp_ready !== 1'b1) begin
+      $display("ERROR ready low before reset takes effect");
+      errors++;
+    end
+    @(posedge clk);
+    #1;
+    checks++;
     if (smp_ready !== 1'b0) begin
       $display("ERROR ready after reset takes effect");
       errors++;
     end
     repeat (6) @(negedge clk);
     rst_pin = 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (3) @(posedge clk);
     completions.delete();
     for (int carrier = 0; carrier < 4; carrier++) begin
       next_burst[carrier] = 0;
