@@ -46,8 +46,20 @@ Total                                 8                          843,025
 ====================================  =====  ==================  ===========
 
 The plan's estimate of 0.68 mm2 of cells gives a core of about
-1,605 x 1,284 um. The figures measured on the synthesized RTL are kept in
-the run records under ``runs/``.
+1,605 x 1,284 um. The outline was frozen with the RTL at commit
+``c0461e4`` from the measurement below (run 2026-12-23-rtl-freeze).
+
+=================================  ==================
+Figure                             Frozen value
+=================================  ==================
+Cell area with scan                859,118 um2
+Core less macros                   1,530,602 um2
+Starting utilization               56.1%
+Core                               1,725.12 x 1,375.92 um
+Die                                1,748.16 x 1,398.60 um
+Die area                           2,444,977 um2
+Width to height                    1.2499
+=================================  ==================
 
 2. Macros
 =========
@@ -65,20 +77,23 @@ from the lower left corner of the core.
 ================  ==========  ======  ========  ==========  ===================
 Instance          Macro       Orient  x (um)    y (um)      Space above (um)
 ================  ==========  ======  ========  ==========  ===================
-u_mmem1.u_macro   256x64      MX      40.32     0.00        100.46, channel C
-u_mmem0.u_macro   256x64      R0      40.32     219.24      5.96
-u_smem3.u_macro   512x64      MX      40.32     343.98      58.14, channel B
-u_smem2.u_macro   512x64      R0      40.32     593.46      5.22
-u_smem1.u_macro   512x64      MX      40.32     790.02      58.14, channel A
-u_smem0.u_macro   512x64      R0      40.32     1,039.50    to the core edge
+u_mmem1.u_macro   256x64      MX      60.00     0.00        130.70, channel C
+u_mmem0.u_macro   256x64      R0      60.00     249.48      5.96
+u_smem3.u_macro   512x64      MX      60.00     374.22      73.26, channel B
+u_smem2.u_macro   512x64      R0      60.00     638.82      5.22
+u_smem1.u_macro   512x64      MX      60.00     835.38      73.26, channel A
+u_smem0.u_macro   512x64      R0      60.00     1,099.98    84.60 to the core edge
 ================  ==========  ======  ========  ==========  ===================
 
-The column is 1,230.84 um high, so the core must be at least 1,236 um high
+The column is 1,291.32 um high, so the core must be at least 1,297 um high
 to keep the 5 um halo at its north end. The macro stage stops with an
-error when the derived core is lower. The west gutter of 40 um between the
+error when the core is lower. The west gutter of 60 um between the
 core edge and the column carries the sample bus from the west pins to
-channels A and B. The column ends 829.80 um from the west core edge, halo
-included, and the logic area lies east of it.
+channels A and B. The column ends 849.48 um from the west core edge, halo
+included, and the logic area lies east of it. The gutter and channels A,
+B and C were widened from 40, 55, 55 and 100 um after the trial layout
+overflowed global routing most at the west end of channel A, where the
+sample bus enters (run 2026-12-23-rls-timing).
 
 The two survivor memories stand 20 um from the east core edge, around a
 channel D of 55 um at mid-height that holds the traceback logic. u_svmem0
@@ -99,9 +114,9 @@ The rows left in each channel are listed below.
 =========  ===========  =========================  ====
 Channel    Width (um)   Rows between pin halos     Use
 =========  ===========  =========================  ====
-A          58.14        10                         Sample capture and write registers
-B          58.14        10                         Sample capture and write registers
-C          100.46       21                         Matrix capture registers, RLS operand buses
+A          73.26        14                         Sample capture and write registers
+B          73.26        14                         Sample capture and write registers
+C          130.70       29                         Matrix capture registers, RLS operand buses
 D          55.10        9                          Traceback
 =========  ===========  =========================  ====
 
@@ -111,15 +126,15 @@ D          55.10        9                          Traceback
 The ports are placed by interface on the edges below. The south edge under
 the west column is closed to pins, because u_mmem1 stands on it.
 
-==================================  ======  ==============================  ========
-Ports                               Edge    Span                            Layer
-==================================  ======  ==============================  ========
-``smp_*`` (76)                      West    Channels B and A                Metal3
-``dec_*`` (39)                      East    Survivor memories and channel D Metal3
-``s_axi_*``, ``irq`` (107)          South   East of the column              Metal4
-``clk``, ``aclk``, resets (4)       South   East of the column              Metal4
-``scan_*``, ``test_mode`` (34)      South   East of the column              Metal4
-==================================  ======  ==============================  ========
+==================================  ======  ================================  ========
+Ports                               Edge    Span                              Layer
+==================================  ======  ================================  ========
+``smp_*`` (76)                      West    Channels B and A                  Metal3
+``dec_*`` (39)                      East    Survivor memories and channel D   Metal3
+``s_axi_*``, ``irq`` (107)          South   East of the column                Metal4
+``clk``, ``aclk``, resets (4)       South   East of the column                Metal4
+``scan_*``, ``test_mode`` (34)      South   East of the column                Metal4
+==================================  ======  ================================  ========
 
 Pins keep 20 um from the die corners and at least two tracks from each
 other.

@@ -72,10 +72,12 @@ set outline_ratio     1.25
 set core_margin_x     11.52
 set core_margin_y     11.34
 
-# Empty sizes are derived from the netlist at the floorplan stage. The outline
-# is written here once the RTL is frozen.
-set core_width        {}
-set core_height       {}
+# Outline frozen with the RTL at commit c0461e4: 859,118 um2 of cells with
+# scan over 1,530,602 um2 of core less macros is 56.1% at the floorplan, and
+# the die is 1,748.16 x 1,398.60 um (1.2499). Empty sizes would be derived
+# from the netlist again.
+set core_width        1725.12
+set core_height       1375.92
 
 # Scan twins of the mapped flip-flops, also used for the utilization
 set scan_twins {

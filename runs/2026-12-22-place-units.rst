@@ -63,23 +63,23 @@ Global-route estimate           23,588 tracks over the adjusted capacity on 13,0
 The cells by unit are listed below. Cells that the layout added (repair
 buffers and ties) carry no unit name.
 
-==================  ======  ============
-Unit                Cells   Area (um2)
-==================  ======  ============
-u_rls               18,897  331,422
-u_acs               8,023   110,811
-u_correlator        5,651   90,677
-u_branch_metric     5,055   90,597
-u_sequencer         2,624   68,483
-u_sample_writer     2,132   45,683
-u_taps              1,828   58,228
-u_axi_regs          1,225   24,714
-u_traceback         1,033   22,150
-SRAM wrappers       1,362   9,885
-Reset synchronizers 6       269
-Top level           855     4,872
-Layout              3,667   28,586
-==================  ======  ============
+====================  ======  ============
+Unit                  Cells   Area (um2)
+====================  ======  ============
+u_rls                 18,897  331,422
+u_acs                 8,023   110,811
+u_correlator          5,651   90,677
+u_branch_metric       5,055   90,597
+u_sequencer           2,624   68,483
+u_sample_writer       2,132   45,683
+u_taps                1,828   58,228
+u_axi_regs            1,225   24,714
+u_traceback           1,033   22,150
+SRAM wrappers         1,362   9,885
+Reset synchronizers   6       269
+Top level             855     4,872
+Layout                3,667   28,586
+====================  ======  ============
 
 The SRAM wrappers hold only the tie cells of the BIST and mask pins.
 
