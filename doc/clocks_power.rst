@@ -34,17 +34,21 @@ moves. The ECO stage on the routed design therefore measures both trees on
 extracted wires again and adds delay cells at the ``aclk`` pin until the
 means are within 50 ps, before its setup and hold repair.
 
-The trees of the routed layout are listed below, timed on extracted wires at
-the slow corner with the derates of the constraints.
+The trees of the layout frozen with the RTL (run 2026-12-23-rtl-freeze,
+after the ECO stage) are listed below, timed on extracted wires at the slow
+corner with the derates of the constraints.
 
-=========  ======  ======  ========  ========  ========  ========  ========
-Clock      Sinks   Levels  Buffers   Min (ns)  Mean (ns) Max (ns)  Skew (ns)
-=========  ======  ======  ========  ========  ========  ========  ========
-clk        7,276   12      2,338     1.495     1.615     1.741     0.246
-aclk       264     6       51        1.613     1.621     1.631     0.017
-=========  ======  ======  ========  ========  ========  ========  ========
+=========  ======  ======  ========  ========  =========  ========  =========
+Clock      Sinks   Levels  Buffers   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
+=========  ======  ======  ========  ========  =========  ========  =========
+clk        7,613   11      2,383     1.765     1.929      2.183     0.419
+aclk       265     8       49        1.893     1.901      1.908     0.015
+=========  ======  ======  ========  ========  =========  ========  =========
 
-The mean insertion delay of ``aclk`` is 5 ps later than that of ``clk``.
+The mean insertion delay of ``aclk`` is 28 ps earlier than that of ``clk``.
+The skew of ``clk`` grows from about 0.15 ns on estimates to 0.42 ns on
+extracted wires, mostly at the capture and matrix entry registers in
+channel C, whose leaf nets run far into the channel.
 
 The registers that take or drive the ports of each interface are listed
 below with their spread about the mean arrival of their clock. Sign-off
@@ -53,9 +57,9 @@ holds them within the larger of 2% of the period and 300 ps.
 ==========  ======  =========  ========  ========  ================
 Interface   Clock   Registers  Min (ns)  Max (ns)  Off mean (ns)
 ==========  ======  =========  ========  ========  ================
-Sample      clk     151        1.551     1.712     0.096
-Decision    clk     79         1.587     1.666     0.051
-Control     aclk    91         1.614     1.631     0.010
+Sample      clk     151        1.892     2.015     0.086
+Decision    clk     79         1.819     1.877     0.110
+Control     aclk    91         1.893     1.904     0.008
 ==========  ======  =========  ========  ========  ================
 
 ``flow/clock_report.tcl`` measures these figures, and ``make clocks`` fails
@@ -65,10 +69,10 @@ than 100 ps, or when a port register lies more than 300 ps off its mean.
 2. Control port trees
 =====================
 
-``scan_en`` drives 7,540 loads, the scan enables of the scan cells and the
-clock gates. It gets a tree of ``sg13g2_buf_4`` of fanout 8 (4 levels, 1,078
+``scan_en`` drives 7,878 loads, the scan enables of the scan cells and the
+clock gates. It gets a tree of ``sg13g2_buf_4`` of fanout 8 (4 levels, 1,127
 buffers) after scan stitching, built by splitting the loads in two along
-their wider spread until each group fits one buffer. ``test_mode`` drives 5 loads and
+their wider spread until each group fits one buffer. ``test_mode`` drives 4 loads and
 needs no tree. Both ports are static in every mode, so their trees are not
 balanced.
 
@@ -79,8 +83,10 @@ Hold is repaired after the clock tree and again on the global routes, at
 both corners, with a margin of 0.1 ns. The SRAM data and address inputs need
 up to 1.4 ns of hold at the slow corner and lose part of their margin on
 routed wires, so during these repairs the SRAM clock pins carry 0.1 ns more
-hold uncertainty than the constraints give. The routed layout meets hold by
-0.300 ns at the slow corner and 0.070 ns at the fast corner.
+hold uncertainty than the constraints give. The ECO stage repairs hold once
+more on extracted wires with a margin of 0.05 ns. After it the layout meets
+hold by 0.299 ns at the slow corner and 0.096 ns at the fast corner in the
+flow's timing (run 2026-12-23-rtl-freeze).
 
 4. Supply feed points
 =====================
@@ -94,12 +100,12 @@ TopMetal1 strap of the same net is a feed point of static IR-drop analysis.
 
 The feed points of the routed layout are listed below.
 
-=======  ===============  ==================  ===========
-Net      TopMetal1 straps  TopMetal2 straps    Feed points
-=======  ===============  ==================  ===========
-VDD      57               9                   513
-VSS      58               9                   514
-=======  ===============  ==================  ===========
+=======  ================  ================  ===========
+Net      TopMetal1 straps  TopMetal2 straps  Feed points
+=======  ================  ================  ===========
+VDD      58                9                 515
+VSS      58                9                 522
+=======  ================  ================  ===========
 
 ``scripts/power_sources.py`` reads the TopMetal1 straps from the routed DEF
 and writes the ``[power]`` entries of the sign-off configuration to

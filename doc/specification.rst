@@ -481,3 +481,37 @@ lanes, from 4 to 6. Each lane is a signed 24x12 multiplier array with a
 48-bit accumulator and three pipeline stages, and forms one 24x24 product in
 two passes. A step needs 196 passes, so the lanes are busy for
 ``ceil(196 / RLS_MULTS)`` cycles of each 64-cycle frame.
+
+``RLS_MULTS`` is 4, the fewest lanes that keep the 64-cycle step (three
+lanes need 66 cycles), so the lane count can only add cells.
+
+12.1 Placed size
+----------------
+
+The cells of the layout frozen with the RTL (run 2026-12-23-rtl-freeze) are
+listed below by unit, with the plan's budget. Placed cells are those of the
+placed database, and routed cells those after the clock trees, repair and
+the ECO stage, fill, tap and antenna cells excluded.
+
+===================  ========  ========  ========
+Unit                 Budget    Placed    Routed
+===================  ========  ========  ========
+u_rls                8,300     17,900    17,171
+u_acs                3,900     7,824     7,194
+u_correlator         1,500     5,476     5,281
+u_branch_metric      8,500     5,054     4,799
+u_sequencer          800       2,600     2,511
+u_sample_writer      1,000     2,010     1,992
+u_taps               1,800     1,797     1,748
+u_axi_regs           1,400     1,197     1,168
+u_traceback          1,300     942       910
+Wrappers, top level  500       1,447     1,438
+Layout cells         3,200     7,166     12,552
+Total                32,200    53,413    56,764
+===================  ========  ========  ========
+
+The RLS engine, the add-compare-select and the correlator hold most of the
+excess. Every one of their registers serves the specified arithmetic at its
+stated widths, so the planned size is corrected to the measured 56,800
+cells, and no function is removed to reach the requirement's 31,000. The
+requirement's figure stays an open item of the block.
