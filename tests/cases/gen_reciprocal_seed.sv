@@ -1,0 +1,182 @@
+// ============================================================================
+// gen_reciprocal_seed.sv
+// Writes the reciprocal seed case file
+// ============================================================================
+
+module gen_reciprocal_seed;
+  import eq_channel_pkg::*;
+
+  localparam int BURSTS   = 4;
+  localparam int SEED_BIT = 14;
+
+  // Search seed of each burst and the antenna whose reciprocal it turns on
+  localparam int BURST_SEED    [BURSTS] = '{2016, 11783, 2207, 1162};
+  localparam int BURST_ANTENNA [BURSTS] = '{0,    0,     1,    1};
+
+  eq_model_pkg::burst_raw_t   raw    [BURSTS];
+  logic [15:0]                lambda [BURSTS];
+  logic [25:0]                tsc    [BURSTS];
+  int                         seed   [BURSTS];
+
+  // ==========================================================================
+  // Burst from a seed
+  // ==========================================================================
+
+  // Random amplitude, data noise and LAMBDA, with a training part that is
+  // nearly or fully free of noise. The draws must stay in this order, or the
+  // samples of every burst change.
+  function automatic void draw_burst(input int seed, output eq_model_pkg::burst_raw_t raw,
+                                     output logic [15:0] lambda, output logic [25:0] tsc);
+    burst_source random;
+    int          symbol [148];
+    real         tap_i  [2][5];
+    real         tap_q  [2][5];
+    real         amplitude;
+    real         noise;
+    real         training_noise;
+    real         draw;
+    real         sigma;
+    real         y_i;
+    real         y_q;
+    real         rotated_i;
+    real         rotated_q;
+
+    random         = new(seed);
+    amplitude      = 30.0 * $pow(2.0, 8.0 * random.uniform());
+    noise          = amplitude * 2.0 * random.uniform();
+    draw           = random.uniform();
+    training_noise = amplitude * 0.1 * draw * random.random_bit();
+    tsc            = gsm_tsc(seed % 8);
+    lambda         = 16'hE000 + 16'(int'(random.uniform() * 8192.0));
+
+    // Symbols
+    for (int n = 0; n < 148; n++)
+      if (n < 3 || n > 144)
+        symbol[n] = 1;
+      else if (n >= 61 && n <= 86)
+        symbol[n] = tsc[n - 61] ? -1 : 1;
+      else
+        symbol[n] = random.random_bit() ? -1 : 1;
+
+    // Static channel
+    for (int antenna = 0; antenna < 2; antenna++)
+      for (int k = 0; k < 5; k++) begin
+        tap_i[antenna][k] = amplitude * random.gaussian() * 0.5;
+        tap_q[antenna][k] = amplitude * random.gaussian() * 0.5;
+      end
+
+    // Samples, rotated as on smp_data
+    for (int n = 0; n < 148; n++)
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        sigma = (n >= 61 && n <= 86) ? training_noise : noise;
+        y_i   = sigma * random.gaussian();
+        y_q   = sigma * random.gaussian();
+        for (int k = 0; k < 5; k++)
+          if (n - k >= 0) begin
+            y_i += tap_i[antenna][k] * symbol[n - k];
+            y_q += tap_q[antenna][k] * symbol[n - k];
+          end
+        case (n % 4)
+          0:       begin rotated_i =  y_i; rotated_q =  y_q; end
+          1:       begin rotated_i = -y_q; rotated_q =  y_i; end
+          2:       begin rotated_i = -y_i; rotated_q = -y_q; end
+          default: begin rotated_i =  y_q; rotated_q = -y_i; end
+        endcase
+        raw[n][32 * antenna      +: 16] = 16'(random.component_word(rotated_i));
+        raw[n][32 * antenna + 16 +: 16] = 16'(random.component_word(rotated_q));
+      end
+  endfunction
+
+  // ==========================================================================
+  // Seed bit check
+  // ==========================================================================
+
+  // Decision bits that change when the seed bit is cleared in the RLS
+  // reciprocal of one antenna
+  function automatic int changed_bits(input eq_model_pkg::burst_raw_t raw, input logic [15:0] lambda,
+                                      input logic [25:0] tsc, input int antenna);
+    eq_model_pkg::burst_words_t  words;
+    eq_mutant_pkg::burst_words_t mutant_words;
+    int                          count;
+
+    eq_model_pkg::equalize_burst(raw, lambda, tsc, words);
+    eq_mutant_pkg::mutant_antenna = antenna;
+    eq_mutant_pkg::mutant_bit     = SEED_BIT;
+    eq_mutant_pkg::equalize_burst(raw, lambda, tsc, mutant_words);
+    count = 0;
+    for (int word = 0; word < 4; word++)
+      count += $countones(words[word] ^ mutant_words[word]);
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Case file
+  // ==========================================================================
+
+  function automatic void write_header(input int file);
+    $fdisplay(file, "# ============================================================================");
+    $fdisplay(file, "# reciprocal_seed.txt");
+    $fdisplay(file, "# Bursts whose decisions turn on the reciprocal seed");
+    $fdisplay(file, "# Generated by tests/cases/gen_reciprocal_seed.sh, do not edit");
+    $fdisplay(file, "# ============================================================================");
+    $fdisplay(file, "#");
+    $fdisplay(file, "# Each burst is a line \"burst LAMBDA TSC\" in hex followed by its 148 sample");
+    $fdisplay(file, "# words in hex, as sent on smp_data. The training symbols are nearly free of");
+    $fdisplay(file, "# noise, so the initial matrix is large (q of 1 or 2), and the data symbols");
+    $fdisplay(file, "# carry noise above the signal. The RLS gain then stays high through both");
+    $fdisplay(file, "# halves, and a reciprocal that is one LSB off in a few updates changes");
+    $fdisplay(file, "# decisions.");
+    $fdisplay(file, "# The first two bursts turn on the reciprocal of antenna 0 (seed bit 14");
+    $fdisplay(file, "# among others), the last two on that of antenna 1. Their decisions are");
+    $fdisplay(file, "# compared bit-exact only.");
+  endfunction
+
+  initial begin
+    string path;
+    int    file;
+    int    index;
+    int    count;
+    bit    failed;
+
+    if (!$value$plusargs("out=%s", path))
+      $fatal(1, "no +out=PATH given");
+
+    // Replace one seed, to try a candidate burst
+    for (int burst = 0; burst < BURSTS; burst++)
+      seed[burst] = BURST_SEED[burst];
+    if ($value$plusargs("burst=%d", index)) begin
+      if (index < 0 || index >= BURSTS)
+        $fatal(1, "+burst=%0d is not a burst of the file", index);
+      if (!$value$plusargs("seed=%d", seed[index]))
+        $fatal(1, "+burst=%0d needs +seed=N", index);
+    end
+
+    // Draw and check every burst before the file is written
+    failed = 0;
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      draw_burst(seed[burst], raw[burst], lambda[burst], tsc[burst]);
+      count = changed_bits(raw[burst], lambda[burst], tsc[burst], BURST_ANTENNA[burst]);
+      $display("burst %0d seed %0d lambda %h antenna %0d: %0d decisions change without seed bit %0d",
+               burst, seed[burst], lambda[burst], BURST_ANTENNA[burst], count, SEED_BIT);
+      if (count == 0) begin
+        $display("ERROR burst %0d (seed %0d) does not depend on seed bit %0d", burst, seed[burst], SEED_BIT);
+        failed = 1;
+      end
+    end
+    if (failed)
+      $fatal(1, "case file not written");
+
+    file = $fopen(path, "w");
+    if (file == 0)
+      $fatal(1, "cannot open %s", path);
+    write_header(file);
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      $fdisplay(file, "burst %04h %07h", lambda[burst], tsc[burst]);
+      for (int n = 0; n < 148; n++)
+        $fdisplay(file, "%016h", raw[burst][n]);
+    end
+    $fclose(file);
+    $finish;
+  end
+
+endmodule
