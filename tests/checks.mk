@@ -117,7 +117,9 @@ reset-sim: reset-sim-rtl $(if $(wildcard $(PLACED_DB)),reset-sim-place)
 # with the table of the stitching stage where it exists.
 SCAN_SIM        := $(CHECKS)/scan_sim
 SCAN_CHAINS     := 16
-SCAN_NETLIST    ?= $(PLACED_NETLIST)
+# The routed netlist where the layout has one, else the placed one
+ROUTED_NETLIST  := $(FLOW)/final/$(TOP).v
+SCAN_NETLIST    ?= $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(PLACED_NETLIST))
 SCAN_TRACED     ?= $(SCAN_NETLIST)
 SCAN_TABLE      ?= $(wildcard $(FLOW)/reports/scan_chains.txt)
 SCAN_SEED       ?= 1
