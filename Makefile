@@ -87,8 +87,11 @@ $(FINAL).gds: $(FLOW)/13_eco.odb scripts/stream_gds.py flow/settings.tcl
 	klayout -zz -r scripts/stream_gds.py -rd settings_file=flow/settings.tcl -rd def_file=$(FINAL).def \
 		-rd gds_file=$@ > $(FLOW)/logs/stream.log 2>&1 || { tail -20 $(FLOW)/logs/stream.log; exit 1; }
 
+# The feed points follow the routed straps. Sign-off includes the committed
+# copy, so the rule rewrites it, and a changed copy shows in the checkout.
 $(FLOW)/final/power_sources.toml: $(FLOW)/13_eco.odb scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(FINAL).def --out $@
+	cmp -s $@ signoff/power_sources.toml || { cp $@ signoff/power_sources.toml; echo "signoff/power_sources.toml rewritten from the layout"; }
 
 # Abstract and timing views, one session each
 VIEW_CORNERS := slow typ fast

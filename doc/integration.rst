@@ -112,9 +112,9 @@ The following are not part of the views:
   and the constant response outputs;
 - power and noise data in the Liberty.
 
-The views are of the current layout, whose setup miss at the slow corner is
-still open, so the slow view gives ``clk`` a minimum period above 8.51 ns
-until it is closed.
+The views of the layout frozen with the RTL give ``clk`` a minimum period
+of 8.462 ns in the slow view, within the 8.51 ns period (run
+2026-12-23-rtl-freeze).
 
 2. Clocks and resets
 ====================

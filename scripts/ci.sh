@@ -53,11 +53,12 @@ step schedule bash -c "python3 scripts/gen_rls_schedule.py --output $out/rls_sch
   && cmp $out/rls_schedule_pkg.sv rtl/rls_schedule_pkg.sv"
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, mutants and coverage
 # ----------------------------------------------------------------------------
 
+# Coverage is judged from the RTL freeze on.
 step signoff_function signoff_step "$out/signoff_function" \
-  --only lock,design,bench,mutants -j 8 --out "$out/signoff_function"
+  --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff_function"
 
 # ----------------------------------------------------------------------------
 # Layout through placement, equivalence and early sign-off
