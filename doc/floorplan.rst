@@ -212,7 +212,7 @@ database of the one before, and writes its own database and DEF under
 ==================  ====================  =================================================
 Database            Script                Work
 ==================  ====================  =================================================
-1_floorplan         floorplan.tcl         Outline from the netlist, rows, tracks
+1_floorplan         floorplan.tcl         Frozen outline, rows, tracks
 2_macros            macros.tcl            SRAM placement, halos, row cutting
 3_pins              pins.tcl              Pins by interface and edge
 4_scan              scan.tcl              Scan flip-flop swap
@@ -224,7 +224,9 @@ Database            Script                Work
                                           design and setup repair, legalization
 10_cts              cts.tcl               Clock trees, aclk balance, setup and hold repair
 11_global_route     global_route.tcl      Global routing, antenna diodes, fill cells
-12_route            route.tcl             Detailed routing, repair on extracted wires,
+12_route            route.tcl             Detailed routing, repair on extracted wires
+13_eco              eco.tcl               aclk balance, setup and hold repair on
+                                          extracted wires, routing of the touched nets,
                                           final database, DEF, netlist and parasitics
                                           in ``build/flow/final``
 ==================  ====================  =================================================
@@ -237,16 +239,19 @@ design is timed with the capacitance scaled by 1.12 at the slow corner and
 runs where the layout tool has one (``tools/``), with 0.35 ns of setup
 margin, since the tool extracts at the nominal capacitance.
 
-``make synth``, ``make floorplan``, ``make place``, ``make cts`` and ``make
-route`` build up to the netlist, 5_pdn, 9_place, 10_cts and 12_route. ``make
-gds`` streams the routed DEF with the cell and SRAM layouts of the kit,
+``make synth``, ``make floorplan``, ``make place``, ``make cts``, ``make
+route`` and ``make eco`` build up to the netlist, 5_pdn, 9_place, 10_cts,
+12_route and 13_eco. ``make gds`` streams the final DEF with the cell and SRAM layouts of the kit,
 ``make finish`` adds a small picture and the supply feed points, and ``make
 clocks`` checks the clock trees of the routed design. ``make ci-flow`` also
 runs ``flow/check.tcl`` in both modes and ``scripts/check_floorplan.py``,
 and fails on an unconstrained endpoint, a constraint that matches nothing,
 an illegal or turned macro, an unconnected supply pin, a pin on the wrong
 edge, a halo with cells in it, a broken or mixed scan chain, or register
-columns under 98% at their sites. ``make congestion`` runs a global route on
+columns under 98% at their sites, and reports every path from an input to
+an output (none may exist). ``make check-routed`` counts the register
+columns in the routed database as well, and ``make placed-size`` counts the
+placed and routed cells by unit against the specification's size. ``make congestion`` runs a global route on
 the placed design for an overflow estimate, and ``make picture`` draws it.
 Each stage is keyed on the checksums of its inputs, so an unchanged stage is
 not run again in a fresh checkout. The thread count is set by ``THREADS``
