@@ -34,6 +34,8 @@ module tb_eq_sequencer;
   logic [1:0]       release_carrier;
   logic             release_slot;
   logic             frame_start;
+  logic             frame_start_metric;
+  logic             frame_start_acs;
   logic             frame_half;
   logic [5:0]       frame_step;
   logic [63:0]      frame_sample;
@@ -80,6 +82,8 @@ module tb_eq_sequencer;
     .release_carrier    (release_carrier),
     .release_slot       (release_slot),
     .frame_start        (frame_start),
+    .frame_start_metric (frame_start_metric),
+    .frame_start_acs    (frame_start_acs),
     .frame_half         (frame_half),
     .frame_step         (frame_step),
     .frame_sample       (frame_sample),
@@ -106,6 +110,13 @@ module tb_eq_sequencer;
       errors++;
     end
   endtask
+
+  // Copies of the frame start for the branch metrics and the ACS
+  always @(posedge clk) begin
+    if (rst_n)
+      expect_true("frame start copies equal frame_start",
+                  frame_start_metric === frame_start && frame_start_acs === frame_start);
+  end
 
   // --------------------------------------------------------------------------
   // Sample memories, a word names its own carrier and address
