@@ -6,3 +6,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-route,12_route,-0.124,-0.18,0.070,about 28000 tracks over adjusted capacity (not remeasured),0,929022,capture registers at SRAM read pins; port buffers; extraction as sign-off; sign-off setup -0.002 ns on 1 endpoint
 2026-12-23-signoff-first,signoff,-3.511,-438.8,0.016,,0 (drc pass),941507,first whole sign-off on the committed top: 19 checks pass; final netlist unreadable (buffer and net of one name)
 2026-12-23-signoff-second,signoff (part),-0.388,-45.73,0.080,,not rerun,939041,capture registers at SRAM pins and routed repair; electrical, parasitics, gatesim, power, ir and equiv pass
+2026-12-23-rls-timing,13_eco,0.008,0,0.085,27814 gcell overflows over adjusted capacity,0,968603,RLS selects registered a cycle ahead; ECO stage balances aclk on extracted wires; flow timing
+2026-12-23-rtl-freeze,13_eco,0.048,0,0.096,32132 gcell overflows over adjusted capacity,0 (router),959658,frozen outline 1748.16 x 1398.60 um at 56.1%; flow timing
+2026-12-23-rtl-freeze-signoff,signoff,0.115,0,0.097,,0 (drc pass),959658,whole sign-off of the frozen layout; IR stopped on a stale VSS feed point
+2026-12-23-rtl-freeze-make-signoff,signoff,0.115,0,0.097,,0 (drc pass),959658,make signoff on the frozen layout: SIGNOFF PASS (30 checks); project size check fails at 53413 placed cells

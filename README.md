@@ -12,49 +12,68 @@ burst by a decision-directed RLS update. It is one flat IHP SG13G2 block,
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with the run that measured it. The figures come from commit
-`994699f` (layout and sign-off runs 2026-12-23-signoff-first and 2026-12-23-signoff-second in `runs/`; the bench figures come from sign-off's bench check on the same RTL).
+measured. The figures come from the layout frozen at commit `7782169` and
+the whole sign-off run by `make signoff` at commit `aaa6968`, which rebuilt
+nothing (run 2026-12-23-rtl-freeze in `runs/`, figures in
+`runs/signoff.csv`). The bench figures come from sign-off's bench check of
+the same RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Trial placement, slow corner | WNS no worse than -0.43 ns | WNS +0.140 ns, TNS 0, 54,100 cells, 59.4% of the free core | flow, placement stage |
-| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | -0.388 ns on 236 endpoints | signoff-second |
-| Control clock `aclk` | 17.02 ns | met | signoff-second |
-| Hold, slow and fast corners | >= 0 | +0.080 ns | signoff-second |
-| Scan shift mode, 40 ns | setup and hold >= 0 | met | signoff-second |
-| Uncertainty, derates, port budgets | as specified | sdc, constrained and exceptions pass | signoff-first |
+| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.115 ns | sign-off, slack |
+| Control clock `aclk` | 17.02 ns | met | sign-off, slack |
+| Hold, slow and fast corners | >= 0 | +0.304 ns slow, +0.097 ns fast | sign-off, slack |
+| Scan shift mode, 40 ns | setup and hold >= 0 | +22.229 ns setup, +0.097 ns hold | sign-off, slack |
+| Uncertainty, derates, port budgets | as specified | sdc, constrained and exceptions pass | sign-off |
+| Clock trees | `aclk` within 100 ps of `clk` | 28 ps; `clk` skew 0.419 ns | `make clocks` |
 | Step time | <= 64 cycles | 64 cycles | bench, workload |
 | Timeslot | <= 47,000 cycles (400 us) | 32,124 cycles | bench, workload |
-| Static IR drop | <= 3% per rail | 0.027% | signoff-second |
-| Signal layers | Metal1 to Metal5 | routing passes, no violation | signoff-first |
-| Outline | 1.25:1 at 56% starting utilization | 1,739.04 x 1,391.04 um die (1.2502), 55.8% | flow, floorplan stage |
-| Scripted register placement | >= 98% at their sites | 1,924 of 1,924 bits at placement; routed database not yet checked | flow, columns stage |
-| DRC and LVS | no marker | both pass | signoff-first |
-| Size | about 31,000 cells | 56,816 placed, 46,136 synthesized, `RLS_MULTS` = 4 | signoff-second |
-| Sign-off verdict | SIGNOFF PASS | not signed off | both runs |
+| Static IR drop | <= 3% per rail | 0.044% on VDD, 0.026% on VSS | sign-off, ir |
+| Signal layers | Metal1 to Metal5 | routing passes, no violation | sign-off, routing |
+| Outline | 1.25:1 at 56% starting utilization, fixed at RTL freeze | 1,748.16 x 1,398.60 um die (1.2499), 56.1% | floorplan stage |
+| Scripted register placement | >= 98% at their sites | 1,876 of 1,876 bits at their sites in the routed database | `make check-routed` |
+| No path from an input to an output | none | none in either mode | `make check-flow` |
+| DRC and LVS | no marker | both pass | sign-off |
+| Size | about 31,000 cells | 53,413 placed, 56,764 routed, 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
+| Power at the workload | none set | 44.7 mW | sign-off, power |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks; the project's size check fails | `make signoff` |
+
+The design is one flat level, so sign-off's timing is the flat timing of
+the block.
 
 ## Status
 
-The design is not signed off. The RTL, the reference model, the testbench
-and the layout flow to GDS are complete, and the first whole sign-off ran
-on the committed top level. The bench passes bit-exact against the model
-with mutants and coverage in CI, and DRC, LVS, routing, antennas, the power
-grid, IR drop, power, gate-level simulation and equivalence pass on the
-routed design. The items still open stand in `signoff/pending`:
+The design is not signed off, because the project's own size check fails:
+53,413 cells are placed against the specification's 31,000. Everything else
+passes. The sign-off command gave SIGNOFF PASS on the layout of the frozen
+RTL, with 30 checks passed (DRC and LVS included) and only levels, faults,
+frozen and rebuilt not applicable. The project's own checks pass on the
+same layout: equivalence of the RTL, synthesized and placed netlists, the
+four-state reset simulation, the scan shift simulation through all 16
+chains of the routed netlist, the floorplan, scan and register-column
+check, the input-to-output path report and the clock report. Each of them
+was seen to fail on a bad input.
 
-- setup at the slow corner misses by 0.388 ns in the RLS schedule decode;
-- the reset synchronizers' first stage also feeds the port ready flops;
-- sign-off's RTL comparison cannot read the RTL, whose unpacked-array
-  indexes leave memory cells;
-- the placed size is 56,816 cells against the planned 31,000;
-- no whole run has been recorded in `runs/signoff.csv` yet.
+The RTL is frozen at commit `c0461e4`, and the outline in the table is
+written into the layout settings. The outline may not change from here on,
+and any later RTL change needs a reason from a report, a review or a
+failing test.
 
-The RTL is not frozen, so the outline is still derived from the netlist at
-the floorplan stage. The project's own checks (equivalence in two steps,
-the four-state reset simulation, the scan shift simulation through all 16
-chains and the floorplan check) pass. The register columns have been
-counted at placement only, and the clock report and placed-size scripts
-have not yet been seen to fail on a bad input.
+The items still open:
+
+- The placed size is 53,413 cells against the specification's 31,000
+  (`placed-size` in `signoff/pending`). Four lanes are the fewest that keep
+  the 64-cycle step. The specification's size section corrects the planned
+  size unit by unit.
+- The locked limits allow 62,000 cells, which misstates the specification's
+  31,000 (`limits-cells` in `signoff/pending`).
+- Global routing ends over the capacity held back per layer, with 32,132
+  gcell overflows and the tightest area at 135%. Detailed routing clears
+  it with no violation.
+- Two mutation survivors change nothing at the ports: the traceback
+  buffer's reset and the correlator's shift register load in its last
+  state. The clock-gate test enable is tested by a unit bench of the
+  wrapper, which sign-off's mutant run does not read.
 
 ## Build and test
 
@@ -63,13 +82,14 @@ The test command, which CI runs, is
     make ci
 
 It checks the generated schedule against its generator, runs the sign-off
-command's lock, design, bench and mutant checks, takes the design through
+command's lock, design, bench, mutant and coverage checks, takes the design through
 placement with the floorplan and constraint checks, proves the placed netlist
 equal to the RTL and runs early sign-off on the placed design. `make signoff`
 rebuilds the layout to GDS and runs the whole sign-off and the project's own
 checks. Other targets are `make bench`, `make unit-tests`, `make model-tests`,
-`make place`, `make route`, `make gds` and `make views`, which writes
-the abstract, timing views and constraints for chip integration.
+`make place`, `make route`, `make eco` (the scripted ECO stage on the routed
+design), `make gds` and `make views`, which writes the abstract, timing views
+and constraints for chip integration.
 
 The project needs the `signoff` command, which is the sign-off of this
 design: only a `SIGNOFF PASS` from it is signed off. Synthesis, layout,
@@ -84,6 +104,7 @@ open tools used beside them are Verilator, OpenROAD, KLayout and Python 3.
 | `doc/specification.rst` | Function, arithmetic, schedule, memories, clocks, resets, size |
 | `doc/interface.rst` | Ports, registers and ordering rules |
 | `doc/floorplan.rst` | Outline, macro column, pins, power grid, register columns |
+| `doc/clocks_power.rst` | Clock trees, control port trees, hold margins, supply feed points |
 | `doc/integration.rst` | Notes for chip integration |
 | `doc/design_review.rst` | Review findings and their cover |
 | `runs/` | Run table and records of the runs that decided something |
