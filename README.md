@@ -68,8 +68,8 @@ The items still open:
 - The locked limits allow 62,000 cells, which misstates the specification's
   31,000 (`limits-cells` in `signoff/pending`).
 - Global routing ends over the capacity held back per layer, with 32,132
-  gcell overflows and the tightest area at 135%. Detailed routing clears
-  it with no violation.
+  gcell overflows and the tightest area at 135% (`global-route-overflow`
+  in `signoff/pending`). Detailed routing clears it with no violation.
 - Two mutation survivors change nothing at the ports: the traceback
   buffer's reset and the correlator's shift register load in its last
   state. The clock-gate test enable is tested by a unit bench of the
