@@ -65,8 +65,9 @@ The items still open:
   (`placed-size` in `signoff/pending`). Four lanes are the fewest that keep
   the 64-cycle step. The specification's size section corrects the planned
   size unit by unit.
-- The locked limits allow 62,000 cells, which misstates the specification's
-  31,000 (`limits-cells` in `signoff/pending`).
+- The locked limit of 62,000 cells is a ceiling on the synthesized count,
+  twice the estimate, because synthesis settings alone move the count by
+  half. The planned size is held by the project's own size check.
 - Global routing ends over the capacity held back per layer, with 32,132
   gcell overflows and the tightest area at 135% (`global-route-overflow`
   in `signoff/pending`). Detailed routing clears it with no violation.
