@@ -93,20 +93,151 @@ $(FLOW)/final/power_sources.toml: $(FLOW)/13_eco.odb scripts/power_sources.py
 	python3 scripts/power_sources.py --def $(FINAL).def --out $@
 	cmp -s $@ signoff/power_sources.toml || { cp $@ signoff/power_sources.toml; echo "signoff/power_sources.toml rewritten from the layout"; }
 
-# Abstract and timing views, one session each
-VIEW_CORNERS := slow typ fast
-VIEW_THREADS := 4
-VIEWS        := $(FINAL).lef $(VIEW_CORNERS:%=$(FINAL)_%.lib) $(FINAL)_func.sdc $(FINAL)_shift.sdc
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-$(FINAL).lef: $(FLOW)/13_eco.odb flow/views.tcl
-	export VIEW=abstract FLOW_THREADS=$(VIEW_THREADS) && $(call run_layout,flow/views.tcl,$(FLOW)/logs/views_abstract.log)
+# Every view is written from the routed DEF and the extraction that sign-off
+# judged, so the sign-off run comes first. Each timing view has a session of
+# its own.
+SIGNOFF_DIR   := build/signoff/$(TOP)
+VIEW_DIR      := $(FLOW)/views
+VIEW_THREADS  := 4
+FUNC_CORNERS  := slow typ fast
+SHIFT_CORNERS := slow fast
+VIEW_TIMINGS  := $(FUNC_CORNERS:%=func_%) $(SHIFT_CORNERS:%=shift_%)
 
-$(FINAL)_%.lib: $(FLOW)/13_eco.odb flow/views.tcl
-	export VIEW=$* FLOW_THREADS=$(VIEW_THREADS) && $(call run_layout,flow/views.tcl,$(FLOW)/logs/views_$*.log)
+VIEW_LEF      := $(VIEW_DIR)/$(TOP).lef
+VIEW_NETLISTS := $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v
+VIEW_LIBS     := $(VIEW_TIMINGS:%=$(VIEW_DIR)/$(TOP)_%.lib)
+VIEW_SDCS     := $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
+VIEWS         := $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_LIBS) $(VIEW_SDCS)
 
-$(FINAL)_%.sdc: constraints/%.sdc
+VIEW_ENV = VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_DEF=$(abspath $(FINAL).def) FLOW_THREADS=$(VIEW_THREADS)
+
+# Sign-off's extraction of a corner, and the mode and corner of a pattern
+# stem such as func_slow
+signoff_spef = $(abspath $(firstword $(wildcard $(SIGNOFF_DIR)/parasitics/$(1)_*.spef)))
+stem_mode    = $(firstword $(subst _, ,$*))
+stem_corner  = $(lastword $(subst _, ,$*))
+
+# A layout rebuilt elsewhere arrives with its own file times, so the views
+# follow the checksums of their inputs.
+$(VIEW_DIR)/inputs.sum: FORCE
+	$(call stamp,$@,$(FINAL).def $(SIGNOFF_DIR)/parasitics/*.spef $(FUNC_SDC) $(SHIFT_SDC) \
+		flow/settings.tcl flow/corners.tcl flow/views.tcl)
+
+# The layout and sign-off files are taken as they stand and never remade
+# here, so the hand-off reaches them through a stamp as well, not through
+# the layout's own rules.
+$(VIEW_DIR)/signoff.sum: FORCE
+	$(call stamp,$@,$(FINAL).gds $(FINAL).def $(SIGNOFF_DIR)/report.json $(FLOW)/reports/clocks_final.txt)
+
+$(VIEW_LEF) $(VIEW_NETLISTS) &: $(VIEW_DIR)/inputs.sum
+	export VIEW=abstract $(VIEW_ENV) && $(call run_layout,flow/views.tcl,$(VIEW_DIR)/logs/abstract.log)
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sum
+	export VIEW=$(stem_corner) VIEW_MODE=$(stem_mode) VIEW_SDC=$(abspath constraints/$(stem_mode).sdc) \
+		VIEW_SPEF=$(call signoff_spef,$(stem_corner)) $(VIEW_ENV) && \
+		$(call run_layout,flow/views.tcl,$(VIEW_DIR)/logs/$*.log)
+
+$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# View read-back
+# ----------------------------------------------------------------------------
+
+# The GDS is read by KLayout and held to the abstract. The abstract is read
+# into a fresh database beside the technology LEF and held to the routed
+# DEF. The netlist with supplies is held to the signal netlist. The netlist
+# and parasitics are timed against the SDC and held to sign-off's slack, and
+# every port slack of the Liberty view is held to the flat timing of the
+# same port at the same corner. Each report is kept only when its check
+# passes.
+VIEW_CHECKS          := $(VIEW_DIR)/checks
+VIEW_WRAPPER         := $(VIEW_CHECKS)/$(TOP)_model.v
+ARC_OPTIMISM_PS      := 5
+ARC_PESSIMISM_PS     := 20
+SIGNOFF_TOLERANCE_PS := 10
+
+# The resets are bounded by a maximum delay that ignores the clock latency,
+# which a Liberty check cannot hold, so their arcs are reported but not
+# compared.
+ARC_EXCLUDED_PORTS := rst_n aresetn
+
+CHECK_ENV = CHECK_MODE=$(stem_mode) CHECK_CORNER=$(stem_corner) CHECK_SDC=$(abspath constraints/$(stem_mode).sdc) \
+	FLOW_THREADS=$(VIEW_THREADS)
+
+$(VIEW_CHECKS)/abstract.txt: $(VIEW_LEF) $(VIEW_DIR)/inputs.sum flow/check_abstract.tcl
+	export CHECK_LEF=$(abspath $(VIEW_LEF)) CHECK_DEF=$(abspath $(FINAL).def) CHECK_REPORT=$(abspath $@.new) && \
+		$(call run_layout,flow/check_abstract.tcl,$(VIEW_CHECKS)/logs/abstract.log)
+	mv $@.new $@
+
+$(VIEW_CHECKS)/gds.txt: $(VIEW_LEF) $(VIEW_DIR)/signoff.sum scripts/check_gds.py
+	@mkdir -p $(VIEW_CHECKS)/logs
+	klayout -zz -r scripts/check_gds.py -rd settings_file=flow/settings.tcl -rd gds_file=$(FINAL).gds \
+		-rd lef_file=$(VIEW_LEF) -rd report_file=$@.new > $(VIEW_CHECKS)/logs/gds.log 2>&1 || { cat $(VIEW_CHECKS)/logs/gds.log; exit 1; }
+	mv $@.new $@
+
+$(VIEW_CHECKS)/pg_netlist.txt: $(VIEW_NETLISTS) scripts/check_pg_netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/check_pg_netlist.py --top $(TOP) --signal $(VIEW_DIR)/$(TOP).v --pg $(VIEW_DIR)/$(TOP)_pg.v --out $@.new
+	mv $@.new $@
+
+$(VIEW_WRAPPER): $(VIEW_DIR)/$(TOP).v scripts/wrap_block.py
+	@mkdir -p $(dir $@)
+	python3 scripts/wrap_block.py --top $(TOP) --wrapper $(TOP)_model --out $@ $<
+
+$(VIEW_CHECKS)/netlist_%.txt $(VIEW_CHECKS)/budgets_%.tsv: $(VIEW_NETLISTS) $(VIEW_DIR)/inputs.sum flow/check_timing_views.tcl
+	export CHECK_TASK=slack CHECK_SOURCE=netlist CHECK_TOP=$(TOP) CHECK_NETLIST=$(abspath $(VIEW_DIR)/$(TOP).v) \
+		CHECK_SPEF=$(call signoff_spef,$(stem_corner)) CHECK_OUTPUT=$(abspath $(VIEW_CHECKS)/netlist_$*.txt) \
+		CHECK_PORTS=$(abspath $(VIEW_CHECKS)/budgets_$*.tsv) $(CHECK_ENV) && \
+		$(call run_layout,flow/check_timing_views.tcl,$(VIEW_CHECKS)/logs/netlist_$*.log)
+
+$(VIEW_CHECKS)/flat_%.tsv: $(VIEW_NETLISTS) $(VIEW_DIR)/inputs.sum flow/check_timing_views.tcl
+	export CHECK_TASK=ports CHECK_SOURCE=netlist CHECK_TOP=$(TOP) CHECK_NETLIST=$(abspath $(VIEW_DIR)/$(TOP).v) \
+		CHECK_SPEF=$(call signoff_spef,$(stem_corner)) CHECK_OUTPUT=$(abspath $@) $(CHECK_ENV) && \
+		$(call run_layout,flow/check_timing_views.tcl,$(VIEW_CHECKS)/logs/flat_$*.log)
+
+$(VIEW_CHECKS)/model_%.tsv: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_WRAPPER) flow/check_timing_views.tcl
+	export CHECK_TASK=ports CHECK_SOURCE=model CHECK_TOP=$(TOP)_model CHECK_NETLIST=$(abspath $(VIEW_WRAPPER)) \
+		CHECK_LIBERTY=$(abspath $<) CHECK_OUTPUT=$(abspath $@) $(CHECK_ENV) && \
+		$(call run_layout,flow/check_timing_views.tcl,$(VIEW_CHECKS)/logs/model_$*.log)
+
+$(VIEW_CHECKS)/compare_%.txt: $(VIEW_CHECKS)/flat_%.tsv $(VIEW_CHECKS)/model_%.tsv $(VIEW_CHECKS)/netlist_%.txt \
+		$(VIEW_CHECKS)/budgets_%.tsv \
+		$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/signoff.sum scripts/compare_views.py
+	python3 scripts/compare_views.py --flat $< --model $(VIEW_CHECKS)/model_$*.tsv --liberty $(VIEW_DIR)/$(TOP)_$*.lib \
+		--netlist $(VIEW_CHECKS)/netlist_$*.txt --budgets $(VIEW_CHECKS)/budgets_$*.tsv \
+		--signoff $(SIGNOFF_DIR)/report.json --spef $(call signoff_spef,$(stem_corner)) --mode $(stem_mode) \
+		--optimism-ps $(ARC_OPTIMISM_PS) --pessimism-ps $(ARC_PESSIMISM_PS) --signoff-tolerance-ps $(SIGNOFF_TOLERANCE_PS) \
+		--exclude $(ARC_EXCLUDED_PORTS) --out $@.new
+	mv $@.new $@
+
+.PRECIOUS: $(VIEW_CHECKS)/flat_%.tsv $(VIEW_CHECKS)/model_%.tsv $(VIEW_CHECKS)/netlist_%.txt $(VIEW_CHECKS)/budgets_%.tsv
+
+VIEW_READBACK := $(VIEW_CHECKS)/gds.txt $(VIEW_CHECKS)/abstract.txt $(VIEW_CHECKS)/pg_netlist.txt \
+	$(VIEW_TIMINGS:%=$(VIEW_CHECKS)/compare_%.txt)
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+
+# The folder names the run and the commit of the layout that sign-off
+# judged, which the build cannot tell, so both must be given:
+#   make handoff HANDOFF_RUN=2026-12-23-rtl-freeze LAYOUT_COMMIT=aaa6968
+HANDOFF       := build/handoff/$(TOP)
+HANDOFF_RUN   ?=
+LAYOUT_COMMIT ?=
+
+handoff: $(VIEWS) $(VIEW_READBACK) $(VIEW_DIR)/signoff.sum scripts/handoff.py
+	python3 scripts/handoff.py --out $(HANDOFF) --run "$(HANDOFF_RUN)" --layout-commit "$(LAYOUT_COMMIT)" \
+		--signoff $(SIGNOFF_DIR)/report.json --def $(FINAL).def --gds $(FINAL).gds --lef $(VIEW_LEF) \
+		--liberty $(VIEW_LIBS) --netlist $(VIEW_NETLISTS) --sdc $(VIEW_SDCS) \
+		--spef $(call signoff_spef,slow) $(call signoff_spef,fast) \
+		--clock-report $(FLOW)/reports/clocks_final.txt --readback $(VIEW_READBACK)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -156,21 +287,22 @@ placed-size: $(FLOW)/13_eco.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-synth:     $(NETLIST)
-floorplan: $(FLOW)/5_pdn.odb
-place:     $(FLOW)/9_place.odb
-cts:       $(FLOW)/10_cts.odb
-route:     $(FLOW)/12_route.odb
-eco:       $(FLOW)/13_eco.odb
-gds:       $(FINAL).gds
-finish:    $(FINAL).gds $(FINAL).png $(FLOW)/final/power_sources.toml
-views:     $(VIEWS)
-ci-flow:   check-flow check-floorplan
+synth:       $(NETLIST)
+floorplan:   $(FLOW)/5_pdn.odb
+place:       $(FLOW)/9_place.odb
+cts:         $(FLOW)/10_cts.odb
+route:       $(FLOW)/12_route.odb
+eco:         $(FLOW)/13_eco.odb
+gds:         $(FINAL).gds
+finish:      $(FINAL).gds $(FINAL).png $(FLOW)/final/power_sources.toml
+views:       $(VIEWS)
+check-views: $(VIEW_READBACK)
+ci-flow:     check-flow check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW)
 
-.PHONY: synth floorplan place cts route eco gds finish views clocks ci-flow check-flow check-floorplan congestion picture clean-flow
+.PHONY: synth floorplan place cts route eco gds finish views check-views handoff clocks ci-flow check-flow check-floorplan congestion picture clean-flow
 
 # ----------------------------------------------------------------------------
 # Verification and sign-off

@@ -1,154 +1,579 @@
 ..
    ===========================================================================
    integration.rst
-   Notes for chip integration of the equalizer macro
+   Damietta-EQ datasheet for chip integration
    ===========================================================================
 
-==================================
+====================================
 Damietta-EQ chip integration notes
-==================================
+====================================
 
-1. Views
-========
+Damietta-EQ is one flat hard macro, ``damietta_eq``, in IHP SG13G2. Each
+instance equalizes the normal bursts of four carriers received on two
+antennas, and the chip holds two instances for eight carriers. The macro is
+clocked by ``clk`` at 117.5 MHz and by ``aclk`` at 58.75 MHz. Samples enter
+on its west edge and decisions leave on its east edge, and the AXI4-Lite
+control port, the clocks, the resets and the scan ports are on its south
+edge.
 
-The macro is delivered as the views below, all taken from one routed
-database. The ECO stage after detailed routing writes the netlist and the
-parasitics, ``make finish`` streams the GDS, and ``make views`` writes the abstract, the timing
-views and the constraints. Every view lies in ``build/flow/final``.
+The figures of this document come from run 2026-12-23-rtl-freeze, the
+layout frozen at commit ``7782169`` and its whole sign-off, which passed at
+commit ``aaa6968``. They stand in the tables of sections 1.3, 3 to 5, 7 and 8
+and in the reports of the hand-off folder, and will be replaced by those of
+the release run.
 
-=======  ====================================  ============  ===============================================
-View     File                                  Target        Contents
-=======  ====================================  ============  ===============================================
-GDS      ``damietta_eq.gds``                   finish        Layout, with the SRAM layouts merged
-Netlist  ``damietta_eq.v``                     eco           Routed gate-level netlist with scan
-SPEF     ``damietta_eq_{slow,typ,fast}.spef``  eco, views    Parasitics of the routed block at each corner
-LEF      ``damietta_eq.lef``                   views         Abstract for the chip's placement and routing
-Liberty  ``damietta_eq_{slow,typ,fast}.lib``   views         Timing model at each corner
-SDC      ``damietta_eq_{func,shift}.sdc``      views         Constraints of the ``func`` and ``shift`` modes
-=======  ====================================  ============  ===============================================
+1. Hand-off views
+=================
 
-1.1 Abstract
+1.1 Contents
 ------------
 
-The abstract is written by ``write_abstract_lef`` from the routed database.
-It holds the signal pins on Metal3 and Metal4 at the die edge, with their
-antenna data, and the supply pins ``VDD`` and ``VSS`` as the TopMetal1
-straps of the block's power grid. Metal1 to TopMetal1 are obstructed over
-the whole die, so the chip routes no signal across the block and joins its
-supplies from TopMetal2 (section 3).
+``make handoff`` gathers the views below into ``build/handoff/damietta_eq``.
+Every view describes the routed layout that sign-off judged.
 
-1.2 Timing views
-----------------
+=======  ========================================  ===============================================
+Folder   File                                      Contents
+=======  ========================================  ===============================================
+gds      ``damietta_eq.gds``                       Layout with the cell and SRAM layouts merged,
+                                                   the file that sign-off's DRC and LVS read
+lef      ``damietta_eq.lef``                       Abstract for the chip's floorplan and routing
+lib      ``damietta_eq_func_{slow,typ,fast}.lib``  Timing models of the functional mode
+lib      ``damietta_eq_shift_{slow,fast}.lib``     Timing models of the scan shift mode
+netlist  ``damietta_eq.v``                         Routed gate-level netlist with scan
+netlist  ``damietta_eq_pg.v``                      The same netlist with supply pins
+spef     ``damietta_eq_slow_1p08V_125C.spef``      Parasitics that sign-off times at the slow and
+         ``damietta_eq_fast_1p32V_m40C.spef``      fast corners
+sdc      ``damietta_eq_{func,shift}.sdc``          Constraints of the two modes
+reports  ``timing.txt``, ``ir_drop.txt``,          Excerpts of sign-off's report, the clock report
+         ``power.txt``, ``drc_lvs.txt``,           of the routed layout and the read-back results
+         ``clocks.txt``, ``readback.txt``
+(top)    ``MANIFEST.tsv``                          Size, SHA-256 checksum, commit and run of every
+                                                   file
+=======  ========================================  ===============================================
 
-Each timing view is one Liberty cell, ``damietta_eq``, written by
-``write_timing_model`` from the routed database with the extracted
-parasitics of its corner. Every corner runs in a session of its own with
-only that corner's Liberty loaded, because with a second corner loaded the
-fast view can take the slow corner's delays and periods, which hides hold
-misses at the chip. The corners are listed below, with the capacitance of
-each against the extraction.
+The manifest gives two commits. The GDS, the parasitics and the sign-off
+excerpts carry the commit of the layout and its sign-off, and the views
+carry the commit that wrote them.
 
-====================  ===================  ===================  =========================  ===========
-Library               Standard cells       SRAMs                Parasitics                 Capacitance
-====================  ===================  ===================  =========================  ===========
-``damietta_eq_slow``  slow, 1.08 V, 125 C  slow, 1.08 V, 125 C  ``damietta_eq_slow.spef``  1.12
-``damietta_eq_typ``   typ, 1.20 V, 25 C    typ, 1.20 V, 25 C    ``damietta_eq_typ.spef``   1.00
-``damietta_eq_fast``  fast, 1.32 V, -40 C  fast, 1.32 V, -55 C  ``damietta_eq_fast.spef``  0.88
-====================  ===================  ===================  =========================  ===========
+The timing models are one Liberty cell, ``damietta_eq``, in a library of
+each mode and corner. Each was written in a session of its own with only
+that corner's libraries loaded, from the routed DEF and sign-off's
+extraction. Its corners are listed below.
 
-The parasitics come from one extraction with the platform's rules
-(``damietta_eq.spef``), and each corner's copy scales its capacitance by
-the factor in the table, as sign-off does. The ECO stage writes the slow
-and fast copies, and ``make views`` writes the typical copy when it is
-missing or older than the extraction.
+======  ==============  =============  ==============================
+Corner  Standard cells  SRAMs          Parasitics
+======  ==============  =============  ==============================
+slow    1.08 V, 125 C   1.08 V, 125 C  Extraction, capacitance x 1.12
+typ     1.20 V, 25 C    1.20 V, 25 C   Extraction, capacitance x 1.00
+fast    1.32 V, -40 C   1.32 V, -55 C  Extraction, capacitance x 0.88
+======  ==============  =============  ==============================
 
-The views are characterised under the functional constraints with the clock
-trees built, so the clocks are propagated and the port budgets count from
-the mean clock arrival at the block's registers. The constraints' driving
-cell (``sg13g2_buf_4``) is left off ``clk`` and ``aclk``, since a timing
-model can count it into every arc from a clock pin (about 25 ps) and make
-hold at the chip look better. The delay and check arcs are tables over the
-transitions at their pins, so no transition is set on the clock pins.
+The arcs of each model are listed below.
 
-The arcs of each view are listed below.
+============================  =========================================================
+Arc                           Pins
+============================  =========================================================
+Clock to output, rising edge  Every output except ``s_axi_bresp`` and ``s_axi_rresp``,
+                              which are constant
+Setup and hold, rising edge   Every input except the resets, ``scan_en``, ``test_mode``
+                              and the ten unread AXI4-Lite bits
+Setup only                    ``rst_n`` and ``aresetn`` (section 6)
+Clock tree path, min and max  ``clk`` and ``aclk``
+Minimum period, pulse width   ``clk`` and ``aclk``
+============================  =========================================================
 
-==============================  =======================================================
-Arc                             Pins
-==============================  =======================================================
-Clock to output, rising edge    Every output except ``s_axi_bresp`` and ``s_axi_rresp``
-Setup and hold, rising edge     Every timed input except the resets
-Setup only                      ``rst_n`` and ``aresetn``
-Clock tree path, min and max    ``clk`` and ``aclk``
-Minimum period and pulse width  ``clk`` and ``aclk``
-==============================  =======================================================
+Arcs count from the clock pins and include the block's insertion delay.
+The setup and hold checks include the block's own 5% early and late
+derates, while the clock-to-output and clock-tree arcs carry none, so the
+chip's derates apply to them once. Each output has two clock-to-output arcs,
+of which the one with an ``sdf_cond`` holds the early delays, so a timer
+takes the smaller for hold and the larger for setup. The SDC's driving cell
+was left off the clock pins while the models were written, since a model can
+count it into every arc from a clock pin and make hold at the chip look
+better.
 
-Arcs count from the clock pins and include the block's insertion delay,
-which the clock tree path arcs give, so the chip's clock tree is balanced to
-the block by those delays. Clock-to-output and clock tree arcs carry no
-derate, so the chip's derates apply to them once. The setup and hold checks
-include the block's own 5% early and late derates but no clock
-uncertainty, which is left to the chip. The minimum period includes both.
+The SDC files are the constraints that sign-off reads. They source
+sign-off's port-budget procedures (``/opt/signoff/sdc.tcl``) and propagate
+the clocks when ``::clock_tree_built`` is 1, as it must be for the routed
+block. At the chip the port budgets give way to the chip's own paths, while
+the clocks, the case analysis of each mode and the reset exceptions carry
+over.
 
-1.3 Constraints
----------------
+1.2 Building the folder
+-----------------------
 
-The SDC views are copies of the ``func`` and ``shift`` constraints that
-sign-off reads, not an SDC written from the routed design. They source
-sign-off's port budget procedures (``/opt/signoff/sdc.tcl``), which pick the
-reference pin of each budget at each corner from the built clock tree, and
-they propagate the clocks when ``::clock_tree_built`` is 1, as it must be
-for the routed block. A written SDC would fix one corner's reference pins
-and lose the reason given with each exception.
+The views and the folder are built by the targets below, in this order.
 
-1.4 Not included
-----------------
+================================================  ================================================
+Command                                           Result
+================================================  ================================================
+``make views``                                    Views in ``build/flow/views``
+``make check-views``                              Read-back reports in ``build/flow/views/checks``
+``make handoff HANDOFF_RUN=run LAYOUT_COMMIT=c``  Folder ``build/handoff/damietta_eq``
+================================================  ================================================
 
-The following are not part of the views:
+Make runs the sessions one at a time, each at four threads, unless it is
+given ``-j``. Sign-off must have run on the layout first. The views read the routed DEF
+in ``build/flow/final`` and the extraction in
+``build/signoff/damietta_eq/parasitics``, and follow the checksums of both.
+The hand-off stops unless sign-off's report says PASS with no check left out,
+unless the DEF, the GDS and both SDC files are the ones whose checksums that
+report lists, and unless every read-back passed. The run and the layout's
+commit cannot be read from the build, so both are given on the command line.
 
-- timing of the scan shift mode, since the timing views hold ``scan_en``
-  and ``test_mode`` at 0 as the ``func`` constraints do (``scan_in`` and
-  ``scan_out`` keep their functional arcs, and the shift SDC covers shift);
-- arcs of ``scan_en``, ``test_mode``, the ten unread AXI4-Lite input bits
-  and the constant response outputs;
-- power and noise data in the Liberty.
+1.3 Read-back
+-------------
 
-The views of the layout frozen with the RTL give ``clk`` a minimum period
-of 8.462 ns in the slow view, within the 8.51 ns period (run
-2026-12-23-rtl-freeze).
+Each view is read back once by the kind of tool that the chip team reads
+it with, as listed below.
 
-2. Clocks and resets
-====================
+========================  ======================================  ===========================================
+View                      Read by                                 Held to
+========================  ======================================  ===========================================
+GDS                       KLayout                                 One top cell of the die's size, a label on
+                                                                  every pin of the abstract inside its shape,
+                                                                  the SRAM layouts merged, nothing on
+                                                                  TopMetal2
+Abstract                  A fresh database with the technology    Die size and origin of the routed DEF, the
+                          LEF                                     shape, layer, direction and edge of every
+                                                                  pin, the supply straps, obstructions over
+                                                                  the whole die on Metal1 to TopMetal1 and
+                                                                  none on TopMetal2
+Netlist with supply pins  A script                                The instances and signal wiring of the
+                                                                  netlist without them, and every instance
+                                                                  on both supplies
+Netlist and parasitics    The timer, under the SDC of each mode,  Every loaded net annotated, worst setup and
+                          one corner a session                    hold slack within 10 ps of sign-off's
+Liberty                   The timer, as one instance in a top of  Setup and hold slack of every port and the
+                          the same ports, with the cell library   minimum period of each clock, against the
+                          for the SDC's driving cell              flat timing of the netlist and parasitics
+========================  ======================================  ===========================================
 
-``clk`` (117.5 MHz) and ``aclk`` (58.75 MHz) must come from one source, with
-the rising edges of ``aclk`` on every second rising edge of ``clk``. At the
-macro pins the two may differ by at most 100 ps, since the block times hold
-between them with 150 ps of uncertainty. The insertion delays of the two
-trees inside the block are balanced to within 100 ps of each other, and the
-chip's clock tree must deliver both clocks with the same latency to the
-pins.
+The Liberty and the flat timing are compared with the port budgets counted
+from the clock pins, in both sessions, because a model has no registers from
+which to take the mean clock arrival. A Liberty slack may exceed the flat
+slack by at most 5 ps and may fall short of it by at most 20 ps, and the
+same bounds hold for the minimum periods. The two sessions share the timer,
+the constraints, the driver and the load, so the model can differ only by
+interpolation in its tables and by the one path that it keeps for each port.
+An optimistic model hides a miss at the chip, so its bound is a tenth of the
+50 ps hold uncertainty of the constraints and about a twentieth of the
+smallest port hold slack (96 ps, fast corner). A pessimistic model only costs
+the chip margin, and 20 ps is 0.25% of the ``clk`` period. The netlist is
+held to 10 ps of sign-off, which times the same netlist and parasitics with
+another timer.
 
-``rst_n`` and ``aresetn`` are synchronized inside the block, on assertion
-and release. Each must be held low for the minimum length given in the
-specification, section 11.2, with its clock running.
+The resets are left out of the comparison and only reported. Their
+constraint is a maximum delay that ignores the clock latency, which a
+Liberty setup check cannot express, so their model slack exceeds the flat
+slack by the insertion delay (1.7 ns slow, 0.7 ns fast).
 
-3. Power
-========
+The results of the read-back of run 2026-12-23-rtl-freeze's views are
+listed below, as Liberty slack less flat slack over 480 port checks of
+each mode and corner.
 
-The block's supply pins are its TopMetal1 straps, which run north to south.
-TopMetal2 is left to the chip. The chip's TopMetal2 straps are expected to
-run east to west over the block, one VDD and one VSS strap in each pitch of
-150 um, and to connect to the block's TopMetal1 straps at every crossing.
-Sign-off holds the block's static IR drop, fed at those crossings, within
-3% of the supply. The chip's own grid drops in series with the block's, so
-the chip budget must leave room for the block's measured figure, which the
-README gives.
+============  =================  ===================  ============  =====================
+Mode, corner  Lowest (ps)        Highest (ps)         Periods (ps)  Netlist against
+                                                                    sign-off (ps)
+============  =================  ===================  ============  =====================
+func, slow    -9.8 ``scan_out``  +2.8 ``smp_data``    -0.1 to 0.0   -3.4 setup, -0.3 hold
+func, typ     -4.1 ``scan_out``  +2.3 ``smp_symbol``  -0.0 to +0.1  -0.2 setup, -1.0 hold
+func, fast    -3.1 ``scan_out``  +1.7 ``smp_symbol``  -0.1 to 0.0   -0.0 setup, -0.8 hold
+shift, slow   -9.8 ``scan_out``  +2.8 ``smp_valid``   -0.0 to +0.1  -0.9 setup, -0.2 hold
+shift, fast   -3.1 ``dec_data``  +1.7 ``smp_data``    -0.1 to 0.0   -0.2 setup, -0.8 hold
+============  =================  ===================  ============  =====================
 
-4. Placement
+Every check passed. The GDS carried a label on all 262 pins, the abstract
+matched the DEF in all 260 signal pins and both supply nets, every loaded
+net was annotated, and the netlist with supply pins matched the other in all
+115,350 instances.
+
+1.4 Committed views
+-------------------
+
+No view is committed. Sign-off's rebuilt check holds a committed abstract or
+Liberty to its rebuild where another level of the project reads it, as a top
+reads a hardened block's views. This block is one flat level, sign-off times
+it flat, and no level of this project reads its views, so they are written
+from each signed-off layout and travel with its manifest.
+
+2. Placement
 ============
 
-The macro must not be rotated by 90 degrees, since the SRAM column and the
-pin edges follow its data flow. Samples enter on the west edge, decisions
-leave on the east edge, and the AXI4-Lite port, clocks, resets and scan
-ports are on the south edge. The sample front end sits across the die, so
-its registers must meet the 3.8 ns input and output budgets of the
-specification's interface.
+The macro is a rectangle of 1,748.16 x 1,398.60 um with its origin at the
+lower left corner. It may be placed in the four orientations below, which
+move its pin groups as shown.
+
+=================  =======  =========  ================================
+Orientation (DEF)  Samples  Decisions  Control, clocks, resets and scan
+=================  =======  =========  ================================
+R0 (N)             West     East       South
+MY (FN)            East     West       South
+MX (FS)            West     East       North
+R180 (S)           East     West       North
+=================  =======  =========  ================================
+
+The macro must never be turned by 90 degrees. Its TopMetal1 supply straps
+run north to south and are fed where the chip's TopMetal2 straps cross them
+from east to west (section 4). Turned, the two sets would run side by side
+and no feed point would remain.
+
+The two instances share no signal and no timing path, so their placement
+follows the chip's data flow. The budgets of section 7 leave the chip 3.8 ns
+on the sample paths and 3.4 ns on the decision paths, so the sample front
+end and the decision receiver belong near the edges that face them. One
+arrangement that serves a single front end places the pair side by side,
+the west instance in MY and the east one in R0, so that both sample edges
+face one channel between them and both control edges face south.
+
+3. Pins, layers and keep-out
+============================
+
+3.1 Pins
+--------
+
+Every signal pin is a rectangle 0.20 um wide along the die edge and 0.72 um
+deep, flush with the edge, and carries the antenna gate and metal areas of
+the block's side. The pins
+of each edge in R0 are listed below, with the span of their centres along
+the edge.
+
+=====  ===================================================  ====  ======  ====================  ==========
+Edge   Ports                                                Pins  Layer   Span (um)             Pitch (um)
+=====  ===================================================  ====  ======  ====================  ==========
+West   ``smp_*``                                            76    Metal3  y 841.26 to 1,110.90  0.84 least
+East   ``dec_*``                                            39    Metal3  y 815.22 to 847.98    0.84 least
+South  ``s_axi_*``, ``irq``, ``clk``, ``aclk``, ``rst_n``,  145   Metal4  x 887.52 to 1,727.52  0.96 least
+       ``aresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+=====  ===================================================  ====  ======  ====================  ==========
+
+The clock pins lie at x = 1,095.84 um (``clk``) and 1,587.36 um (``aclk``)
+on the south edge. The supply pins are described in section 4.
+
+3.2 Layers and keep-out
+-----------------------
+
+The use of each metal layer is listed below.
+
+=========  =================================  =============================  ==============================
+Layer      Block                              Abstract                       Chip over the block
+=========  =================================  =============================  ==============================
+Metal1     Rails and cell pins                Obstructed over the whole die  Nothing
+Metal2     Signals                            Obstructed over the whole die  Nothing
+Metal3     Signals, west and east pins        Obstructed over the whole die  Nothing, wires end at the pins
+Metal4     Signals, south pins                Obstructed over the whole die  Nothing, wires end at the pins
+Metal5     Signals, supply straps             Obstructed over the whole die  Nothing
+TopMetal1  Supply straps, which are the pins  Pins, obstructed elsewhere     TopVia2 onto the straps only
+TopMetal2  Not used                           Free                           Supply straps and signals
+=========  =================================  =============================  ==============================
+
+The chip must place no shape of Metal1 to TopMetal1, and no via below
+TopVia2, inside the outline. It needs no halo for the design rules at the
+block's edge, because the block keeps its cells 11.34 um (south and north)
+and 11.52 um (west and east) inside the outline and its TopMetal1 straps at
+least 10.71 um inside. The chip's cells and wires may therefore abut the
+outline.
+
+Where the chip's wires turn along a pin edge instead of meeting the pins
+head on, they need a channel. Its width on one routing layer is the pin
+count times the track pitch of that layer (0.42 um on Metal3, 0.48 um on
+Metal4), as listed below. Two routing layers halve it.
+
+=====  ====  =====================  ============
+Edge   Pins  Wires along the edge   Channel (um)
+=====  ====  =====================  ============
+West   76    Metal4, 0.48 um pitch  36.5
+East   39    Metal4, 0.48 um pitch  18.7
+South  145   Metal3, 0.42 um pitch  60.9
+=====  ====  =====================  ============
+
+The GDS holds no metal fill, and sign-off checked no density. The abstract
+bars the chip's fill from the die on Metal1 to TopMetal1, so the chip's
+density check must cover the block's area (section 9).
+
+4. Supply
+=========
+
+4.1 Supply pins
+---------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, listed
+below. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD``
+and ``VSS!`` to ``VSS`` inside the block.
+
+===  =========  ======  ==========  ==========  =================  =================
+Net  Layer      Straps  Width (um)  Pitch (um)  Centres, x (um)    Extent, y (um)
+===  =========  ======  ==========  ==========  =================  =================
+VDD  TopMetal1  58      4.00        30.00       36.52 to 1,723.76  11.12 to 1,387.48
+VSS  TopMetal1  58      4.00        30.00       21.52 to 1,731.52  10.71 to 1,387.89
+===  =========  ======  ==========  ==========  =================  =================
+
+The last ``VDD`` strap, at x = 1,723.76 um, is drawn in two pieces, y =
+543.69 to 681.03 um and 717.57 to 854.91 um.
+
+4.2 Feed points
+---------------
+
+The chip's TopMetal2 straps run east to west over the block, one ``VDD``
+and one ``VSS`` strap in each pitch of 150 um, and join every TopMetal1
+strap of their own net that they cross through TopVia2. Their place on the
+chip is not known yet, so the IR-drop figure assumes the positions below,
+counted from the block's own south edge, which is the north edge of an
+instance in MX or R180.
+
+===  ============================  ===========  ===========
+Net  Position in each 150 um (um)  Straps over  Feed points
+                                   the block
+===  ============================  ===========  ===========
+VDD  37.5                          9            515
+VSS  112.5                         9            522
+===  ============================  ===========  ===========
+
+``scripts/power_sources.py`` derives the feed points from the routed DEF
+and writes them to ``signoff/power_sources.toml``, which sign-off reads.
+Other positions or another pitch move the feed points, and the drop must
+then be computed again.
+
+4.3 Static IR drop and power
+----------------------------
+
+The static drop of run 2026-12-23-rtl-freeze at the workload's power, with
+ideal supplies at the feed points, is listed below.
+
+===  =========  ========  =========  ================
+Net  Drop (mV)  Drop (%)  Limit (%)  Worst point (um)
+===  =========  ========  =========  ================
+VDD  0.525      0.044     3          12.45, 1,088.81
+VSS  0.310      0.026     3          1,656.24, 698.91
+===  =========  ========  =========  ================
+
+The block's share of the chip's static IR-drop budget is its sign-off limit
+of 3% a rail. The drop of the chip's grid from its supply pads to the feed
+points adds to the block's own, so the chip's grid must hold the chip
+budget less that share.
+
+The power of one instance on the testbench's workload at the typical corner
+(1.20 V, 25 C) is listed below. The workload runs three timeslots on four
+carriers at the highest Doppler shift, each timeslot's samples arriving while
+the one before is equalized, with AXI4-Lite reads in the background, for
+1.174 ms with ``clk`` at 8.51 ns and ``aclk`` at 17.02 ns.
+
+=============  ==========
+Part           Power (mW)
+=============  ==========
+Total          44.75
+Internal       32.58
+Switching      12.15
+Leakage        0.01
+Clock network  10.66
+Registers      23.60
+Logic          6.72
+SRAMs          3.76
+=============  ==========
+
+One instance thus draws 37.3 mA from 1.20 V, and the two instances 89.5 mW.
+
+5. Clocks
+=========
+
+The two clocks are listed below. They must come from one source, and the
+rising edges of ``aclk`` must coincide with every second rising edge of
+``clk``.
+
+=====  =========  ========  ===============================
+Clock  Frequency  Period    Source
+=====  =========  ========  ===============================
+clk    117.5 MHz  8.51 ns   Chip clock
+aclk   58.75 MHz  17.02 ns  ``clk``'s source divided by two
+=====  =========  ========  ===============================
+
+Paths between the two clocks are synchronous and timed. At the block pins
+the two clocks may differ by at most 100 ps, because the block times hold
+between them with 150 ps of uncertainty, of which 100 ps is left for the
+pins. In scan shift mode both pins are driven at 25 MHz (40 ns) with aligned
+edges.
+
+The insertion delays of the two trees in run 2026-12-23-rtl-freeze are
+listed below. The mean is sign-off's mean clock arrival at the registers,
+midway between early and late. The range is the Liberty model's minimum and
+maximum clock-tree path at a clock pin transition of 0 ns.
+
+======  ========  ============  =========  ============
+Corner  clk mean  clk range     aclk mean  aclk range
+        (ns)      (ns)          (ns)       (ns)
+======  ========  ============  =========  ============
+slow    1.834     1.621..2.001  1.803      1.769..1.782
+typ     1.163     1.032..1.251  1.124      1.104..1.113
+fast    0.783     0.701..0.824  0.747      0.735..0.742
+======  ========  ============  =========  ============
+
+The chip must deliver both clocks to the pins with the same latency, within
+the 100 ps above. Its registers that meet the block's ports see the block's
+insertion delay through the Liberty arcs, which include it. The ``clk`` tree has 7,613
+sinks, 2,383 buffers and 11 levels, and the ``aclk`` tree 265 sinks, 49
+buffers and 8 levels. No clock net drives more than 8 loads, and the clock
+pin transition at the registers is at most 61 ps at the typical corner.
+
+The minimum periods of the models are listed below. They equal those of
+the flat register paths (section 1.3).
+
+======  ========  =========
+Corner  clk (ns)  aclk (ns)
+======  ========  =========
+slow    8.398     5.427
+typ     5.005     3.461
+fast    3.307     2.352
+======  ========  =========
+
+6. Resets
+=========
+
+Each reset is synchronized to its own clock on assertion and on release, so
+every register of a domain enters and leaves reset on one edge of that
+domain's clock. The resets are listed below.
+
+=======  =====  =================  ===================================================
+Reset    Clock  Minimum length     Effect of this reset alone
+=======  =====  =================  ===================================================
+rst_n    clk    8 ``clk`` cycles   Clears the core: burst slots, queue, contexts,
+                                   traceback and output. Queued and partial bursts
+                                   and unsent decision words are lost. ``smp_ready``
+                                   and ``dec_valid`` are low during reset. The control
+                                   registers keep their values.
+aresetn  aclk   4 ``aclk`` cycles  Returns every register to its reset value and drops
+                                   any AXI4-Lite transfer in progress. The ready
+                                   outputs of the port are low during reset. A burst
+                                   whose training starts meanwhile takes the reset
+                                   values of the registers.
+=======  =====  =================  ===================================================
+
+At power-up both resets are held low for at least their minimum lengths
+with both clocks running, and may then be released in either order. Either
+reset may be asserted alone at any time. A reset takes effect three cycles
+of its clock after the pin falls and ends three cycles after the pin rises,
+so the domain is held in reset for as many cycles as the pin is low. In the
+first cycle after a reset ends, the ports behind it accept transfers.
+
+Both pins are asynchronous to the block. Each enters a three-stage
+synchronizer, and the path from the pin to it is bounded by one period of
+its clock (8.51 ns and 17.02 ns), ignoring the clock latency. The Liberty
+models hold each reset as a setup check against its clock, which counts the
+insertion delay in the pin's favour (section 1.3), so the chip should
+constrain the resets as asynchronous inputs instead. With ``test_mode`` at
+1 the pins bypass the synchronizers, so that the tester controls the resets.
+
+7. Port timing
+==============
+
+The port budgets of the functional mode are listed below. A budget is the
+time that the chip takes outside the block, counted from the mean clock
+arrival at the block's registers (section 5), not from the clock pins.
+
+====================  =====  ================  =================
+Ports                 Clock  Input delay (ns)  Output delay (ns)
+                             max, min          max, min
+====================  =====  ================  =================
+``smp_*``             clk    3.80, 0           3.80, 0
+``dec_*``             clk    3.40, 0           3.40, 0
+``s_axi_*``, ``irq``  aclk   8.50, 0           8.50, 0
+``rst_n``             clk    2.13, 0
+``aresetn``           aclk   4.26, 0
+``scan_in[14:0]``,    clk    2.13, 0           2.13, 0
+``scan_out[14:0]``
+``scan_in[15]``,      aclk   4.26, 0           4.26, 0
+``scan_out[15]``
+====================  =====  ================  =================
+
+In scan shift mode every port has 10 ns (a quarter of 40 ns) each way.
+Every input is taken as driven by ``sg13g2_buf_4`` and every output as loaded
+with 10 fF, in both modes, and no net may drive more than 8 loads. No path
+runs from an input to an output in either mode.
+
+The worst port slack of each interface under these budgets, from the
+read-back of run 2026-12-23-rtl-freeze's netlist and parasitics, is listed
+below.
+
+=========  =========  ================  ===============
+Interface  Direction  Setup, slow (ns)  Hold, fast (ns)
+=========  =========  ================  ===============
+Sample     in         0.965             0.117
+Sample     out        3.536             0.147
+Decision   in         1.657             0.125
+Decision   out        3.445             0.181
+Control    in         6.006             0.096
+Control    out        7.285             0.130
+Reset      in         3.711
+Scan       in         4.097             0.099
+Scan       out        2.654             0.198
+=========  =========  ================  ===============
+
+The chip times its side with the Liberty models, whose arcs count from the
+clock pins, so its own paths need not follow these budgets.
+
+8. Scan and test
+================
+
+Every flip-flop of the block is a scan flip-flop (``sg13g2_sdfrbpq_1``),
+7,870 in all, stitched into 16 chains that never mix clocks, so no lockup
+latch is needed. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``,
+which its last cell drives. The chains of run 2026-12-23-rtl-freeze are
+listed below.
+
+=======  =====  ==================  =================
+Chains   Clock  Flip-flops a chain  Flip-flops in all
+=======  =====  ==================  =================
+0 to 14  clk    506 to 508          7,605
+15       aclk   265                 265
+=======  =====  ==================  =================
+
+The test controls are listed below.
+
+=========  ==========  ===================================================
+Port       Shift mode  Function
+=========  ==========  ===================================================
+scan_en    1           Selects the scan data inputs and enables the clock
+                       gates. It drives 7,878 pins through its own tree of
+                       1,127 ``sg13g2_buf_4``.
+test_mode  1           Routes the reset pins around the synchronizers.
+                       It is 1 in every scan mode.
+=========  ==========  ===================================================
+
+Shift runs with ``scan_en`` and ``test_mode`` at 1 throughout and both clocks
+at 25 MHz, and the shift models give its arcs at the slow and fast corners.
+Both controls are static in each signed-off mode, so the models hold no arcs
+for them and the chip's test constraints must hold them by case analysis.
+Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not a signed-off
+mode, and its timing has not been run.
+
+The BIST ports of the eight SRAMs are tied off inside the block and
+``A_DLY`` is tied high, so the memories have no test access at the block's
+pins.
+
+9. Estimates and open items
+===========================
+
+The figures that rest on an estimate or a model, and what was not checked,
+are listed below.
+
+============================  ==============================================================
+Item                          Basis
+============================  ==============================================================
+Power                         Estimate. Activity of a simulation without cell delays, so
+                              glitch power is left out, at the typical corner only.
+Static IR drop                Estimate. Assumed TopMetal2 strap positions of the chip, ideal
+                              supplies at the feed points, no dynamic drop.
+Slow and fast parasitics      One extraction with nominal rules, its capacitance scaled by
+                              1.12 and 0.88.
+Liberty models                Abstract models of the flat timing, within +2.8 and -9.8 ps of
+                              it at the ports. Reset arcs count the insertion delay.
+SRAMs                         The kit's layouts and Liberty views, black boxes in DRC and
+                              LVS.
+Metal density                 Not checked. The block holds no metal fill.
+Capture timing                Not run.
+Channel widths (section 3.2)  Planning figures, not measured on a chip layout.
+============================  ==============================================================
+
+The block passes sign-off, but the project's own size check fails, with
+53,413 placed cells against the specification's 31,000. The outline is
+frozen, so this changes none of the views.

@@ -10,3 +10,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-rtl-freeze,13_eco,0.048,0,0.096,32132 gcell overflows over adjusted capacity,0 (router),959658,frozen outline 1748.16 x 1398.60 um at 56.1%; flow timing
 2026-12-23-rtl-freeze-signoff,signoff,0.115,0,0.097,,0 (drc pass),959658,whole sign-off of the frozen layout; IR stopped on a stale VSS feed point
 2026-12-23-rtl-freeze-make-signoff,signoff,0.115,0,0.097,,0 (drc pass),959658,make signoff on the frozen layout: SIGNOFF PASS (30 checks); project size check fails at 53413 placed cells
+2026-12-23-handoff-views,views,,,,,,,hand-off views of the frozen layout from the DEF and sign-off's extraction; Liberty port slack within +2.8 and -9.8 ps of flat timing

@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff.py
+# Gathers the signed-off views for chip integration
+# ============================================================================
+
+import argparse
+import hashlib
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+
+def fail(message):
+    sys.exit("handoff: %s" % message)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def project_commit():
+    """Commit of the checkout that writes the views, marked when it has changes."""
+    try:
+        return subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=7"],
+                              capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        fail("cannot read the commit of the checkout")
+
+
+def signed_off_input(report, path):
+    """Checksum that sign-off recorded for a file it read, found by its path's tail."""
+    for name, digest in report["inputs"].items():
+        if os.path.basename(name) == os.path.basename(path):
+            return digest
+    fail("sign-off's report lists no input %s" % os.path.basename(path))
+
+
+# ----------------------------------------------------------------------------
+# Report excerpts
+# ----------------------------------------------------------------------------
+
+def check_lines(report, name):
+    check = report["checks"].get(name)
+    if check is None:
+        fail("sign-off's report has no check %s" % name)
+    lines = ["%s: %s" % (name, check["status"].upper())]
+    lines += ["  %-5s %-40s %s" % (item["status"], item["name"], item["text"]) for item in check["items"]]
+    lines += ["  note: %s" % note for note in check["notes"]]
+    return lines
+
+
+def timing_summary(report):
+    figures = report["figures"]
+    rows = []
+    for key in figures:
+        if key.startswith("setup_slack_") and key.count("_") >= 5:
+            mode_corner = key[len("setup_slack_"):-len("_ns")]
+            mode, corner = mode_corner.split("_", 1)
+            hold = figures.get("hold_slack_%s_ns" % mode_corner)
+            rows.append("%-6s %-18s %10.3f %10.3f" % (mode, corner, figures[key], hold))
+    if not rows:
+        fail("sign-off's report has no slack by mode and corner")
+    lines = ["Worst slack by mode and corner (ns)", "%-6s %-18s %10s %10s" % ("mode", "corner", "setup", "hold")]
+    return lines + rows + [""] + check_lines(report, "slack")
+
+
+def power_summary(report):
+    figures = report["figures"]
+    lines = ["Power at the workload (mW)"]
+    for name in ("power", "internal_power", "switching_power", "leakage_power", "clock_power",
+                 "sequential_power", "combinational_power", "macro_power"):
+        key = "%s_mw" % name
+        if key not in figures:
+            fail("sign-off's report has no %s" % key)
+        lines.append("%-22s %9.3f" % (name.replace("_", " "), figures[key]))
+    return lines + [""] + check_lines(report, "power")
+
+
+def write_excerpt(path, title, lines):
+    with open(path, "w") as output:
+        output.write(title + "\n\n" + "\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--run", required=True, help="name of the run whose layout sign-off judged")
+    parser.add_argument("--layout-commit", required=True, help="commit of that layout and sign-off")
+    parser.add_argument("--signoff", required=True, help="sign-off's report.json")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--netlist", nargs="+", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True)
+    parser.add_argument("--spef", nargs="+", required=True)
+    parser.add_argument("--clock-report", required=True)
+    parser.add_argument("--readback", nargs="+", required=True)
+    arguments = parser.parse_args()
+
+    if not arguments.run.strip() or not arguments.layout_commit.strip():
+        fail("name the run and the layout's commit, as HANDOFF_RUN=... LAYOUT_COMMIT=...")
+    for path in [arguments.signoff, arguments.def_file, arguments.gds, arguments.lef, arguments.clock_report] + \
+            arguments.liberty + arguments.netlist + arguments.sdc + arguments.spef + arguments.readback:
+        if not os.path.isfile(path):
+            fail("missing %s" % path)
+
+    # Only a layout that sign-off passed is handed off, with the GDS, DEF
+    # and constraints that it read.
+    report = json.load(open(arguments.signoff))
+    if report.get("verdict") != "PASS" or report.get("not_run"):
+        fail("sign-off's verdict is %s with %s not run" % (report.get("verdict"), report.get("not_run")))
+    for path in [arguments.def_file, arguments.gds]:
+        if sha256(path) != signed_off_input(report, path):
+            fail("%s is not the file that sign-off read" % path)
+    for path in arguments.sdc:
+        source = os.path.basename(path)[len(report["top"]) + 1:]
+        if sha256(path) != signed_off_input(report, source):
+            fail("%s is not the constraint file %s that sign-off read" % (path, source))
+    for path in arguments.readback:
+        lines = open(path).read().splitlines()
+        if "0 faults" not in lines:
+            fail("read-back %s did not pass" % path)
+
+    views_commit = project_commit()
+    staging = arguments.out.rstrip("/") + ".new"
+    shutil.rmtree(staging, ignore_errors=True)
+
+    # Views, each with the commit that wrote it
+    entries = []
+
+    def place(source, folder, name=None, commit=views_commit):
+        target = os.path.join(staging, folder, name or os.path.basename(source))
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(source, target)
+        entries.append((target, commit))
+
+    place(arguments.gds, "gds", commit=arguments.layout_commit)
+    place(arguments.lef, "lef")
+    for path in arguments.liberty:
+        place(path, "lib")
+    for path in arguments.netlist:
+        place(path, "netlist")
+    for path in arguments.spef:
+        place(path, "spef", "%s_%s" % (report["top"], os.path.basename(path)), arguments.layout_commit)
+    for path in arguments.sdc:
+        place(path, "sdc")
+
+    # Report excerpts, from sign-off's run and from the read-back
+    reports = os.path.join(staging, "reports")
+    os.makedirs(reports)
+    heading = "%s, run %s, sign-off verdict %s" % (report["top"], arguments.run, report["verdict"])
+    excerpts = [
+        ("timing.txt", timing_summary(report)),
+        ("ir_drop.txt", check_lines(report, "ir")),
+        ("power.txt", power_summary(report)),
+        ("drc_lvs.txt", check_lines(report, "drc") + [""] + check_lines(report, "lvs")),
+        ("clocks.txt", ["Clock trees of the routed layout on extracted wires, slow corner"]
+         + open(arguments.clock_report).read().splitlines() + [""] + check_lines(report, "clocks")),
+    ]
+    for name, lines in excerpts:
+        write_excerpt(os.path.join(reports, name), heading, lines)
+        entries.append((os.path.join(reports, name), arguments.layout_commit))
+    readback = []
+    for path in arguments.readback:
+        readback += ["== %s" % os.path.basename(path)] + open(path).read().splitlines() + [""]
+    write_excerpt(os.path.join(reports, "readback.txt"), "%s, views of run %s read back" % (report["top"], arguments.run), readback)
+    entries.append((os.path.join(reports, "readback.txt"), views_commit))
+
+    # Manifest
+    with open(os.path.join(staging, "MANIFEST.tsv"), "w") as manifest:
+        manifest.write("# %s hand-off: run %s, layout and sign-off at %s, views written at %s\n"
+                       % (report["top"], arguments.run, arguments.layout_commit, views_commit))
+        manifest.write("path\tbytes\tsha256\tcommit\trun\n")
+        for path, commit in entries:
+            manifest.write("%s\t%d\t%s\t%s\t%s\n" % (os.path.relpath(path, staging), os.path.getsize(path),
+                                                    sha256(path), commit, arguments.run))
+
+    shutil.rmtree(arguments.out, ignore_errors=True)
+    os.rename(staging, arguments.out)
+    print("handoff: %d files in %s, run %s" % (len(entries), arguments.out, arguments.run))
+
+
+if __name__ == "__main__":
+    main()

@@ -89,8 +89,12 @@ equal to the RTL and runs early sign-off on the placed design. `make signoff`
 rebuilds the layout to GDS and runs the whole sign-off and the project's own
 checks. Other targets are `make bench`, `make unit-tests`, `make model-tests`,
 `make place`, `make route`, `make eco` (the scripted ECO stage on the routed
-design), `make gds` and `make views`, which writes the abstract, timing views
-and constraints for chip integration.
+design) and `make gds`. After a whole sign-off, `make views` writes the
+abstract, netlists and timing views of the signed-off layout,
+`make check-views` reads them back, and
+`make handoff HANDOFF_RUN=... LAYOUT_COMMIT=...` gathers them with the GDS,
+parasitics, constraints and report excerpts into `build/handoff/damietta_eq`
+(chip integration notes, section 1).
 
 The project needs the `signoff` command, which is the sign-off of this
 design: only a `SIGNOFF PASS` from it is signed off. Synthesis, layout,
