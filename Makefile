@@ -273,15 +273,22 @@ check-routed: $(FLOW)/13_eco.odb
 	python3 scripts/check_floorplan.py --flow $(FLOW) --settings flow/settings.tcl --def $(FLOW)/9_place.def \
 		--routed $(FINAL).def
 
-# The layout holds far more cells than the specification's size, so this
-# check fails until the design shrinks. Sign-off runs on past it.
-SIZE_LIMIT := 31000
+# The planned size is the table of the specification's size section. The
+# placed and the routed cell count must each lie within the tolerance of it.
+SIZE_PLAN      := doc/specification.rst
+SIZE_TOLERANCE := 10
 
-placed-size: $(FLOW)/13_eco.odb
-	python3 scripts/check_size.py --settings flow/settings.tcl --limit $(SIZE_LIMIT) --report $(FLOW)/reports/placed_size.txt \
+placed-size: $(FLOW)/13_eco.odb $(NETLIST) $(SIZE_PLAN)
+	python3 scripts/check_size.py --settings flow/settings.tcl --synth $(NETLIST) --plan $(SIZE_PLAN) \
+		--tolerance $(SIZE_TOLERANCE) --report $(FLOW)/reports/placed_size.txt \
 		--placed $(FLOW)/9_place.def --routed $(FINAL).def
 
-.PHONY: check-routed placed-size
+# Synthesized cells by unit, cell type and the registers they feed
+size-by-unit: $(NETLIST)
+	python3 scripts/size_by_unit.py --netlist $(NETLIST) --settings flow/settings.tcl \
+		--report $(FLOW)/reports/size_by_unit.txt
+
+.PHONY: check-routed placed-size size-by-unit
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -251,7 +251,8 @@ edge, a halo with cells in it, a broken or mixed scan chain, or register
 columns under 98% at their sites, and reports every path from an input to
 an output (none may exist). ``make check-routed`` counts the register
 columns in the routed database as well, and ``make placed-size`` counts the
-placed and routed cells by unit against the specification's size. ``make congestion`` runs a global route on
+placed and routed cells by unit and layout class against the planned size
+of the specification. ``make congestion`` runs a global route on
 the placed design for an overflow estimate, and ``make picture`` draws it.
 Each stage is keyed on the checksums of its inputs, so an unchanged stage is
 not run again in a fresh checkout. The thread count is set by ``THREADS``

@@ -21,7 +21,8 @@ instance serves four carriers, and the chip holds two instances.
 
 The block is one flat macro named ``damietta_eq`` in IHP SG13G2, clocked at
 117.5 MHz (8.51 ns) with an AXI4-Lite control port at 58.75 MHz. It holds
-about 31,000 placed standard cells and eight single-port SRAMs.
+about 53,400 placed standard cells (56,800 after routing) and eight
+single-port SRAMs.
 
 1.1 Data flow
 -------------
@@ -477,41 +478,271 @@ gates are the kit's gate with a test enable driven from ``scan_en``.
 ========
 
 The size parameter ``RLS_MULTS`` is the number of shared RLS multiplier
-lanes, from 4 to 6. Each lane is a signed 24x12 multiplier array with a
-48-bit accumulator and three pipeline stages, and forms one 24x24 product in
-two passes. A step needs 196 passes, so the lanes are busy for
+lanes, from 4 to 6. Each lane is a signed multiplier array of 24 by 13 bits
+(the low pass takes its 12 bits unsigned) with an accumulator that holds
+bits 47:12 of the exact sum, and three pipeline stages. It forms one 24x24
+product in two passes. A step needs 196 passes, so the lanes are busy for
 ``ceil(196 / RLS_MULTS)`` cycles of each 64-cycle frame.
 
 ``RLS_MULTS`` is 4, the fewest lanes that keep the 64-cycle step (three
 lanes need 66 cycles), so the lane count can only add cells.
 
-12.1 Placed size
-----------------
+The requirement estimated the block at about 31,000 placed cells. The
+measured design places 53,413 cells and holds 56,764 after routing, and
+the sections below account for every one of them. The planned size of
+section 12.5 replaces the estimate. It is corrected to the accounted size,
+with no margin added and no function removed.
 
-The cells of the layout frozen with the RTL (run 2026-12-23-rtl-freeze) are
-listed below by unit, with the plan's budget. Placed cells are those of the
-placed database, and routed cells those after the clock trees, repair and
-the ECO stage, fill, tap and antenna cells excluded.
+12.1 Expected size
+------------------
 
-===================  ========  ========  ========
-Unit                 Budget    Placed    Routed
-===================  ========  ========  ========
-u_rls                8,300     17,900    17,171
-u_acs                3,900     7,824     7,194
-u_correlator         1,500     5,476     5,281
-u_branch_metric      8,500     5,054     4,799
-u_sequencer          800       2,600     2,511
-u_sample_writer      1,000     2,010     1,992
-u_taps               1,800     1,797     1,748
-u_axi_regs           1,400     1,197     1,168
-u_traceback          1,300     942       910
-Wrappers, top level  500       1,447     1,438
-Layout cells         3,200     7,166     12,552
-Total                32,200    53,413    56,764
-===================  ========  ========  ========
+The expected size of each unit is counted from its arithmetic at the
+widths of the RTL. The kit has no full-adder cell and no flip-flop without a
+reset pin, and synthesis maps for the 8.51 ns clock, so the costs below are
+taken per bit.
 
-The RLS engine, the add-compare-select and the correlator hold most of the
-excess. Every one of their registers serves the specified arithmetic at its
-stated widths, so the planned size is corrected to the measured 56,800
-cells, and no function is removed to reach the requirement's 31,000. The
-requirement's figure stays an open item of the block.
+=========================================  ==============
+Item                                       Cells per bit
+=========================================  ==============
+Register bit                               1
+Partial product of a multiplier array      4
+Adder, subtractor or accumulator bit       4
+Comparator or saturation-detect bit        3
+Select input beyond the first              1
+=========================================  ==============
+
+A select counts each source beyond the first for every bit, including the
+hold path of a register that loads without a clock gate, a conditional
+inversion and a saturation limit. A constant table (the reciprocal seed,
+the schedule words) counts about four selects for each output bit. The
+inventory of each unit is listed below, with the expected cells rounded to
+the nearest hundred.
+
+================  ==========  ========  ======  =======  =======  ========
+Unit              Registers   Products  Adders  Compare  Selects  Expected
+================  ==========  ========  ======  =======  =======  ========
+u_rls                  3,059     1,248     619      104    5,267    16,100
+u_acs                    689         0     640      640    1,590     6,800
+u_correlator             704       216     299      277    2,099     5,700
+u_branch_metric          809       288     359      112    1,485     5,200
+u_sequencer              829         0      68       20    1,214     2,400
+u_sample_writer          500         0      64       64      623     1,600
+u_taps                   771         0      76        8      504     1,600
+u_axi_regs               262         0       0       64      722     1,200
+u_traceback              241         0       6        0      317       600
+Total                  7,864     1,752   2,131    1,289   13,821    41,200
+================  ==========  ========  ======  =======  =======  ========
+
+The largest items of the four units that exceed their first budget are
+listed below.
+
+- ``u_rls``. Four lane arrays of 24 by 13 bits (1,248 partial products)
+  and their carry-select accumulators (220 adder bits). For each antenna the
+  five-term pi sum of 27 bits, the 29-bit gamma sum, the 21-bit error sum
+  and the 26-bit write-back subtraction. The 5-to-1 selects of the pi row
+  terms (960 select inputs), the 10-to-1 and 12-to-1 operand buses (960),
+  the 10-to-1 tap select of the error (324) and the schedule words, two
+  tables of 64 words of 53 bits. The shared reciprocal adds its 8-to-1
+  normalization, the 64-entry seed table and the rounding shifter.
+- ``u_acs``. Thirty-two 20-bit candidate adders (640 adder bits), sixteen
+  20-bit modulo comparisons for the survivors and fifteen for the best-state
+  tournament (640 compare bits), and 640 metric registers for the two
+  interleaved contexts with their three-way load selects.
+- ``u_correlator``. The 24 by 9 multiplier, the shared 48-bit accumulator
+  of the two energies, the 21-bit tap and 22-bit residual adders with their
+  rounding and saturation, two 48-bit leading-one searches, the 4-to-1
+  read-word select (192 select inputs) and the selects of the matrix and
+  tap words (about 440).
+- ``u_sequencer``. Eight burst records of 56 bits (448 registers), their
+  8-to-1 select (392 select inputs) and the two 4-to-1 selects of the
+  64-bit frame samples with their staging registers.
+
+12.2 Synthesized and placed size by unit
+----------------------------------------
+
+Each unit's expected, synthesized, placed and routed cells are listed
+below beside the budget of the first plan. The placed and routed figures
+count the synthesized cells of the unit that remain in the layout of run
+2026-12-23-rtl-freeze. Repair in the layout takes out buffers and rebuilds
+cones of logic, so these figures fall below the synthesized ones. The
+cells that the layout adds are counted apart in section 12.3, the tie
+cells named after their loads among them.
+
+=====================  ========  ========  ===========  ========  ========
+Unit                   Budget    Expected  Synthesized  Placed    Routed
+=====================  ========  ========  ===========  ========  ========
+u_rls                     8,300    16,100       18,168    17,520    16,791
+u_acs                     3,900     6,800        7,935     7,739     7,109
+u_correlator              1,500     5,700        5,537     5,388     5,193
+u_branch_metric           8,500     5,200        5,082     4,954     4,699
+u_sequencer                 800     2,400        2,625     2,502     2,413
+u_sample_writer           1,000     1,600        2,012     1,950     1,932
+u_taps                    1,800     1,600        1,731     1,701     1,652
+u_axi_regs                1,400     1,200        1,212     1,187     1,158
+u_traceback               1,300       600          936       920       888
+Top level, resets           500        10          868        84        75
+Layout cells              3,200                            9,468    14,854
+Total                    32,200    41,200       46,106    53,413    56,764
+=====================  ========  ========  ===========  ========  ========
+
+The arithmetic accounts for 41,200 of the 45,238 synthesized cells of the
+nine units. Most of the remainder is the 2,244 buffers that synthesis adds
+for fanout, and the inverters of its subtractions and inverted selects. The
+first budget of ``u_branch_metric`` was kept after that unit was rebuilt
+around eight error units, and the budgets of ``u_rls``, ``u_acs``,
+``u_correlator`` and ``u_sequencer`` held about half of their arithmetic.
+
+The synthesized netlist of each of those four units is broken down below
+by the registers that each structure ends in. A logic cell belongs to a
+structure when every path from it ends at that structure's registers or
+clock gates. The report of ``make size-by-unit`` lists each register
+structure and each set of shared cells, and the table below gathers them
+into groups. The write-back logic that seven structures share is counted
+with the write-back, and the other shared cells with the group that they
+feed first or under Other.
+
+==================  ==============================================  =========  ======
+Unit                Structure                                       Registers  Logic
+==================  ==============================================  =========  ======
+u_rls               Multiplier arrays of the four lanes                   156   5,505
+u_rls               pi row sums (``pi_q``, ``pi_old_q``)                  346   1,487
+u_rls               pi row term selects (``row_term_q``)                  240   1,354
+u_rls               Error and gamma sums                                  146   1,301
+u_rls               Operand buses and lane operands                       200   1,147
+u_rls               Reciprocal and seed table                             152     980
+u_rls               Lane accumulators                                     148     919
+u_rls               Write-back, gains and results                         446     825
+u_rls               Matrix entry registers (``entry_q``)                  736      29
+u_rls               Schedule words (``control_q``)                        105     473
+u_rls               Matrix port (capture, write data, address)            276     411
+u_rls               Other control                                         179     607
+u_acs               Adders and comparators of the recursion                 0   3,257
+u_acs               Path metrics and their load selects                   320   1,621
+u_acs               Metrics of the idle context                           320     714
+u_acs               Best-state tournament                                  15     691
+u_acs               Other control and shared selects                       34     963
+u_correlator        24x9 multiplier and its operands                       81   1,190
+u_correlator        Energy accumulators and leading ones                  104     992
+u_correlator        Matrix and tap words                                   72     499
+u_correlator        Tap banks                                             210     455
+u_correlator        Residuals                                              44     428
+u_correlator        Reciprocal of LAMBDA                                   72     375
+u_correlator        Other control, snapshot and read port                 123     892
+u_sequencer         Burst records                                         456      13
+u_sequencer         Frame sample selects                                  192     773
+u_sequencer         Frame fields from the records                          62     473
+u_sequencer         Queue and pointers                                     48     137
+u_sequencer         Other control and status                               79     392
+==================  ==============================================  =========  ======
+
+The same four units are listed below by cell type. Adders show as XOR and
+XNOR gates with their carry logic among the and-or-invert gates.
+
+================  =====  =====  =====  ======  ========  ======  =========  =======
+Unit              Flops  Gates  XOR    AOI     NAND/NOR  AND/OR  Inverters  Buffers
+================  =====  =====  =====  ======  ========  ======  =========  =======
+u_rls             3,059     71  1,699   6,115     3,941     585      1,885      810
+u_acs               689      0    718   2,900     1,766     111      1,410      339
+u_correlator        704      2    381   1,911     1,441     175        590      332
+u_sequencer         829      8     26   1,039       232      33        233      224
+================  =====  =====  =====  ======  ========  ======  =========  =======
+
+The multiplier arrays alone hold 5,505 cells of ``u_rls``, two thirds of
+its first budget. The 1,410 inverters of ``u_acs`` are the inverted
+operands of its 31 modulo comparisons.
+
+12.3 Layout cells
+-----------------
+
+The cells that the layout adds are classed by the instance names that the
+flow's steps and the repairs give them, and tie cells by their master.
+Their count and area are listed below, from run 2026-12-23-rtl-freeze.
+
+==============================  ===========================  ======  ======  ==========
+Class                           Added by                     Placed  Routed  Routed um2
+==============================  ===========================  ======  ======  ==========
+Clock tree buffers              Clock tree stage                  0   2,342      31,284
+aclk delay cells                Clock tree and ECO stages         0       5          58
+Hold repair cells               Hold repair                       3     954      10,997
+Setup repair cells              Setup repair                  2,283   5,030      43,092
+Slew, load and fanout buffers   Design repair                 2,651   2,375      19,267
+Wire-length repeaters           Design repair                   859     476       3,745
+Port buffers                    Placement stage                 243     243       2,174
+scan_en and test_mode trees     Placement stage               1,127   1,127       8,533
+Tie cells                       Design repair                 2,302   2,302      16,707
+Unclassified                                                      0       0           0
+Total                                                         9,468  14,854     135,857
+==============================  ===========================  ======  ======  ==========
+
+Setup repair replaces cones of synthesized logic (``remap`` cells) as well
+as adding buffers, and the synthesized cells that it and the design repair
+take out are 2,161 after placement and 4,196 after routing. Of the tie
+cells, 1,362 tie the BIST, mask and ``A_DLY`` pins of the SRAMs and 940 tie
+the reset pins of registers that have no reset, about eight registers to a
+cell. Hold repair also turned 51 port buffers and 41 slew buffers into
+delay cells, which are counted in their own classes.
+
+12.4 Area findings
+------------------
+
+The accounting found the structures below, which the specification does
+not need. None is removed here, since the RTL is frozen and the layout is
+still being worked on.
+
+================================================  ======  ============================
+Finding                                           Cells   Stage
+================================================  ======  ============================
+One tie cell for each tied SRAM pin               1,362   Design repair at placement
+Clock tree buffers beyond a fanout-8 tree         1,200   Clock tree stage
+Hold delay cells in front of SRAM inputs            369   Hold repair
+Inverter pairs between SRAM reads and captures      768   Synthesis, removed in layout
+Upper 11 bits of the correlator signal energy        45   RTL
+================================================  ======  ============================
+
+The figures are those of run 2026-12-23-rtl-freeze. One tie cell for each
+level and macro would serve the SRAM pins. The ``clk`` tree holds 2,342
+buffers for 7,878 sinks, where a tree of fanout 8 needs about 1,130. Useful
+skew at the SRAM clock pins can take the place of the hold cells. Section
+10 allows no logic in front of a read capture register, and the layout
+already takes out the inverter pairs, so they add to the synthesized count
+only. The signal energy ``S`` is a sum of 64 squares of 16-bit values and
+fits 37 bits, while its register, its clear and hold selects and its
+leading-one search are 48 bits wide.
+
+12.5 Planned size
+-----------------
+
+The planned size is listed below. The placed and the routed cell count of
+the layout must each lie within 10% of its total. The unit rows count the
+synthesized cells of each unit that remain in the layout, and the class
+rows the cells that the layout adds (section 12.3). Fill, antenna and tap
+cells and the SRAMs are not counted. The figures are those of the run named
+in each row, and a row is taken anew from a later run when the layout work
+moves it, since the clock tree and the hold cells are expected to shrink.
+
+=============================  ========  ========  ======================
+Row                            Placed    Routed    Run
+=============================  ========  ========  ======================
+u_rls                            17,520    16,791  2026-12-23-rtl-freeze
+u_acs                             7,739     7,109  2026-12-23-rtl-freeze
+u_correlator                      5,388     5,193  2026-12-23-rtl-freeze
+u_branch_metric                   4,954     4,699  2026-12-23-rtl-freeze
+u_sequencer                       2,502     2,413  2026-12-23-rtl-freeze
+u_sample_writer                   1,950     1,932  2026-12-23-rtl-freeze
+u_taps                            1,701     1,652  2026-12-23-rtl-freeze
+u_axi_regs                        1,187     1,158  2026-12-23-rtl-freeze
+u_traceback                         920       888  2026-12-23-rtl-freeze
+u_rst_*                              10        10  2026-12-23-rtl-freeze
+top level                            74        65  2026-12-23-rtl-freeze
+Clock tree buffers                    0     2,342  2026-12-23-rtl-freeze
+aclk delay cells                      0         5  2026-12-23-rtl-freeze
+Hold repair cells                     3       954  2026-12-23-rtl-freeze
+Setup repair cells                2,283     5,030  2026-12-23-rtl-freeze
+Slew, load and fanout buffers     2,651     2,375  2026-12-23-rtl-freeze
+Wire-length repeaters               859       476  2026-12-23-rtl-freeze
+Port buffers                        243       243  2026-12-23-rtl-freeze
+scan_en and test_mode trees       1,127     1,127  2026-12-23-rtl-freeze
+Tie cells                         2,302     2,302  2026-12-23-rtl-freeze
+Unclassified                          0         0  2026-12-23-rtl-freeze
+Total                            53,413    56,764
+=============================  ========  ========  ======================

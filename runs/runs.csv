@@ -11,3 +11,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-rtl-freeze-signoff,signoff,0.115,0,0.097,,0 (drc pass),959658,whole sign-off of the frozen layout; IR stopped on a stale VSS feed point
 2026-12-23-rtl-freeze-make-signoff,signoff,0.115,0,0.097,,0 (drc pass),959658,make signoff on the frozen layout: SIGNOFF PASS (30 checks); project size check fails at 53413 placed cells
 2026-12-23-handoff-views,views,,,,,,,hand-off views of the frozen layout from the DEF and sign-off's extraction; Liberty port slack within +2.8 and -9.8 ps of flat timing
+2026-12-23-size,accounting,,,,,,959658,size accounted by unit and layout class on the frozen layout; corrected plan 53413 placed and 56764 routed; 11 release faults of the project checks
