@@ -252,6 +252,15 @@ check-flow: $(FLOW)/9_place.odb
 	$(call run_check,$(FUNC_SDC))
 	$(call run_check,$(SHIFT_SDC))
 
+# Overflowing gcells of the final global route by region, and their picture
+# (doc/congestion.png is a copy of it)
+SRAM_LEFS = $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_*.lef)
+
+congestion-map: $(FLOW)/11_global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py --report $(FLOW)/reports/global_route_congestion.rpt --def $(FLOW)/9_place.def \
+		--lef $(SRAM_LEFS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+		--png $(FLOW)/congestion.png | tee $(FLOW)/reports/congestion_map.txt
+
 congestion: $(FLOW)/9_place.odb
 	$(call run_layout,flow/congestion.tcl,$(FLOW)/logs/congestion.log)
 
@@ -336,13 +345,25 @@ ci:
 # The whole sign-off of a rebuilt layout, then the project's own checks.
 # Each check runs even when sign-off or an earlier check fails, and the
 # target fails at the end if any of them did.
-PROJECT_CHECKS := check-flow check-routed placed-size clocks equiv reset-sim scan-sim
+PROJECT_CHECKS := check-flow check-floorplan check-routed placed-size clocks equiv reset-sim scan-sim
+SIGNOFF_FLAGS  ?=
 
 signoff: finish
 	failed=; \
-	signoff run $(SIGNOFF_CONFIG) || failed=" signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=" signoff"; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: bench unit-tests model-tests schedule ci signoff
+# A release is the whole rebuild and sign-off with the release bars, which
+# also plant the faults of the project's checks, its figures recorded in
+# runs/signoff.csv, and then the hand-off folder. The run must be named:
+#   make release RELEASE_RUN=2026-12-23-release-1.0
+RELEASE_RUN ?=
+
+release:
+	@test -n "$(RELEASE_RUN)" || { echo "release: name the run with RELEASE_RUN"; exit 1; }
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) LAYOUT_COMMIT=$$(git rev-parse --short=7 HEAD)
+
+.PHONY: bench unit-tests model-tests schedule ci signoff release
 include tests/checks.mk

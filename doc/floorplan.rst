@@ -79,21 +79,32 @@ Instance          Macro       Orient  x (um)    y (um)      Space above (um)
 ================  ==========  ======  ========  ==========  ===================
 u_mmem1.u_macro   256x64      MX      60.00     0.00        130.70, channel C
 u_mmem0.u_macro   256x64      R0      60.00     249.48      5.96
-u_smem3.u_macro   512x64      MX      60.00     374.22      73.26, channel B
-u_smem2.u_macro   512x64      R0      60.00     638.82      5.22
-u_smem1.u_macro   512x64      MX      60.00     835.38      73.26, channel A
-u_smem0.u_macro   512x64      R0      60.00     1,099.98    84.60 to the core edge
+u_smem3.u_macro   512x64      MX      60.00     374.22      111.06, channel B
+u_smem2.u_macro   512x64      R0      60.00     676.62      5.22
+u_smem1.u_macro   512x64      MX      60.00     873.18      111.06, channel A
+u_smem0.u_macro   512x64      R0      60.00     1,175.58    9.00 to the core edge
 ================  ==========  ======  ========  ==========  ===================
 
-The column is 1,291.32 um high, so the core must be at least 1,297 um high
-to keep the 5 um halo at its north end. The macro stage stops with an
+The column is 1,366.92 um high and fills the core height, keeping the 5 um
+halo at its north end. The macro stage stops with an
 error when the core is lower. The west gutter of 60 um between the
 core edge and the column carries the sample bus from the west pins to
 channels A and B. The column ends 849.48 um from the west core edge, halo
 included, and the logic area lies east of it. The gutter and channels A,
 B and C were widened from 40, 55, 55 and 100 um after the trial layout
 overflowed global routing most at the west end of channel A, where the
-sample bus enters (run 2026-12-23-rls-timing).
+sample bus enters (run 2026-12-23-rls-timing). Channels A and B were then
+widened from 73.26 to 111.06 um, which takes up the 84.60 um once left
+north of u_smem0, because the frozen layout still overflowed along their
+whole length (run 2026-12-23-closure-routing).
+
+The gutter holds cells at 30% density at most north of channel B, which
+leaves room for the port buffers and input registers of the sample bus and
+keeps most of its tracks for the bus. South of channel B it holds no cells.
+Cells placed there in the frozen layout were RLS logic, whose nets could
+reach the logic area only through channels B and C, and they made the
+gutter and channel B the most crowded areas after the channels were
+widened.
 
 The two survivor memories stand 20 um from the east core edge, around a
 channel D of 55 um at mid-height that holds the traceback logic. u_svmem0
@@ -114,8 +125,8 @@ The rows left in each channel are listed below.
 =========  ===========  =========================  ====
 Channel    Width (um)   Rows between pin halos     Use
 =========  ===========  =========================  ====
-A          73.26        14                         Sample capture and write registers
-B          73.26        14                         Sample capture and write registers
+A          111.06       24                         Sample capture and write registers
+B          111.06       24                         Sample capture and write registers
 C          130.70       29                         Matrix capture registers, RLS operand buses
 D          55.10        9                          Traceback
 =========  ===========  =========================  ====
@@ -129,7 +140,7 @@ the west column is closed to pins, because u_mmem1 stands on it.
 ==================================  ======  ================================  ========
 Ports                               Edge    Span                              Layer
 ==================================  ======  ================================  ========
-``smp_*`` (76)                      West    Channels B and A                  Metal3
+``smp_*`` (76)                      West    Channel B to the column's top     Metal3
 ``dec_*`` (39)                      East    Survivor memories and channel D   Metal3
 ``s_axi_*``, ``irq`` (107)          South   East of the column                Metal4
 ``clk``, ``aclk``, resets (4)       South   East of the column                Metal4
@@ -261,3 +272,56 @@ not run again in a fresh checkout. The thread count is set by ``THREADS``
 Stages after the clock tree set ``::clock_tree_built`` before they read the
 SDC, so that the clocks are propagated and the port budgets count from the
 tree's mean arrival.
+
+9. Global routing
+=================
+
+Global routing holds back a share of each layer for what it does not model,
+mostly the pin access of the cells and the detours of detailed routing.
+The shares are taken from the routed frozen layout (run
+2026-12-23-rtl-freeze). For each layer the wire that detailed routing laid
+was compared with the wire that global routing had planned, both against
+the layer's whole track length, as listed below.
+
+=======  ===========  ===========  ============  ==============  ========
+Layer    Tracks (mm)  Routed (mm)  Planned (mm)  Routed beyond   Held back
+                                                 the plan
+=======  ===========  ===========  ============  ==============  ========
+Metal2   2,340        908          573           14.3%           30%
+Metal3   3,586        1,452        1,180         7.6%            15%
+Metal4   2,336        1,054        1,338         below the plan  5%
+Metal5   4,586        818          1,208         below the plan  5%
+=======  ===========  ===========  ============  ==============  ========
+
+The share held back is about twice the layer's average, because pin access
+is about twice as dense in the logic area as over the whole core. Metal4
+and Metal5 carried less wire than planned and keep 5% for the vias of the
+layers below. The shares of 65%, 50%, 15% and 15% used before came from
+the router's run time on other designs and left global routing 32,132
+overflows over capacity that detailed routing then used.
+
+Global routing must end with no overflow before detailed routing starts,
+and it does not yet. ``make congestion-map`` sorts the overflowing gcells
+of the congestion report by floorplan region and draws them, and
+``doc/congestion.png`` is its picture of run 2026-12-23-closure-routing.
+The overflow of the layouts that led there is listed below.
+
+==================================  ==========  ====================================
+Layout                              Overflow    Most crowded
+==================================  ==========  ====================================
+Frozen layout                       32,132      Channels A and B, west gutter, logic
+Shares derived, channels widened,   1,717       Mouths of channels A and B, gutter
+gutter at 30%
+West pins from channel B north,     1,326       Channel B and gutter (RLS nets)
+clock leaves at 150 ps
+Gutter south of channel B closed    727         Tap columns, gutter at channel B
+==================================  ==========  ====================================
+
+The 727 tracks left over are all on the vertical layers (405 on Metal2 and
+318 on Metal4), on 1.7% of the die and at 115% at most, while the
+horizontal layers keep more than half their tracks free. Three further
+changes made it worse and were not kept: a density limit of 40% in
+channels A and B (24,671, since the placement could no longer reach its
+target density), a wider pitch of the tap columns (1,611), and the routing
+shares given to the placer as well (1,674). Detailed routing ends with no
+violation.

@@ -20,6 +20,7 @@ estimate_parasitics -placement
 clock_tree_synthesis \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_slew                     $cts_leaf_slew \
     -max_skew                     $cts_max_skew
 
 # ----------------------------------------------------------------------------

@@ -100,6 +100,19 @@ foreach {inst orientation} $placed {
 }
 
 # ----------------------------------------------------------------------------
+# West gutter
+# ----------------------------------------------------------------------------
+
+# The west pins end at channel B. South of it the gutter is closed to cells,
+# whose nets would only reach the logic through channels B and C.
+set column_box  [[find_macro [lindex $west_column 0]] getBBox]
+set gutter_east [expr {[$column_box xMin] - $other}]
+set pins_south  [[[find_macro u_smem3*] getBBox] yMax]
+odb::dbBlockage_create $block [$core xMin] [$core yMin] $gutter_east $pins_south
+set gutter [odb::dbBlockage_create $block [$core xMin] $pins_south $gutter_east [$core yMax]]
+$gutter setMaxDensity $gutter_density
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 

@@ -49,9 +49,9 @@ proc macro_span {pattern axis} {
 # Sample input, west
 # ----------------------------------------------------------------------------
 
-# The sample bus runs up the west gutter to channels A and B, so its pins
-# span those channels.
-lassign [macro_span u_smem3* y] low
+# The sample bus enters channels A and B from the west gutter, so its pins
+# span the edge from channel B northward and none stand south of it.
+lassign [macro_span u_smem3* y] - low
 lassign [macro_span u_smem0* y] high
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[format %.2f-%.2f $low $high]
 

@@ -108,10 +108,12 @@ set sram_master_pattern  RM_IHPSG13_1P_*
 # orientation and the gap above it. Pin edges face the channels. The trial
 # layout overflowed global routing at the west ends of channels A and B,
 # where the sample bus enters, and along every pin edge, so the gutter and
-# the channels take 60 of the 126 um that the column left free.
+# the channels take 60 of the 126 um that the column left free. The frozen
+# layout still overflowed along channels A and B, so the column now fills the
+# core height and the 93 um once left north of u_smem0 widen both channels.
 set west_gutter     60.0
-set channel_a       70.0
-set channel_b       70.0
+set channel_a      108.0
+set channel_b      108.0
 set channel_c      130.0
 set back_to_back     5.0
 set west_column [list \
@@ -131,6 +133,11 @@ set east_pair [list \
 
 set halo_pin_edge   10.0
 set halo_other       5.0
+
+# Highest placement density in the west gutter north of channel B, in
+# percent, so that it stays a routing channel for the sample bus. South of
+# channel B the gutter holds no cells at all.
+set gutter_density  30
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -197,9 +204,12 @@ set case_ports     {test_mode}
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Liberty limits every clock net to a fanout of 8, the leaves included.
+# Liberty limits every clock net to a fanout of 8, the leaves included. The
+# tree builder's own slew aim of 84 ps left its leaves at 4.1 sinks on
+# average, so the leaves aim at 150 ps and fill up to the fanout limit.
 set cts_cluster_size      8
-set cts_cluster_diameter 60.0
+set cts_cluster_diameter 100.0
+set cts_leaf_slew         0.15
 set cts_max_skew          0.15
 set aclk_balance_limit    0.10
 set hold_margin           0.10
@@ -221,13 +231,14 @@ set route_repair_rounds        3
 set route_repair_setup_margin  0.35
 set route_repair_hold_margin   0.05
 
-# Capacity held back per layer. Metal2 crowds with cell pins, and a crowded
-# Metal2 slows detailed routing most.
+# Capacity held back per layer for what global routing does not see, mostly
+# pin access. The shares are derived from the routed frozen layout in the
+# floorplan document, section 9.
 set route_adjustments {
-    Metal2  0.65
-    Metal3  0.50
-    Metal4  0.15
-    Metal5  0.15
+    Metal2  0.30
+    Metal3  0.15
+    Metal4  0.05
+    Metal5  0.05
 }
 
 # ----------------------------------------------------------------------------
