@@ -12,3 +12,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-rtl-freeze-make-signoff,signoff,0.115,0,0.097,,0 (drc pass),959658,make signoff on the frozen layout: SIGNOFF PASS (30 checks); project size check fails at 53413 placed cells
 2026-12-23-handoff-views,views,,,,,,,hand-off views of the frozen layout from the DEF and sign-off's extraction; Liberty port slack within +2.8 and -9.8 ps of flat timing
 2026-12-23-size,accounting,,,,,,959658,size accounted by unit and layout class on the frozen layout; corrected plan 53413 placed and 56764 routed; 11 release faults of the project checks
+2026-12-23-closure-routing-1,13_eco,0.099,0,0.092,1717 tracks over adjusted capacity,0 (router),952919,derived routing shares; channels A and B 111 um; gutter at 30% density; flow timing
+2026-12-23-closure-routing-2,11_global_route,,,,24671 tracks over adjusted capacity,not routed,,run 1 with channels A and B at 40% density; placement short of its target density; stopped
+2026-12-23-closure-routing-3,13_eco,0.105,0,,1326 tracks over adjusted capacity,0 (router),,run 1 with west pins from channel B north and clock leaves at 150 ps; clk skew 0.489 ns
+2026-12-23-closure-routing-4,13_eco,0.099,0,0.097,727 tracks over adjusted capacity,0 (router),,run 3 with the gutter closed south of channel B; clk skew 0.230 ns; layout of the release
+2026-12-23-closure-routing-5,11_global_route,,,,1611 tracks over adjusted capacity,not routed,,run 4 with tap columns at a 36 um pitch; stopped
+2026-12-23-closure-routing-6,11_global_route,,,,1674 tracks over adjusted capacity,not routed,,run 4 with the routing shares given to the placer; stopped
