@@ -17,9 +17,11 @@ and the clock pins of all eight SRAMs, which are sinks of the tree like any
 register and get no latency of their own. The ``aclk`` tree reaches the
 registers of the AXI4-Lite block. Every net of both trees drives at most 8
 loads, since the kit's Liberty limits the fanout of every net, clock nets
-included. The leaf clusters hold at most 8 sinks within 60 um, and the tree
-builder keeps the skew under 150 ps so that it spends no skew on data paths
-and the port registers stay at the mean arrival.
+included. The leaf clusters hold at most 8 sinks within 100 um, and the
+leaves aim at a slew of 150 ps at the clock pins, so that they fill up to
+the fanout limit rather than stop at the tree builder's own slew aim of
+84 ps. The tree builder keeps the skew under 150 ps so that it spends no
+skew on data paths and the port registers stay at the mean arrival.
 
 The ``aclk`` tree is much smaller than the ``clk`` tree and comes out about
 1 ns earlier. Because the two clocks are timed as synchronous, delay cells
@@ -34,21 +36,27 @@ moves. The ECO stage on the routed design therefore measures both trees on
 extracted wires again and adds delay cells at the ``aclk`` pin until the
 means are within 50 ps, before its setup and hold repair.
 
-The trees of the layout frozen with the RTL (run 2026-12-23-rtl-freeze,
-after the ECO stage) are listed below, timed on extracted wires at the slow
-corner with the derates of the constraints.
+The trees of the release layout (run 2026-12-23-release-1.0, after the ECO
+stage) are listed below, timed on extracted wires at the slow corner with
+the derates of the constraints.
 
 =========  ======  ======  ========  ========  =========  ========  =========
 Clock      Sinks   Levels  Buffers   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =========  ======  ======  ========  ========  =========  ========  =========
-clk        7,613   11      2,383     1.765     1.929      2.183     0.419
-aclk       265     8       49        1.893     1.901      1.908     0.015
+clk        7,613   7       1,854     1.352     1.473      1.582     0.230
+aclk       265     6       48        1.438     1.447      1.455     0.016
 =========  ======  ======  ========  ========  =========  ========  =========
 
-The mean insertion delay of ``aclk`` is 28 ps earlier than that of ``clk``.
-The skew of ``clk`` grows from about 0.15 ns on estimates to 0.42 ns on
-extracted wires, mostly at the capture and matrix entry registers in
-channel C, whose leaf nets run far into the channel.
+The mean insertion delay of ``aclk`` is 27 ps earlier than that of ``clk``.
+The skew of ``clk`` is 0.23 ns on extracted wires, against the tree
+builder's aim of 0.15 ns with its routing reserve. It is set at the early
+end by the SRAM clock pins of u_smem3 and u_smem2 and at the late end by
+the matrix write and entry registers at the mouth of channel C, while 7,511
+of the 7,613 sinks arrive within 0.15 ns of each other. In the frozen
+layout the skew was 0.42 ns, set by RLS gain registers that the placer had
+spread into channel B and the west gutter, far from their clock gate. The
+gutter south of channel B now holds no cells (floorplan document, section
+2).
 
 The registers that take or drive the ports of each interface are listed
 below with their spread about the mean arrival of their clock. Sign-off
@@ -57,9 +65,9 @@ holds them within the larger of 2% of the period and 300 ps.
 ==========  ======  =========  ========  ========  ================
 Interface   Clock   Registers  Min (ns)  Max (ns)  Off mean (ns)
 ==========  ======  =========  ========  ========  ================
-Sample      clk     151        1.892     2.015     0.086
-Decision    clk     79         1.819     1.877     0.110
-Control     aclk    91         1.893     1.904     0.008
+Sample      clk     151        1.414     1.506     0.059
+Decision    clk     79         1.408     1.443     0.066
+Control     aclk    91         1.444     1.455     0.008
 ==========  ======  =========  ========  ========  ================
 
 ``flow/clock_report.tcl`` measures these figures, and ``make clocks`` fails
@@ -85,8 +93,9 @@ up to 1.4 ns of hold at the slow corner and lose part of their margin on
 routed wires, so during these repairs the SRAM clock pins carry 0.1 ns more
 hold uncertainty than the constraints give. The ECO stage repairs hold once
 more on extracted wires with a margin of 0.05 ns. After it the layout meets
-hold by 0.299 ns at the slow corner and 0.096 ns at the fast corner in the
-flow's timing (run 2026-12-23-rtl-freeze).
+hold by 0.315 ns at the slow corner and 0.097 ns at the fast corner in the
+flow's timing, with 658 hold cells (run 2026-12-23-release-1.0, 954 in the
+frozen layout). The SRAM clock pins are not scheduled early on purpose.
 
 4. Supply feed points
 =====================
