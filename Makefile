@@ -355,14 +355,16 @@ signoff: finish
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # A release is the whole rebuild and sign-off with the release bars, which
-# also plant the faults of the project's checks, its figures recorded in
-# runs/signoff.csv, and then the hand-off folder. The run must be named:
+# also plant the faults of the project's checks and hold the figures to
+# runs/signoff.csv, and then the hand-off folder. The figures are recorded
+# by an earlier run of their own (make signoff SIGNOFF_FLAGS=--record), and
+# the release run must be named:
 #   make release RELEASE_RUN=2026-12-23-release-1.0
 RELEASE_RUN ?=
 
 release:
 	@test -n "$(RELEASE_RUN)" || { echo "release: name the run with RELEASE_RUN"; exit 1; }
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) LAYOUT_COMMIT=$$(git rev-parse --short=7 HEAD)
 
 .PHONY: bench unit-tests model-tests schedule ci signoff release
