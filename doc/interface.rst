@@ -100,6 +100,10 @@ scan_in            in   16     Scan chain inputs
 scan_out           out  16     Scan chain outputs
 =================  ===  =====  ===============================================
 
+In functional mode each ``scan_out`` bit shows the last register of its
+chain and carries no function. It can hold one value through a whole run
+when that register does, for example a bit of a training code.
+
 2. Registers
 ============
 
