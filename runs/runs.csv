@@ -15,6 +15,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-closure-routing-1,13_eco,0.099,0,0.092,1717 tracks over adjusted capacity,0 (router),952919,derived routing shares; channels A and B 111 um; gutter at 30% density; flow timing
 2026-12-23-closure-routing-2,11_global_route,,,,24671 tracks over adjusted capacity,not routed,,run 1 with channels A and B at 40% density; placement short of its target density; stopped
 2026-12-23-closure-routing-3,13_eco,0.105,0,,1326 tracks over adjusted capacity,0 (router),,run 1 with west pins from channel B north and clock leaves at 150 ps; clk skew 0.489 ns
-2026-12-23-closure-routing-4,13_eco,0.099,0,0.097,727 tracks over adjusted capacity,0 (router),936414,run 3 with the gutter closed south of channel B; clk skew 0.230 ns; layout of the release
+2026-12-23-closure-routing-4,13_eco,0.099,0,0.097,727 tracks over adjusted capacity,0 (router),936414,run 3 with the gutter closed south of channel B; clk skew 0.230 ns; layout of the closure record run
 2026-12-23-closure-routing-5,11_global_route,,,,1611 tracks over adjusted capacity,not routed,,run 4 with tap columns at a 36 um pitch; stopped
 2026-12-23-closure-routing-6,11_global_route,,,,1674 tracks over adjusted capacity,not routed,,run 4 with the routing shares given to the placer; stopped
+2026-12-23-mutants,signoff,,,,,,,bench and mutants only: 30 of 30 (one set aside) and 18 of 20 before and after; survivors 98 and 104 equivalent by reasoning (104 with scan_en low); no bench check added
+2026-12-23-closure-record,signoff,0.116,0,0.095,727 tracks over adjusted capacity,0 (drc pass),936410,clean rebuild of 39579f0 in a fresh clone and whole sign-off with --record: SIGNOFF FAIL (28 pass; gatesim fails a scan_out bench check); every project check passes; 11 of 11 faults caught
