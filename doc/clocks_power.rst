@@ -36,7 +36,7 @@ moves. The ECO stage on the routed design therefore measures both trees on
 extracted wires again and adds delay cells at the ``aclk`` pin until the
 means are within 50 ps, before its setup and hold repair.
 
-The trees of the release layout (run 2026-12-23-release-1.0, after the ECO
+The trees of the closure layout (run 2026-12-23-closure-record, after the ECO
 stage) are listed below, timed on extracted wires at the slow corner with
 the derates of the constraints.
 
@@ -94,7 +94,7 @@ routed wires, so during these repairs the SRAM clock pins carry 0.1 ns more
 hold uncertainty than the constraints give. The ECO stage repairs hold once
 more on extracted wires with a margin of 0.05 ns. After it the layout meets
 hold by 0.315 ns at the slow corner and 0.097 ns at the fast corner in the
-flow's timing, with 658 hold cells (run 2026-12-23-release-1.0, 954 in the
+flow's timing, with 658 hold cells (run 2026-12-23-closure-record, 954 in the
 frozen layout). The SRAM clock pins are not scheduled early on purpose.
 
 4. Supply feed points

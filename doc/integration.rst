@@ -16,11 +16,16 @@ on its west edge and decisions leave on its east edge, and the AXI4-Lite
 control port, the clocks, the resets and the scan ports are on its south
 edge.
 
-The figures of this document come from run 2026-12-23-rtl-freeze, the
-layout frozen at commit ``7782169`` and its whole sign-off, which passed at
-commit ``aaa6968``. They stand in the tables of sections 1.3, 3 to 5, 7 and 8
-and in the reports of the hand-off folder, and will be replaced by those of
-the release run.
+The figures of this document come from run 2026-12-23-closure-record, the
+whole sign-off of the layout of commit ``39579f0`` that records its figures
+(``--record``), and from the flow reports and the routed DEF of that
+layout. This sign-off did not pass, because the gate-level simulation of
+the routed netlist failed (section 9). The hand-off views of this layout
+have not been built yet. The figures that come from reading the views back
+(sections 1.3, 5, 7 and 9) are therefore still those of the views of run
+2026-12-23-rtl-freeze, whose layout was frozen at commit ``7782169`` and
+signed off at commit ``aaa6968``, and each of them says so. All figures
+will be replaced by those of the release run and its views.
 
 1. Hand-off views
 =================
@@ -158,19 +163,24 @@ the constraints, the driver and the load, so the model can differ only by
 interpolation in its tables and by the one path that it keeps for each port.
 An optimistic model hides a miss at the chip, so its bound is a tenth of the
 50 ps hold uncertainty of the constraints and about a twentieth of the
-smallest port hold slack (96 ps, fast corner). A pessimistic model only costs
-the chip margin, and 20 ps is 0.25% of the ``clk`` period. The netlist is
-held to 10 ps of sign-off, which times the same netlist and parasitics with
-another timer.
+smallest port hold slack, which is 95 ps at the fast corner in the sign-off
+of run 2026-12-23-closure-record. A pessimistic model only costs the chip
+margin, and 20 ps is 0.25% of the ``clk`` period. The netlist is held to
+10 ps of sign-off, which times the same netlist and parasitics with another
+timer.
 
 The resets are left out of the comparison and only reported. Their
 constraint is a maximum delay that ignores the clock latency, which a
 Liberty setup check cannot express, so their model slack exceeds the flat
-slack by the insertion delay (1.7 ns slow, 0.7 ns fast).
+slack by the insertion delay. In the views of run 2026-12-23-rtl-freeze
+this was 1.7 ns at the slow corner and 0.7 ns at the fast corner.
 
-The results of the read-back of run 2026-12-23-rtl-freeze's views are
-listed below, as Liberty slack less flat slack over 480 port checks of
-each mode and corner.
+The views of the layout of run 2026-12-23-closure-record have not been
+built yet, so the read-back results below are those of the views of run
+2026-12-23-rtl-freeze, the layout before channels A and B were widened and
+the clock trees rebuilt. They will be replaced by the read-back of the
+release run's views. They are listed as Liberty slack less flat slack over
+480 port checks of each mode and corner.
 
 ============  =================  ===================  ============  =====================
 Mode, corner  Lowest (ps)        Highest (ps)         Periods (ps)  Netlist against
@@ -183,10 +193,10 @@ shift, slow   -9.8 ``scan_out``  +2.8 ``smp_valid``   -0.0 to +0.1  -0.9 setup, 
 shift, fast   -3.1 ``dec_data``  +1.7 ``smp_data``    -0.1 to 0.0   -0.2 setup, -0.8 hold
 ============  =================  ===================  ============  =====================
 
-Every check passed. The GDS carried a label on all 262 pins, the abstract
-matched the DEF in all 260 signal pins and both supply nets, every loaded
-net was annotated, and the netlist with supply pins matched the other in all
-115,350 instances.
+Every check of that read-back passed. The GDS carried a label on all 262
+pins, the abstract matched the DEF in all 260 signal pins and both supply
+nets, every loaded net was annotated, and the netlist with supply pins
+matched the other in all 115,350 instances of that layout.
 
 1.4 Committed views
 -------------------
@@ -234,21 +244,24 @@ face one channel between them and both control edges face south.
 
 Every signal pin is a rectangle 0.20 um wide along the die edge and 0.72 um
 deep, flush with the edge, and carries the antenna gate and metal areas of
-the block's side. The pins
-of each edge in R0 are listed below, with the span of their centres along
-the edge.
+the block's side. The pins of each edge in R0 in the routed layout of run
+2026-12-23-closure-record are listed below, with the span of their centres
+along the edge.
 
 =====  ===================================================  ====  ======  ====================  ==========
 Edge   Ports                                                Pins  Layer   Span (um)             Pitch (um)
 =====  ===================================================  ====  ======  ====================  ==========
-West   ``smp_*``                                            76    Metal3  y 841.26 to 1,110.90  0.84 least
-East   ``dec_*``                                            39    Metal3  y 815.22 to 847.98    0.84 least
-South  ``s_axi_*``, ``irq``, ``clk``, ``aclk``, ``rst_n``,  145   Metal4  x 887.52 to 1,727.52  0.96 least
+West   ``smp_*``                                            76    Metal3  y 598.50 to 1,124.34  0.84 least
+East   ``dec_*``                                            39    Metal3  y 812.70 to 847.98    0.84 least
+South  ``s_axi_*``, ``irq``, ``clk``, ``aclk``, ``rst_n``,  145   Metal4  x 886.56 to 1,727.52  0.96 least
        ``aresetn``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
 =====  ===================================================  ====  ======  ====================  ==========
 
-The clock pins lie at x = 1,095.84 um (``clk``) and 1,587.36 um (``aclk``)
+The west pins are held to the part of the edge from the top of u_smem3
+(y = 576.90 um) to the top of u_smem0 (y = 1,378.26 um), which is channel B
+and the edge north of it, so that no sample pin stands south of channel B.
+The clock pins lie at x = 1,138.08 um (``clk``) and 1,603.68 um (``aclk``)
 on the south edge. The supply pins are described in section 4.
 
 3.2 Layers and keep-out
@@ -338,14 +351,14 @@ then be computed again.
 4.3 Static IR drop and power
 ----------------------------
 
-The static drop of run 2026-12-23-rtl-freeze at the workload's power, with
-ideal supplies at the feed points, is listed below.
+The static drop of run 2026-12-23-closure-record at the workload's power,
+with ideal supplies at the feed points, is listed below.
 
 ===  =========  ========  =========  ================
 Net  Drop (mV)  Drop (%)  Limit (%)  Worst point (um)
 ===  =========  ========  =========  ================
-VDD  0.525      0.044     3          12.45, 1,088.81
-VSS  0.310      0.026     3          1,656.24, 698.91
+VDD  0.280      0.023     3          1,729.41, 98.45
+VSS  0.207      0.017     3          1,059.60, 193.17
 ===  =========  ========  =========  ================
 
 The block's share of the chip's static IR-drop budget is its sign-off limit
@@ -353,26 +366,27 @@ of 3% a rail. The drop of the chip's grid from its supply pads to the feed
 points adds to the block's own, so the chip's grid must hold the chip
 budget less that share.
 
-The power of one instance on the testbench's workload at the typical corner
-(1.20 V, 25 C) is listed below. The workload runs three timeslots on four
-carriers at the highest Doppler shift, each timeslot's samples arriving while
-the one before is equalized, with AXI4-Lite reads in the background, for
-1.174 ms with ``clk`` at 8.51 ns and ``aclk`` at 17.02 ns.
+The power of one instance in run 2026-12-23-closure-record, on the
+testbench's workload at the typical corner (1.20 V, 25 C), is listed below.
+The workload runs three timeslots on four carriers at the highest Doppler
+shift, each timeslot's samples arriving while the one before is equalized,
+with AXI4-Lite reads in the background, for 1.174 ms with ``clk`` at
+8.51 ns and ``aclk`` at 17.02 ns.
 
 =============  ==========
 Part           Power (mW)
 =============  ==========
-Total          44.75
-Internal       32.58
-Switching      12.15
+Total          41.43
+Internal       30.30
+Switching      11.11
 Leakage        0.01
-Clock network  10.66
-Registers      23.60
-Logic          6.72
+Clock network  7.90
+Registers      23.46
+Logic          6.31
 SRAMs          3.76
 =============  ==========
 
-One instance thus draws 37.3 mA from 1.20 V, and the two instances 89.5 mW.
+One instance thus draws 34.5 mA from 1.20 V, and the two instances 82.9 mW.
 
 5. Clocks
 =========
@@ -394,29 +408,50 @@ between them with 150 ps of uncertainty, of which 100 ps is left for the
 pins. In scan shift mode both pins are driven at 25 MHz (40 ns) with aligned
 edges.
 
-The insertion delays of the two trees in run 2026-12-23-rtl-freeze are
-listed below. The mean is sign-off's mean clock arrival at the registers,
-midway between early and late. The range is the Liberty model's minimum and
-maximum clock-tree path at a clock pin transition of 0 ns.
+The mean insertion delays of the two trees in run 2026-12-23-closure-record
+are listed below. The mean is sign-off's mean clock arrival at the
+registers, midway between early and late.
 
-======  ========  ============  =========  ============
-Corner  clk mean  clk range     aclk mean  aclk range
-        (ns)      (ns)          (ns)       (ns)
-======  ========  ============  =========  ============
-slow    1.834     1.621..2.001  1.803      1.769..1.782
-typ     1.163     1.032..1.251  1.124      1.104..1.113
-fast    0.783     0.701..0.824  0.747      0.735..0.742
-======  ========  ============  =========  ============
+======  =============  ==============
+Corner  clk mean (ns)  aclk mean (ns)
+======  =============  ==============
+slow    1.408          1.369
+typ     0.886          0.861
+fast    0.588          0.579
+======  =============  ==============
+
+The flow's clock report of the same layout, timed on extracted wires at the
+slow corner with the derates of the constraints, puts the ``clk`` sinks
+between 1.352 and 1.582 ns, with a mean of 1.473 ns and a skew of 0.230 ns,
+and the ``aclk`` sinks between 1.438 and 1.455 ns, with a mean of 1.447 ns.
+In that report the mean of ``aclk`` is 0.027 ns earlier than that of
+``clk``.
+
+The minimum and maximum clock-tree paths of the Liberty models at a clock
+pin transition of 0 ns are listed below. They come from the views of run
+2026-12-23-rtl-freeze, whose trees were deeper than those of the present
+layout, and will be replaced by those of the release run's views.
+
+======  ============  ============
+Corner  clk (ns)      aclk (ns)
+======  ============  ============
+slow    1.621..2.001  1.769..1.782
+typ     1.032..1.251  1.104..1.113
+fast    0.701..0.824  0.735..0.742
+======  ============  ============
 
 The chip must deliver both clocks to the pins with the same latency, within
 the 100 ps above. Its registers that meet the block's ports see the block's
-insertion delay through the Liberty arcs, which include it. The ``clk`` tree has 7,613
-sinks, 2,383 buffers and 11 levels, and the ``aclk`` tree 265 sinks, 49
-buffers and 8 levels. No clock net drives more than 8 loads, and the clock
-pin transition at the registers is at most 61 ps at the typical corner.
+insertion delay through the Liberty arcs, which include it. In run
+2026-12-23-closure-record the ``clk`` tree has 7,613 sinks, 1,854 buffers
+and 7 levels, and the ``aclk`` tree 265 sinks, 48 buffers and 6 levels. No
+clock net drives more than 8 loads, and the clock pin transition at the
+registers is at most 103.5 ps at the typical corner.
 
-The minimum periods of the models are listed below. They equal those of
-the flat register paths (section 1.3).
+The minimum periods of the Liberty models of run 2026-12-23-rtl-freeze's
+views are listed below. They equal those of the flat register paths of the
+same views (section 1.3), and will be replaced by those of the release
+run's views.
 
 ======  ========  =========
 Corner  clk (ns)  aclk (ns)
@@ -490,9 +525,35 @@ Every input is taken as driven by ``sg13g2_buf_4`` and every output as loaded
 with 10 fF, in both modes, and no net may drive more than 8 loads. No path
 runs from an input to an output in either mode.
 
-The worst port slack of each interface under these budgets, from the
-read-back of run 2026-12-23-rtl-freeze's netlist and parasitics, is listed
-below.
+The worst slack of sign-off in run 2026-12-23-closure-record is listed
+below by mode and corner, for the setup and hold checks at the registers
+and memories and for the paths that end at an output port. In both modes
+the worst hold path starts at an input port, ``s_axi_wdata[16]``. The worst
+output paths end at ``smp_ready`` for setup in the functional mode, at
+``scan_out[0]`` for setup in the shift mode and at ``s_axi_rdata[29]`` for
+hold.
+
+============  ==========  =========  ===============  ==============
+Mode, corner  Setup (ns)  Hold (ns)  Outputs, setup   Outputs, hold
+                                     (ns)             (ns)
+============  ==========  =========  ===============  ==============
+func, slow    0.116       0.313      3.562            0.417
+func, typ     1.965       0.167      3.904            0.242
+func, fast    2.903       0.095      4.100            0.143
+shift, slow   23.927      0.313      27.415           0.417
+shift, typ    26.267      0.167      28.369           0.242
+shift, fast   27.592      0.095      28.919           0.143
+============  ==========  =========  ===============  ==============
+
+In the functional mode the recovery and removal checks at the registers
+that the reset synchronizers clear have at least 2.977 ns and 0.375 ns of
+slack.
+
+The worst port slack of each interface under these budgets is listed
+below. It comes from the read-back of the netlist and parasitics of run
+2026-12-23-rtl-freeze's views, since the views of the present layout have
+not been built yet, and will be replaced by the read-back of the release
+run's views.
 
 =========  =========  ================  ===============
 Interface  Direction  Setup, slow (ns)  Hold, fast (ns)
@@ -517,8 +578,8 @@ clock pins, so its own paths need not follow these budgets.
 Every flip-flop of the block is a scan flip-flop (``sg13g2_sdfrbpq_1``),
 7,870 in all, stitched into 16 chains that never mix clocks, so no lockup
 latch is needed. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``,
-which its last cell drives. The chains of run 2026-12-23-rtl-freeze are
-listed below.
+which its last cell drives. The chains of run 2026-12-23-closure-record
+are listed below.
 
 =======  =====  ==================  =================
 Chains   Clock  Flip-flops a chain  Flip-flops in all
@@ -534,7 +595,7 @@ Port       Shift mode  Function
 =========  ==========  ===================================================
 scan_en    1           Selects the scan data inputs and enables the clock
                        gates. It drives 7,878 pins through its own tree of
-                       1,127 ``sg13g2_buf_4``.
+                       1,127 buffers in 4 levels.
 test_mode  1           Routes the reset pins around the synchronizers.
                        It is 1 in every scan mode.
 =========  ==========  ===================================================
@@ -566,7 +627,8 @@ Static IR drop                Estimate. Assumed TopMetal2 strap positions of the
 Slow and fast parasitics      One extraction with nominal rules, its capacitance scaled by
                               1.12 and 0.88.
 Liberty models                Abstract models of the flat timing, within +2.8 and -9.8 ps of
-                              it at the ports. Reset arcs count the insertion delay.
+                              it at the ports in the read-back of run 2026-12-23-rtl-freeze's
+                              views. Reset arcs count the insertion delay.
 SRAMs                         The kit's layouts and Liberty views, black boxes in DRC and
                               LVS.
 Metal density                 Not checked. The block holds no metal fill.
@@ -574,6 +636,12 @@ Capture timing                Not run.
 Channel widths (section 3.2)  Planning figures, not measured on a chip layout.
 ============================  ==============================================================
 
-The block passes sign-off, but the project's own size check fails, with
-53,413 placed cells against the specification's 31,000. The outline is
-frozen, so this changes none of the views.
+The sign-off of run 2026-12-23-closure-record ended in SIGNOFF FAIL, with
+28 checks passed, five not applicable and one failed. The failed check is
+the gate-level simulation of the routed netlist, in which three of its
+twelve tests (workload, levels and backpressure) failed the bench's
+protocol check because ``scan_out[8]`` stood at 1 through the whole run in
+the functional mode. The same tests passed on the synthesized netlist. The
+project's own checks of that layout passed, the size check among them, with
+52,948 placed cells and 55,333 routed cells against the 53,413 and 56,764
+planned in the specification (section 12.5).

@@ -55,7 +55,7 @@ of channel C (1.58 ns, late).
 Layout     Sinks   Levels  Buffers  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =========  ======  ======  =======  ========  =========  ========  =========
 Frozen     7,613   11      2,383    1.765     1.929      2.183     0.419
-Release    7,613   7       1,854    1.352     1.473      1.582     0.230
+Closure    7,613   7       1,854    1.352     1.473      1.582     0.230
 =========  ======  ======  =======  ========  =========  ========  =========
 
 The figures are from the clock report of the ECO stage on the flow's own

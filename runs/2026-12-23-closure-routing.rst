@@ -67,7 +67,7 @@ Run   Change                                                      Overflow  Most
 Run 2 failed because the density limit took so much free area that the
 placement could no longer reach its target density (0.627 needed against
 0.62). Runs 5 to 7 moved nothing or made it worse, and were not kept. Run 4
-is the layout of the release.
+is the layout of the closure record run.
 
 4. Result
 =========
