@@ -70,6 +70,7 @@ specification states, and the check had no sound basis, since at RTL the
 scan outputs are tied to 0 and it could only ever fire on a netlist. The
 bench no longer makes it (commit ``df25faf``), the interface states that
 ``scan_out`` carries no function in functional mode, and the scan shift
-simulation of the routed netlist checks every chain. Gate-level simulation
-with the changed bench was started on the same build after this run. A
-whole sign-off after the change has not been run.
+simulation of the routed netlist checks every chain. Sign-off's gate-level
+simulation alone, with the changed bench on the same build (``--only
+gatesim``), then passed all 24 items in 386 s. A whole sign-off after the
+change has not been run.

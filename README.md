@@ -36,7 +36,7 @@ then change the bench and the documents, not the layout's inputs.
 | Size | about 31,000 cells (estimate); corrected plan 53,413 placed and 56,764 routed, within 10% | 52,948 placed (-0.9%), 55,333 routed (-2.5%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
 | Global routing | no overflow before detailed routing | 727 tracks over the capacity held back (32,132 in the frozen layout) | flow, 11_global_route |
 | Power at the workload | none set | 41.4 mW | sign-off, power |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, gate-level simulation fails on a bench check that the bench no longer makes (commit `df25faf`), not yet rerun | `make signoff` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, gate-level simulation fails on a bench check that the bench no longer makes (commit `df25faf`); gatesim alone then passes 24 of 24 | `make signoff` |
 
 The requirement's 31,000 cells is an estimate. The specification's size
 section accounts for every cell by unit and by layout class and corrects
@@ -54,8 +54,9 @@ every scan output to change during a functional run, which the interface
 never specified, and one chain of the new layout ends on a training-code
 register that holds 1 through those runs. The bench no longer makes the
 check (commit `df25faf`), and the interface now states that `scan_out`
-carries no function in functional mode. A whole sign-off after that change
-has not been run. Every project check passed on the same rebuild: the
+carries no function in functional mode. Sign-off's gate-level simulation
+alone (`--only gatesim`) then passed all 24 items on the same rebuild, but
+a whole sign-off after that change has not been run. Every project check passed on the same rebuild: the
 floorplan, register-column and routed checks, the size check against the
 corrected plan, the clock report, equivalence of the RTL, synthesized and
 placed netlists, the four-state reset simulation and the scan shift
