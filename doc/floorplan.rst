@@ -160,26 +160,28 @@ Metal1 pins, and TopMetal2 is left to the chip.
 Layer       Direction   Width (um)  Pitch (um)  Use
 ==========  ==========  ==========  ==========  ==============================
 Metal1      East        0.44        Rows        Followpin rails
-Metal5      East        1.20        30.24       Straps across the whole core
+Metal5      East        1.20        30.24       Straps over the SRAMs only
 TopMetal1   North       4.00        30          Straps and supply pins
 ==========  ==========  ==========  ==========  ==============================
 
-The rails join the TopMetal1 straps through stacked vias at every crossing,
-and the Metal5 straps join TopMetal1 where they cross a strap of their own
-net. The Metal5 pitch is eight rows, with the VDD and VSS straps four rows
-apart, and every strap runs midway between two rails. A Metal5 strap that
-covers a rail of the other net blocks that rail's stacked vias along its
-whole length, and a strap wider than about 1.4 um blocks the stacked vias of
-the rails beside it through its spacing. Either leaves rails with no via to
-TopMetal1, and the grid generator then stops with PDN-0179 (unable to repair
-all channels). At 1.2 um the straps leave about 1.1 um to the rail edges.
+The rails join the TopMetal1 straps through stacked vias at every crossing.
+Each stack is two cuts wide on every layer. A stack as wide as the 4 um
+strap, the grid generator's default, took about ten vertical tracks on
+Metal2 and Metal4 at each strap, and with a strap every 15 um global routing
+lost a quarter of both layers to them (run 2026-12-23-closure-grid). The
+power at the workload (41 mW) spreads over about 10,500 stacks of each net,
+about 3.3 uA a stack, and two Via1 cuts may carry 0.8 mA.
 
-Over each SRAM the Metal5 straps cross the macro's Metal4 supply pins, and a
-macro grid adds the vias. VDD! covers the 38.8 um band beside the pin edge
-and VDDARRAY! the array, and both are connected to VDD. With a pitch of
-30.24 um every band is crossed by straps of both nets, and every crossing
-gets its via. The SRAM grid has a halo of 1 um, because its 5 um halo left
-the first rail beside three macros without a via.
+Over each SRAM, Metal5 straps cross the macro's Metal4 supply pins and join
+the TopMetal1 straps of their own net. VDD! covers the 38.8 um band beside
+the pin edge and VDDARRAY! the array, and both are connected to VDD. With a
+pitch of 30.24 um and the VDD and VSS straps 15.12 um apart, every band is
+crossed by straps of both nets, and every crossing gets its via. The
+straps are drawn by the SRAM grid, which has a halo of 1 um, because a
+5 um halo left the first rail beside three macros without a via. Outside
+the SRAMs the Metal5 straps served no pin, and over channel A they took a
+tenth of the horizontal tracks that the sample capture buses need, so the
+logic area and the channels have none.
 
 The feed points of the supply, where the chip's TopMetal2 straps cross the
 TopMetal1 straps, are given in ``doc/clocks_power.rst``.
@@ -303,7 +305,7 @@ overflows over capacity that detailed routing then used.
 Global routing must end with no overflow before detailed routing starts,
 and it does not yet. ``make congestion-map`` sorts the overflowing gcells
 of the congestion report by floorplan region and draws them, and
-``doc/congestion.png`` is its picture of run 2026-12-23-closure-routing.
+``doc/congestion.png`` is its picture of run 2026-12-23-closure-grid.
 The overflow of the layouts that led there is listed below.
 
 ==================================  ==========  ====================================
@@ -315,13 +317,21 @@ gutter at 30%
 West pins from channel B north,     1,326       Channel B and gutter (RLS nets)
 clock leaves at 150 ps
 Gutter south of channel B closed    727         Tap columns, gutter at channel B
+Rail stacks two cuts wide           21          East end of channel A
+Metal5 straps over the SRAMs only   1           Column's east edge
 ==================================  ==========  ====================================
 
-The 727 tracks left over are all on the vertical layers (405 on Metal2 and
-318 on Metal4), on 1.7% of the die and at 115% at most, while the
-horizontal layers keep more than half their tracks free. Three further
-changes made it worse and were not kept: a density limit of 40% in
-channels A and B (24,671, since the placement could no longer reach its
-target density), a wider pitch of the tap columns (1,611), and the routing
-shares given to the placer as well (1,674). Detailed routing ends with no
-violation.
+Up to the 727 tracks the overflow lay on the vertical layers, at the tap
+columns, where the rail stacks under every TopMetal1 strap had taken a
+quarter of Metal2 and Metal4. With stacks two cuts wide it moved to the
+horizontal layers at the east end of channel A, where the sample capture
+buses leave the channel under the Metal5 straps, and with those straps
+kept to the SRAMs one track is left. It lies on Metal3 in the gcell across
+the south-east corner of u_mmem0, and the repair on the global routes
+leaves two, both at the column's east edge. Four changes made it worse
+and were not kept: a density limit of 40% in channels A and B (24,671,
+since the placement could no longer reach its target density), a wider
+pitch of the tap columns (1,611), the routing shares given to the placer
+as well (1,674), and a strip of 15 um at 50% density beside the column's
+east edge (256, since the cells it turned away crowded the mouth of
+channel B). Detailed routing ends with no violation.

@@ -276,7 +276,7 @@ Metal1     Rails and cell pins                Obstructed over the whole die  Not
 Metal2     Signals                            Obstructed over the whole die  Nothing
 Metal3     Signals, west and east pins        Obstructed over the whole die  Nothing, wires end at the pins
 Metal4     Signals, south pins                Obstructed over the whole die  Nothing, wires end at the pins
-Metal5     Signals, supply straps             Obstructed over the whole die  Nothing
+Metal5     Signals, straps over the SRAMs     Obstructed over the whole die  Nothing
 TopMetal1  Supply straps, which are the pins  Pins, obstructed elsewhere     TopVia2 onto the straps only
 TopMetal2  Not used                           Free                           Supply straps and signals
 =========  =================================  =============================  ==============================

@@ -20,3 +20,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-closure-routing-6,11_global_route,,,,1674 tracks over adjusted capacity,not routed,,run 4 with the routing shares given to the placer; stopped
 2026-12-23-mutants,signoff,,,,,,,bench and mutants only: 30 of 30 (one set aside) and 18 of 20 before and after; survivors 98 and 104 equivalent by reasoning (104 with scan_en low); no bench check added
 2026-12-23-closure-record,signoff,0.116,0,0.095,727 tracks over adjusted capacity,0 (drc pass),936410,clean rebuild of 39579f0 in a fresh clone and whole sign-off with --record: SIGNOFF FAIL (28 pass; gatesim fails a scan_out bench check); every project check passes; 11 of 11 faults caught
+2026-12-23-closure-grid-1,13_eco,0.125,0,0.094,21 tracks over adjusted capacity,0 (router),950107,rail stacks two cuts wide; flow timing
+2026-12-23-closure-grid-2,13_eco,0.274,0,0.100,1 track over adjusted capacity (2 after the repair on global routes),0 (router),942024,run 1 with Metal5 straps over the SRAMs only; clk skew 0.275 ns; layout taken forward
+2026-12-23-closure-grid-3,11_global_route,,,,256 tracks over adjusted capacity,not routed,,run 2 with a 15 um strip at 50% density beside the column's east edge; stopped
