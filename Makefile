@@ -231,13 +231,14 @@ VIEW_READBACK := $(VIEW_CHECKS)/gds.txt $(VIEW_CHECKS)/abstract.txt $(VIEW_CHECK
 HANDOFF       := build/handoff/$(TOP)
 HANDOFF_RUN   ?=
 LAYOUT_COMMIT ?=
+HANDOFF_FLAGS ?=
 
 handoff: $(VIEWS) $(VIEW_READBACK) $(VIEW_DIR)/signoff.sum scripts/handoff.py
 	python3 scripts/handoff.py --out $(HANDOFF) --run "$(HANDOFF_RUN)" --layout-commit "$(LAYOUT_COMMIT)" \
 		--signoff $(SIGNOFF_DIR)/report.json --def $(FINAL).def --gds $(FINAL).gds --lef $(VIEW_LEF) \
 		--liberty $(VIEW_LIBS) --netlist $(VIEW_NETLISTS) --sdc $(VIEW_SDCS) \
 		--spef $(call signoff_spef,slow) $(call signoff_spef,fast) \
-		--clock-report $(FLOW)/reports/clocks_final.txt --readback $(VIEW_READBACK)
+		--clock-report $(FLOW)/reports/clocks_final.txt --readback $(VIEW_READBACK) $(HANDOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -347,11 +348,14 @@ ci:
 # target fails at the end if any of them did.
 PROJECT_CHECKS := check-flow check-floorplan check-routed placed-size clocks equiv reset-sim scan-sim
 SIGNOFF_FLAGS  ?=
+SIGNOFF_FAILED := build/signoff_failed.txt
 
 signoff: finish
+	rm -f $(SIGNOFF_FAILED)
 	failed=; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=" signoff"; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	echo "$$failed" > $(SIGNOFF_FAILED); \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # A release is the whole rebuild and sign-off with the release bars, which
@@ -360,12 +364,24 @@ signoff: finish
 # by an earlier run of their own (make signoff SIGNOFF_FLAGS=--record), and
 # the release run must be named:
 #   make release RELEASE_RUN=2026-12-23-release-1.0
+# Where only sign-off fails, the hand-off is still built from the same
+# rebuild with the pending list as its open items, and the target then
+# fails. A failing project check stops the release before the hand-off.
 RELEASE_RUN ?=
 
 release:
 	@test -n "$(RELEASE_RUN)" || { echo "release: name the run with RELEASE_RUN"; exit 1; }
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) LAYOUT_COMMIT=$$(git rev-parse --short=7 HEAD)
+	rm -f $(SIGNOFF_FAILED)
+	-$(MAKE) signoff SIGNOFF_FLAGS=--release
+	@test -f $(SIGNOFF_FAILED) || { echo "release: sign-off did not finish"; exit 1; }
+	failed="$$(cat $(SIGNOFF_FAILED))"; \
+	case "$$failed" in \
+	"") open= ;; \
+	" signoff") open="--open-items signoff/pending" ;; \
+	*) echo "release: project checks failed:$$failed"; exit 1 ;; \
+	esac; \
+	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) LAYOUT_COMMIT=$$(git rev-parse --short=7 HEAD) HANDOFF_FLAGS="$$open" || exit 1; \
+	if [ -n "$$failed" ]; then echo "release: not signed off, built with the open items of signoff/pending"; exit 1; fi
 
 .PHONY: bench unit-tests model-tests schedule ci signoff release
 include tests/checks.mk

@@ -42,6 +42,29 @@ def signed_off_input(report, path):
     fail("sign-off's report lists no input %s" % os.path.basename(path))
 
 
+def read_open_items(path):
+    """Rows of the pending list: key and reason."""
+    rows = []
+    for line in open(path):
+        if line.strip() and not line.startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            rows.append((key, reason.strip()))
+    return rows
+
+
+def unexplained_failures(report, open_rows):
+    """Checks that fail on an item that names no open row."""
+    keys = [key for key, _ in open_rows]
+    unexplained = []
+    for name, check in report["checks"].items():
+        if check["status"] in ("pass", "n/a"):
+            continue
+        failing = [item for item in check["items"] if item["status"] not in ("pass", "n/a")]
+        if not failing or any(not any(key in item["name"] or key in item["text"] for key in keys) for item in failing):
+            unexplained.append(name)
+    return unexplained
+
+
 # ----------------------------------------------------------------------------
 # Report excerpts
 # ----------------------------------------------------------------------------
@@ -107,6 +130,7 @@ def main():
     parser.add_argument("--spef", nargs="+", required=True)
     parser.add_argument("--clock-report", required=True)
     parser.add_argument("--readback", nargs="+", required=True)
+    parser.add_argument("--open-items", help="pending list, when a release goes out with open items")
     arguments = parser.parse_args()
 
     if not arguments.run.strip() or not arguments.layout_commit.strip():
@@ -116,11 +140,23 @@ def main():
         if not os.path.isfile(path):
             fail("missing %s" % path)
 
-    # Only a layout that sign-off passed is handed off, with the GDS, DEF
-    # and constraints that it read.
+    # A layout that sign-off passed is handed off, with the GDS, DEF and
+    # constraints that it read. A release with open items is handed off only
+    # when every failing check fails on an item that names a pending row.
     report = json.load(open(arguments.signoff))
-    if report.get("verdict") != "PASS" or report.get("not_run"):
-        fail("sign-off's verdict is %s with %s not run" % (report.get("verdict"), report.get("not_run")))
+    if report.get("not_run"):
+        fail("sign-off left %s not run" % report.get("not_run"))
+    open_rows = []
+    if report.get("verdict") != "PASS":
+        if not arguments.open_items:
+            fail("sign-off's verdict is %s" % report.get("verdict"))
+        open_rows = read_open_items(arguments.open_items)
+        if not open_rows:
+            fail("sign-off's verdict is %s and %s lists nothing open" % (report.get("verdict"), arguments.open_items))
+        unexplained = unexplained_failures(report, open_rows)
+        if unexplained:
+            fail("sign-off's verdict is %s, and %s fail on items that no pending row names"
+                 % (report.get("verdict"), ", ".join(unexplained)))
     for path in [arguments.def_file, arguments.gds]:
         if sha256(path) != signed_off_input(report, path):
             fail("%s is not the file that sign-off read" % path)
@@ -161,6 +197,8 @@ def main():
     reports = os.path.join(staging, "reports")
     os.makedirs(reports)
     heading = "%s, run %s, sign-off verdict %s" % (report["top"], arguments.run, report["verdict"])
+    if open_rows:
+        heading += ", not signed off, open: %s" % ", ".join(key for key, _ in open_rows)
     excerpts = [
         ("timing.txt", timing_summary(report)),
         ("ir_drop.txt", check_lines(report, "ir")),
@@ -169,6 +207,9 @@ def main():
         ("clocks.txt", ["Clock trees of the routed layout on extracted wires, slow corner"]
          + open(arguments.clock_report).read().splitlines() + [""] + check_lines(report, "clocks")),
     ]
+    if open_rows:
+        excerpts.append(("open_items.txt", ["Items open at release, from the pending list"]
+                         + ["%s  %s" % row for row in open_rows]))
     for name, lines in excerpts:
         write_excerpt(os.path.join(reports, name), heading, lines)
         entries.append((os.path.join(reports, name), arguments.layout_commit))
@@ -182,6 +223,9 @@ def main():
     with open(os.path.join(staging, "MANIFEST.tsv"), "w") as manifest:
         manifest.write("# %s hand-off: run %s, layout and sign-off at %s, views written at %s\n"
                        % (report["top"], arguments.run, arguments.layout_commit, views_commit))
+        if open_rows:
+            manifest.write("# not signed off: sign-off verdict %s, open: %s\n"
+                           % (report["verdict"], ", ".join(key for key, _ in open_rows)))
         manifest.write("path\tbytes\tsha256\tcommit\trun\n")
         for path, commit in entries:
             manifest.write("%s\t%d\t%s\t%s\t%s\n" % (os.path.relpath(path, staging), os.path.getsize(path),
