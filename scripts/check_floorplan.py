@@ -66,7 +66,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "wire_layers": set(), "rows": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "via_fill_layers": set(), "wire_layers": set(), "rows": []}
     section = None
     statement = ""
     for line in open(path):
@@ -109,8 +109,15 @@ def read_def(path):
                 "at": (int(placed.group(1)), int(placed.group(2))) if placed else None,
                 "use": use.group(1) if use else "SIGNAL"}
         elif section == "SPECIALNETS":
-            for layer, width in re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD) (\S+) (\d+)", text):
-                if int(width) > 0:
+            # The grid generator fills the notch between the two cut
+            # enclosures of a stacked via on its middle layers (SHAPE
+            # DRCFILL). Such a patch belongs to the via, not to a strap.
+            for layer, width, shape in re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD) (\S+) (\d+)(?: \+ SHAPE (\w+))?", text):
+                if int(width) == 0:
+                    continue
+                if shape == "DRCFILL":
+                    design["via_fill_layers"].add(layer)
+                else:
                     design["special_layers"].add(layer)
         elif section == "NETS":
             words = text.split()
@@ -220,7 +227,8 @@ def check_layers(result, design, settings):
     supply_pins = {p["layer"] for p in design["pins"].values() if p["use"] in ("POWER", "GROUND")}
     result.check(supply_pins == {"TopMetal1"}, "supply pin layers %s" % " ".join(sorted(supply_pins)))
     result.check(design["special_layers"] <= set(SUPPLY_LAYERS) and "Metal5" in design["special_layers"],
-                 "supply layers %s" % " ".join(sorted(design["special_layers"])))
+                 "supply layers %s (via fill on %s)" % (" ".join(sorted(design["special_layers"])),
+                                                         " ".join(sorted(design["via_fill_layers"])) or "none"))
 
 
 def clock_of(instance, pin, design, outputs, net_of, nets):
