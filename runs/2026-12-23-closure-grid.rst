@@ -101,11 +101,12 @@ Routed wire length                       4.07 m         not read       4.11 m
 Detailed-route violations                0              0              0
 =======================================  =============  =============  =============
 
-Run 2 is the layout taken forward. Sign-off's placement, grid, antenna,
-macro, parasitic, electrical, slack, clock and power checks were run on it
-alone (``--only``) before the clean rebuild, and passed. Its DRC, LVS,
-routing and IR figures come from the clean rebuild's whole sign-off, which
-this record does not hold.
+Run 2 is the layout taken forward. Sign-off's layout, timing and deck
+checks (placement, grid, antenna, macros, parasitics, electrical, slack,
+clocks, power, routing, IR, LVS and DRC) were run on it alone (``--only``)
+before the clean rebuild, and all 13 passed (SIGNOFF PARTIAL, the function
+and logic checks left out). Its final figures are those of the clean
+rebuild's whole sign-off, whose routed DEF is the same file.
 
 5. Left open
 ============

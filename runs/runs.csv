@@ -23,3 +23,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-closure-grid-1,13_eco,0.125,0,0.094,21 tracks over adjusted capacity,0 (router),950107,rail stacks two cuts wide; flow timing
 2026-12-23-closure-grid-2,13_eco,0.274,0,0.100,1 track over adjusted capacity (2 after the repair on global routes),0 (router),942024,run 1 with Metal5 straps over the SRAMs only; clk skew 0.275 ns; layout taken forward
 2026-12-23-closure-grid-3,11_global_route,,,,256 tracks over adjusted capacity,not routed,,run 2 with a 15 um strip at 50% density beside the column's east edge; stopped
+2026-12-23-release-record,signoff,0.353,0,0.095,1 track over adjusted capacity,0 (drc pass),942024,clean rebuild of 444a35e in a fresh clone and whole sign-off with --record: SIGNOFF PASS (29 pass); floorplan and routed checks failed on the grid's Metal3 via fill and pass with the corrected check; other project checks pass
