@@ -36,27 +36,29 @@ moves. The ECO stage on the routed design therefore measures both trees on
 extracted wires again and adds delay cells at the ``aclk`` pin until the
 means are within 50 ps, before its setup and hold repair.
 
-The trees of the closure layout (run 2026-12-23-closure-record, after the ECO
-stage) are listed below, timed on extracted wires at the slow corner with
-the derates of the constraints.
+The trees of the release layout (run 2026-12-23-release-record, after the
+ECO stage) are listed below, timed on extracted wires at the slow corner
+with the derates of the constraints.
 
 =========  ======  ======  ========  ========  =========  ========  =========
 Clock      Sinks   Levels  Buffers   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =========  ======  ======  ========  ========  =========  ========  =========
-clk        7,613   7       1,854     1.352     1.473      1.582     0.230
-aclk       265     6       48        1.438     1.447      1.455     0.016
+clk        7,613   8       1,852     1.254     1.381      1.529     0.275
+aclk       265     5       43        1.355     1.362      1.369     0.014
 =========  ======  ======  ========  ========  =========  ========  =========
 
-The mean insertion delay of ``aclk`` is 27 ps earlier than that of ``clk``.
-The skew of ``clk`` is 0.23 ns on extracted wires, against the tree
+The mean insertion delay of ``aclk`` is 19 ps earlier than that of ``clk``.
+The skew of ``clk`` is 0.275 ns on extracted wires, against the tree
 builder's aim of 0.15 ns with its routing reserve. It is set at the early
-end by the SRAM clock pins of u_smem3 and u_smem2 and at the late end by
-the matrix write and entry registers at the mouth of channel C, while 7,511
-of the 7,613 sinks arrive within 0.15 ns of each other. In the frozen
-layout the skew was 0.42 ns, set by RLS gain registers that the placer had
-spread into channel B and the west gutter, far from their clock gate. The
-gutter south of channel B now holds no cells (floorplan document, section
-2).
+end by the sequencer's status registers and the SRAM clock pins of u_smem1
+and u_smem2, and at the late end by the matrix write and entry registers
+at the mouth of channel C, while 7,085 of the 7,613 sinks arrive within
+75 ps of the mean. In the frozen layout the skew was 0.42 ns, set by RLS
+gain registers that the placer had spread into channel B and the west
+gutter, far from their clock gate. The gutter south of channel B now holds
+no cells (floorplan document, section 2). The closure layout had 0.230 ns
+with the same ends, and the placement that followed the power grid change
+of run 2026-12-23-closure-grid added 45 ps.
 
 The registers that take or drive the ports of each interface are listed
 below with their spread about the mean arrival of their clock. Sign-off
@@ -65,9 +67,9 @@ holds them within the larger of 2% of the period and 300 ps.
 ==========  ======  =========  ========  ========  ================
 Interface   Clock   Registers  Min (ns)  Max (ns)  Off mean (ns)
 ==========  ======  =========  ========  ========  ================
-Sample      clk     151        1.414     1.506     0.059
-Decision    clk     79         1.408     1.443     0.066
-Control     aclk    91         1.444     1.455     0.008
+Sample      clk     151        1.344     1.412     0.037
+Decision    clk     79         1.275     1.360     0.106
+Control     aclk    91         1.357     1.369     0.008
 ==========  ======  =========  ========  ========  ================
 
 ``flow/clock_report.tcl`` measures these figures, and ``make clocks`` fails
@@ -93,9 +95,17 @@ up to 1.4 ns of hold at the slow corner and lose part of their margin on
 routed wires, so during these repairs the SRAM clock pins carry 0.1 ns more
 hold uncertainty than the constraints give. The ECO stage repairs hold once
 more on extracted wires with a margin of 0.05 ns. After it the layout meets
-hold by 0.315 ns at the slow corner and 0.097 ns at the fast corner in the
-flow's timing, with 658 hold cells (run 2026-12-23-closure-record, 954 in the
-frozen layout). The SRAM clock pins are not scheduled early on purpose.
+hold by 0.292 ns at the slow corner and 0.100 ns at the fast corner in the
+flow's timing, with 714 hold cells (run 2026-12-23-release-record, 954 in the
+frozen layout).
+
+The SRAM clock pins are not scheduled early on purpose. In the layout of
+run 2026-12-23-closure-grid, 371 of the 714 hold cells lie on paths into
+SRAM inputs (316 on ``A_DIN``, 55 on ``A_ADDR``). Those inputs keep 2.57 ns
+of setup slack and the read paths 0.93 ns, while the worst setup paths of
+the block are the sample inputs from ``smp_valid`` (+0.27 ns in the flow's
+timing). Clocking the SRAMs earlier would therefore save hold cells but no
+setup slack on a binding path, and it is left open.
 
 4. Supply feed points
 =====================
