@@ -16,16 +16,11 @@ on its west edge and decisions leave on its east edge, and the AXI4-Lite
 control port, the clocks, the resets and the scan ports are on its south
 edge.
 
-The figures of this document come from run 2026-12-23-closure-record, the
-whole sign-off of the layout of commit ``39579f0`` that records its figures
-(``--record``), and from the flow reports and the routed DEF of that
-layout. This sign-off did not pass, because the gate-level simulation of
-the routed netlist failed (section 9). The hand-off views of this layout
-have not been built yet. The figures that come from reading the views back
-(sections 1.3, 5, 7 and 9) are therefore still those of the views of run
-2026-12-23-rtl-freeze, whose layout was frozen at commit ``7782169`` and
-signed off at commit ``aaa6968``, and each of them says so. All figures
-will be replaced by those of the release run and its views.
+The figures of this document come from run 2026-12-23-release-1.0, the
+clean rebuild of commit ``58c65fa`` that was released as 1.0 (release note,
+section 1), from its whole sign-off with the release bars, from the flow
+reports and the routed DEF of that layout, and from the read-back of the
+hand-off views that the same run built.
 
 1. Hand-off views
 =================
@@ -123,7 +118,11 @@ in ``build/flow/final`` and the extraction in
 ``build/signoff/damietta_eq/parasitics``, and follow the checksums of both.
 The hand-off stops unless sign-off's report says PASS with no check left out,
 unless the DEF, the GDS and both SDC files are the ones whose checksums that
-report lists, and unless every read-back passed. The run and the layout's
+report lists, and unless every read-back passed. A release with an item
+still open in the pending list is the one exception: given that list, the
+hand-off goes ahead when every failing check fails on an item that names
+an open row, and the manifest and every report excerpt then say that the
+block is not signed off and list the open items. The run and the layout's
 commit cannot be read from the build, so both are given on the command line.
 
 1.3 Read-back
@@ -164,7 +163,7 @@ interpolation in its tables and by the one path that it keeps for each port.
 An optimistic model hides a miss at the chip, so its bound is a tenth of the
 50 ps hold uncertainty of the constraints and about a twentieth of the
 smallest port hold slack, which is 95 ps at the fast corner in the sign-off
-of run 2026-12-23-closure-record. A pessimistic model only costs the chip
+of run 2026-12-23-release-1.0. A pessimistic model only costs the chip
 margin, and 20 ps is 0.25% of the ``clk`` period. The netlist is held to
 10 ps of sign-off, which times the same netlist and parasitics with another
 timer.
@@ -172,31 +171,28 @@ timer.
 The resets are left out of the comparison and only reported. Their
 constraint is a maximum delay that ignores the clock latency, which a
 Liberty setup check cannot express, so their model slack exceeds the flat
-slack by the insertion delay. In the views of run 2026-12-23-rtl-freeze
-this was 1.7 ns at the slow corner and 0.7 ns at the fast corner.
+slack by the insertion delay. In the views of run 2026-12-23-release-1.0
+this was 1.25 ns at the slow corner and 0.53 ns at the fast corner.
 
-The views of the layout of run 2026-12-23-closure-record have not been
-built yet, so the read-back results below are those of the views of run
-2026-12-23-rtl-freeze, the layout before channels A and B were widened and
-the clock trees rebuilt. They will be replaced by the read-back of the
-release run's views. They are listed as Liberty slack less flat slack over
-480 port checks of each mode and corner.
+The read-back results of the views of run 2026-12-23-release-1.0 are
+listed below, as Liberty slack less flat slack over 480 port checks of each
+mode and corner.
 
-============  =================  ===================  ============  =====================
-Mode, corner  Lowest (ps)        Highest (ps)         Periods (ps)  Netlist against
-                                                                    sign-off (ps)
-============  =================  ===================  ============  =====================
-func, slow    -9.8 ``scan_out``  +2.8 ``smp_data``    -0.1 to 0.0   -3.4 setup, -0.3 hold
-func, typ     -4.1 ``scan_out``  +2.3 ``smp_symbol``  -0.0 to +0.1  -0.2 setup, -1.0 hold
-func, fast    -3.1 ``scan_out``  +1.7 ``smp_symbol``  -0.1 to 0.0   -0.0 setup, -0.8 hold
-shift, slow   -9.8 ``scan_out``  +2.8 ``smp_valid``   -0.0 to +0.1  -0.9 setup, -0.2 hold
-shift, fast   -3.1 ``dec_data``  +1.7 ``smp_data``    -0.1 to 0.0   -0.2 setup, -0.8 hold
-============  =================  ===================  ============  =====================
+============  ====================  =====================  ============  =====================
+Mode, corner  Lowest (ps)           Highest (ps)           Periods (ps)  Netlist against
+                                                                         sign-off (ps)
+============  ====================  =====================  ============  =====================
+func, slow    -4.1 ``dec_data``     +2.7 ``dec_data``      -1.7 to 0.0   -0.0 setup, -0.1 hold
+func, typ     -3.0 ``smp_data``     +2.4 ``smp_data``      -0.2 to 0.0   +0.2 setup, +0.2 hold
+func, fast    -2.8 ``smp_data``     +2.4 ``smp_data``      -0.3 to 0.0   -0.0 setup, +0.1 hold
+shift, slow   -4.1 ``dec_data``     +2.7 ``dec_word``      -1.6 to 0.0   -0.2 setup, -0.1 hold
+shift, fast   -2.9 ``smp_data``     +2.4 ``smp_data``      -0.4 to -0.1  +0.2 setup, +0.1 hold
+============  ====================  =====================  ============  =====================
 
 Every check of that read-back passed. The GDS carried a label on all 262
 pins, the abstract matched the DEF in all 260 signal pins and both supply
 nets, every loaded net was annotated, and the netlist with supply pins
-matched the other in all 115,350 instances of that layout.
+matched the other in all 108,500 instances of that layout.
 
 1.4 Committed views
 -------------------
@@ -245,7 +241,7 @@ face one channel between them and both control edges face south.
 Every signal pin is a rectangle 0.20 um wide along the die edge and 0.72 um
 deep, flush with the edge, and carries the antenna gate and metal areas of
 the block's side. The pins of each edge in R0 in the routed layout of run
-2026-12-23-closure-record are listed below, with the span of their centres
+2026-12-23-release-1.0 are listed below, with the span of their centres
 along the edge.
 
 =====  ===================================================  ====  ======  ====================  ==========
@@ -318,12 +314,13 @@ and ``VSS!`` to ``VSS`` inside the block.
 ===  =========  ======  ==========  ==========  =================  =================
 Net  Layer      Straps  Width (um)  Pitch (um)  Centres, x (um)    Extent, y (um)
 ===  =========  ======  ==========  ==========  =================  =================
-VDD  TopMetal1  58      4.00        30.00       36.52 to 1,723.76  11.12 to 1,387.48
+VDD  TopMetal1  58      4.00        30.00       36.52 to 1,723.68  11.12 to 1,387.48
 VSS  TopMetal1  58      4.00        30.00       21.52 to 1,731.52  10.71 to 1,387.89
 ===  =========  ======  ==========  ==========  =================  =================
 
-The last ``VDD`` strap, at x = 1,723.76 um, is drawn in two pieces, y =
-543.69 to 681.03 um and 717.57 to 854.91 um.
+The last ``VDD`` strap, at x = 1,723.68 um, is drawn in two pieces 2.00 um
+wide, y = 543.69 to 681.03 um and 717.57 to 854.91 um, between the
+survivor memories and the east core edge.
 
 4.2 Feed points
 ---------------
@@ -351,14 +348,14 @@ then be computed again.
 4.3 Static IR drop and power
 ----------------------------
 
-The static drop of run 2026-12-23-closure-record at the workload's power,
+The static drop of run 2026-12-23-release-1.0 at the workload's power,
 with ideal supplies at the feed points, is listed below.
 
 ===  =========  ========  =========  ================
 Net  Drop (mV)  Drop (%)  Limit (%)  Worst point (um)
 ===  =========  ========  =========  ================
-VDD  0.280      0.023     3          1,729.41, 98.45
-VSS  0.207      0.017     3          1,059.60, 193.17
+VDD  0.941      0.078     3          867.12, 454.11
+VSS  1.000      0.083     3          867.12, 456.99
 ===  =========  ========  =========  ================
 
 The block's share of the chip's static IR-drop budget is its sign-off limit
@@ -366,7 +363,7 @@ of 3% a rail. The drop of the chip's grid from its supply pads to the feed
 points adds to the block's own, so the chip's grid must hold the chip
 budget less that share.
 
-The power of one instance in run 2026-12-23-closure-record, on the
+The power of one instance in run 2026-12-23-release-1.0, on the
 testbench's workload at the typical corner (1.20 V, 25 C), is listed below.
 The workload runs three timeslots on four carriers at the highest Doppler
 shift, each timeslot's samples arriving while the one before is equalized,
@@ -376,17 +373,17 @@ with AXI4-Lite reads in the background, for 1.174 ms with ``clk`` at
 =============  ==========
 Part           Power (mW)
 =============  ==========
-Total          41.43
-Internal       30.30
-Switching      11.11
+Total          41.50
+Internal       30.27
+Switching      11.21
 Leakage        0.01
-Clock network  7.90
-Registers      23.46
-Logic          6.31
+Clock network  7.78
+Registers      23.39
+Logic          6.56
 SRAMs          3.76
 =============  ==========
 
-One instance thus draws 34.5 mA from 1.20 V, and the two instances 82.9 mW.
+One instance thus draws 34.6 mA from 1.20 V, and the two instances 83.0 mW.
 
 5. Clocks
 =========
@@ -408,57 +405,55 @@ between them with 150 ps of uncertainty, of which 100 ps is left for the
 pins. In scan shift mode both pins are driven at 25 MHz (40 ns) with aligned
 edges.
 
-The mean insertion delays of the two trees in run 2026-12-23-closure-record
+The mean insertion delays of the two trees in run 2026-12-23-release-1.0
 are listed below. The mean is sign-off's mean clock arrival at the
 registers, midway between early and late.
 
 ======  =============  ==============
 Corner  clk mean (ns)  aclk mean (ns)
 ======  =============  ==============
-slow    1.408          1.369
-typ     0.886          0.861
-fast    0.588          0.579
+slow    1.313          1.288
+typ     0.836          0.811
+fast    0.565          0.545
 ======  =============  ==============
 
 The flow's clock report of the same layout, timed on extracted wires at the
 slow corner with the derates of the constraints, puts the ``clk`` sinks
-between 1.352 and 1.582 ns, with a mean of 1.473 ns and a skew of 0.230 ns,
-and the ``aclk`` sinks between 1.438 and 1.455 ns, with a mean of 1.447 ns.
-In that report the mean of ``aclk`` is 0.027 ns earlier than that of
+between 1.254 and 1.529 ns, with a mean of 1.381 ns and a skew of 0.275 ns,
+and the ``aclk`` sinks between 1.355 and 1.369 ns, with a mean of 1.362 ns.
+In that report the mean of ``aclk`` is 0.019 ns earlier than that of
 ``clk``.
 
 The minimum and maximum clock-tree paths of the Liberty models at a clock
-pin transition of 0 ns are listed below. They come from the views of run
-2026-12-23-rtl-freeze, whose trees were deeper than those of the present
-layout, and will be replaced by those of the release run's views.
+pin transition of 0 ns are listed below, from the views of run
+2026-12-23-release-1.0.
 
 ======  ============  ============
 Corner  clk (ns)      aclk (ns)
 ======  ============  ============
-slow    1.621..2.001  1.769..1.782
-typ     1.032..1.251  1.104..1.113
-fast    0.701..0.824  0.735..0.742
+slow    1.128..1.378  1.255..1.268
+typ     0.730..0.875  0.792..0.802
+fast    0.498..0.590  0.532..0.544
 ======  ============  ============
 
 The chip must deliver both clocks to the pins with the same latency, within
 the 100 ps above. Its registers that meet the block's ports see the block's
 insertion delay through the Liberty arcs, which include it. In run
-2026-12-23-closure-record the ``clk`` tree has 7,613 sinks, 1,854 buffers
-and 7 levels, and the ``aclk`` tree 265 sinks, 48 buffers and 6 levels. No
+2026-12-23-release-1.0 the ``clk`` tree has 7,613 sinks, 1,852 buffers
+and 8 levels, and the ``aclk`` tree 265 sinks, 43 buffers and 5 levels. No
 clock net drives more than 8 loads, and the clock pin transition at the
-registers is at most 103.5 ps at the typical corner.
+registers is at most 102.8 ps at the typical corner.
 
-The minimum periods of the Liberty models of run 2026-12-23-rtl-freeze's
-views are listed below. They equal those of the flat register paths of the
-same views (section 1.3), and will be replaced by those of the release
-run's views.
+The minimum periods of the Liberty models of run 2026-12-23-release-1.0
+are listed below. They lie within 1.7 ps of those of the flat register
+paths of the same views (section 1.3).
 
 ======  ========  =========
 Corner  clk (ns)  aclk (ns)
 ======  ========  =========
-slow    8.398     5.427
-typ     5.005     3.461
-fast    3.307     2.352
+slow    8.026     5.337
+typ     4.881     3.413
+fast    3.227     2.322
 ======  ========  =========
 
 6. Resets
@@ -525,48 +520,46 @@ Every input is taken as driven by ``sg13g2_buf_4`` and every output as loaded
 with 10 fF, in both modes, and no net may drive more than 8 loads. No path
 runs from an input to an output in either mode.
 
-The worst slack of sign-off in run 2026-12-23-closure-record is listed
+The worst slack of sign-off in run 2026-12-23-release-1.0 is listed
 below by mode and corner, for the setup and hold checks at the registers
 and memories and for the paths that end at an output port. In both modes
-the worst hold path starts at an input port, ``s_axi_wdata[16]``. The worst
+the worst hold path starts at an input port, ``scan_in[13]``. The worst
 output paths end at ``smp_ready`` for setup in the functional mode, at
-``scan_out[0]`` for setup in the shift mode and at ``s_axi_rdata[29]`` for
+``scan_out[0]`` for setup in the shift mode and at ``s_axi_bvalid`` for
 hold.
 
 ============  ==========  =========  ===============  ==============
 Mode, corner  Setup (ns)  Hold (ns)  Outputs, setup   Outputs, hold
                                      (ns)             (ns)
 ============  ==========  =========  ===============  ==============
-func, slow    0.116       0.313      3.562            0.417
-func, typ     1.965       0.167      3.904            0.242
-func, fast    2.903       0.095      4.100            0.143
-shift, slow   23.927      0.313      27.415           0.417
-shift, typ    26.267      0.167      28.369           0.242
-shift, fast   27.592      0.095      28.919           0.143
+func, slow    0.353       0.280      3.532            0.421
+func, typ     1.969       0.165      3.876            0.243
+func, fast    2.860       0.095      4.076            0.142
+shift, slow   24.928      0.280      27.216           0.421
+shift, typ    26.866      0.165      28.266           0.243
+shift, fast   27.977      0.095      28.859           0.142
 ============  ==========  =========  ===============  ==============
 
 In the functional mode the recovery and removal checks at the registers
-that the reset synchronizers clear have at least 2.977 ns and 0.375 ns of
+that the reset synchronizers clear have at least 4.184 ns and 0.331 ns of
 slack.
 
 The worst port slack of each interface under these budgets is listed
 below. It comes from the read-back of the netlist and parasitics of run
-2026-12-23-rtl-freeze's views, since the views of the present layout have
-not been built yet, and will be replaced by the read-back of the release
-run's views.
+2026-12-23-release-1.0.
 
 =========  =========  ================  ===============
 Interface  Direction  Setup, slow (ns)  Hold, fast (ns)
 =========  =========  ================  ===============
-Sample     in         0.965             0.117
-Sample     out        3.536             0.147
-Decision   in         1.657             0.125
-Decision   out        3.445             0.181
-Control    in         6.006             0.096
-Control    out        7.285             0.130
-Reset      in         3.711
-Scan       in         4.097             0.099
-Scan       out        2.654             0.198
+Sample     in         0.353             0.280
+Sample     out        3.455             0.251
+Decision   in         2.303             0.211
+Decision   out        3.918             0.124
+Control    in         6.139             0.099
+Control    out        7.264             0.129
+Reset      in         4.549
+Scan       in         4.127             0.095
+Scan       out        3.493             0.126
 =========  =========  ================  ===============
 
 The chip times its side with the Liberty models, whose arcs count from the
@@ -578,7 +571,7 @@ clock pins, so its own paths need not follow these budgets.
 Every flip-flop of the block is a scan flip-flop (``sg13g2_sdfrbpq_1``),
 7,870 in all, stitched into 16 chains that never mix clocks, so no lockup
 latch is needed. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``,
-which its last cell drives. The chains of run 2026-12-23-closure-record
+which its last cell drives. The chains of run 2026-12-23-release-1.0
 are listed below.
 
 =======  =====  ==================  =================
@@ -626,9 +619,9 @@ Static IR drop                Estimate. Assumed TopMetal2 strap positions of the
                               supplies at the feed points, no dynamic drop.
 Slow and fast parasitics      One extraction with nominal rules, its capacitance scaled by
                               1.12 and 0.88.
-Liberty models                Abstract models of the flat timing, within +2.8 and -9.8 ps of
-                              it at the ports in the read-back of run 2026-12-23-rtl-freeze's
-                              views. Reset arcs count the insertion delay.
+Liberty models                Abstract models of the flat timing, within +2.7 and -4.1 ps of
+                              it at the ports in the read-back of run 2026-12-23-release-1.0.
+                              Reset arcs count the insertion delay.
 SRAMs                         The kit's layouts and Liberty views, black boxes in DRC and
                               LVS.
 Metal density                 Not checked. The block holds no metal fill.
@@ -636,12 +629,12 @@ Capture timing                Not run.
 Channel widths (section 3.2)  Planning figures, not measured on a chip layout.
 ============================  ==============================================================
 
-The sign-off of run 2026-12-23-closure-record ended in SIGNOFF FAIL, with
-28 checks passed, five not applicable and one failed. The failed check is
-the gate-level simulation of the routed netlist, in which three of its
-twelve tests (workload, levels and backpressure) failed the bench's
-protocol check because ``scan_out[8]`` stood at 1 through the whole run in
-the functional mode. The same tests passed on the synthesized netlist. The
-project's own checks of that layout passed, the size check among them, with
-52,948 placed cells and 55,333 routed cells against the 53,413 and 56,764
-planned in the specification (section 12.5).
+The sign-off of run 2026-12-23-release-1.0 with the release bars ended in
+SIGNOFF PASS, with 31 checks passed (the faults of the project's checks and
+the record of run 2026-12-23-release-record among them) and three not
+applicable. Every project check of that layout passed, the size check among
+them, with 53,084 placed cells and 55,656 routed cells against the 53,413
+and 56,764 planned in the specification (section 12.5). One target of the
+layout flow is still open: global routing ends one track over the capacity
+that it holds back per layer (floorplan document, section 9), although
+detailed routing ends with no violation.

@@ -24,3 +24,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-closure-grid-2,13_eco,0.274,0,0.100,1 track over adjusted capacity (2 after the repair on global routes),0 (router),942024,run 1 with Metal5 straps over the SRAMs only; clk skew 0.275 ns; layout taken forward
 2026-12-23-closure-grid-3,11_global_route,,,,256 tracks over adjusted capacity,not routed,,run 2 with a 15 um strip at 50% density beside the column's east edge; stopped
 2026-12-23-release-record,signoff,0.353,0,0.095,1 track over adjusted capacity,0 (drc pass),942024,clean rebuild of 444a35e in a fresh clone and whole sign-off with --record: SIGNOFF PASS (29 pass); floorplan and routed checks failed on the grid's Metal3 via fill and pass with the corrected check; other project checks pass
+2026-12-23-release-1.0,signoff,0.353,0,0.095,1 track over adjusted capacity,0 (drc pass),942024,release run of 58c65fa from a fresh clone: SIGNOFF PASS with --release (31 pass; 11 of 11 faults; record 17 of 17); all project checks pass; hand-off folder of 19 files, view read-back 0 faults

@@ -1,0 +1,102 @@
+..
+   ===========================================================================
+   release.rst
+   Damietta-EQ release notes
+   ===========================================================================
+
+==============================
+Damietta-EQ release notes
+==============================
+
+1. Release 1.0
+==============
+
+Release 1.0 of ``damietta_eq`` is commit ``58c65fa``, built by run
+2026-12-23-release-1.0. The run cloned that commit afresh, with ``build`` a
+link to an empty folder, and ran ``make release
+RELEASE_RUN=2026-12-23-release-1.0``. It rebuilt synthesis and the layout to
+GDS, ran the whole sign-off with the release bars and every project check,
+and then built the hand-off views, read them back and gathered them into
+``build/handoff/damietta_eq`` (19 files, listed in its manifest with their
+checksums, the layout's commit and the run).
+
+The results of the run are listed below.
+
+=====================================  ===========================================
+Item                                   Result
+=====================================  ===========================================
+Sign-off with the release bars         SIGNOFF PASS, 31 checks passed, 3 not
+                                       applicable (frozen, rebuilt, levels)
+Faults of the project's checks         11 of 11 caught
+Figures against the record             17 of 17 within 2% of run
+                                       2026-12-23-release-record
+Project checks                         All 8 passed
+View read-back                         All 8 reports with 0 faults
+Setup slack, slow corner               +0.353 ns
+Hold slack, fast and slow corners      +0.095 ns, +0.280 ns
+Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
+Power at the workload                  41.5 mW
+Placed and routed cells                53,084 and 55,656
+Global-route overflow                  1 track (open, section 3)
+=====================================  ===========================================
+
+The figures of the README and of the integration notes come from this run
+and from the record run before it, whose routed DEF has the same checksum.
+
+2. Changes since the freeze
+===========================
+
+The RTL was frozen at commit ``c0461e4`` and the frozen layout first passed
+sign-off at commit ``aaa6968`` (run 2026-12-23-rtl-freeze), on a build
+that rebuilt nothing, with the size check failing and global routing
+32,132 tracks over capacity. The RTL has not changed since the freeze. The
+changes up to the release are listed below.
+
+============================  ====================================================  ==================================
+Area                          Change                                                Run
+============================  ====================================================  ==================================
+Floorplan                     Channels A and B widened from 73.26 to 111.06 um,     2026-12-23-closure-routing
+                              the SRAM column filling the core height, the west
+                              gutter closed to cells south of channel B and held
+                              to 30% north of it, the west pins from channel B
+                              north
+Global routing                Layer shares derived from the routed layout (30%,     2026-12-23-closure-routing
+                              15%, 5%, 5% in place of 65%, 50%, 15%, 15%)
+Power grid                    Rail stacks two cuts wide, Metal5 straps over the     2026-12-23-closure-grid
+                              SRAMs only
+Clock tree                    Leaf clusters of 100 um aiming at 150 ps, 1,852       2026-12-23-closure-clock
+                              ``clk`` buffers in place of 2,383
+Testbench                     No check that the scan outputs change in the          2026-12-23-closure-record
+                              functional mode, which the interface never
+                              specified
+Size                          Cells accounted by unit and by layout class, the      2026-12-23-size
+                              planned size corrected in the specification, and
+                              a check that holds the layout to it within 10%
+Hand-off                      Views, their read-back and the hand-off folder,       2026-12-23-handoff-views
+                              each timing view written in a session of its own
+Release                       Faults of the project's checks planted by the         2026-12-23-release-1.0
+                              release run; the floorplan check counts the grid's
+                              via fill apart from its straps
+============================  ====================================================  ==================================
+
+3. Open items
+=============
+
+The items below are open in release 1.0.
+
+- Global routing ends one track over the capacity that it holds back per
+  layer, on Metal3 at the column's east edge beside u_mmem0, and two after
+  the repair on global routes. The row stays in the pending list, so the
+  block is not signed off against the project's own bar, although sign-off
+  passes and detailed routing ends with no violation (floorplan document,
+  section 9).
+- The SRAM clock pins are not scheduled early. It would save part of the
+  371 hold cells on SRAM inputs but no setup slack on a binding path (clock
+  document, section 3).
+- The two control-logic mutants that survive are equivalent by reasoning
+  only, since their proofs ended undecided (run 2026-12-23-mutants).
+- Capture-mode timing has not been run, and metal density has not been
+  checked.
+- The hand-off's path for a release with open items was seen to refuse a
+  report whose failing check names no open row, and was not needed by this
+  run, whose sign-off passed.

@@ -12,31 +12,34 @@ burst by a decision-directed RLS update. It is one flat IHP SG13G2 block,
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured. The figures come from the clean rebuild of commit `39579f0`
-in a fresh clone and its whole sign-off with `--record` (run
-2026-12-23-closure-record, figures in `runs/signoff.csv`). Commits since
-then change the bench and the documents, not the layout's inputs.
+measured. The figures come from release 1.0, commit `58c65fa`, rebuilt from a
+fresh clone by `make release` (run 2026-12-23-release-1.0). Its sign-off
+took the release bars and held its figures to those of the record run of
+commit `444a35e` (run 2026-12-23-release-record, `runs/signoff.csv`), which
+built the same routed layout. Commits after `58c65fa` change documents
+and records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.116 ns | sign-off, slack |
+| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.353 ns | sign-off, slack |
 | Control clock `aclk` | 17.02 ns | met | sign-off, slack |
-| Hold, slow and fast corners | >= 0 | +0.313 ns slow, +0.095 ns fast | sign-off, slack |
-| Scan shift mode, 40 ns | setup and hold >= 0 | +23.927 ns setup, +0.095 ns hold | sign-off, slack |
+| Hold, slow and fast corners | >= 0 | +0.280 ns slow, +0.095 ns fast | sign-off, slack |
+| Scan shift mode, 40 ns | setup and hold >= 0 | +24.928 ns setup, +0.095 ns hold | sign-off, slack |
 | Uncertainty, derates, port budgets | as specified | sdc, constrained and exceptions pass | sign-off |
-| Clock trees | `aclk` within 100 ps of `clk` | 27 ps; `clk` skew 0.230 ns, 1,854 buffers | `make clocks` |
+| Clock trees | `aclk` within 100 ps of `clk` | 19 ps; `clk` skew 0.275 ns, 1,852 buffers | `make clocks` |
 | Step time | <= 64 cycles | 64 cycles | bench, workload |
 | Timeslot | <= 47,000 cycles (400 us) | 32,124 cycles | bench, workload |
-| Static IR drop | <= 3% per rail | 0.023% on VDD, 0.017% on VSS | sign-off, ir |
+| Static IR drop | <= 3% per rail | 0.078% on VDD, 0.083% on VSS | sign-off, ir |
 | Signal layers | Metal1 to Metal5 | routing passes, no violation | sign-off, routing |
 | Outline | 1.25:1 at 56% starting utilization, fixed at RTL freeze | 1,748.16 x 1,398.60 um die (1.2499), 56.1% | floorplan stage |
 | Scripted register placement | >= 98% at their sites | 1,876 of 1,876 bits at their sites in the routed database | `make check-routed` |
 | No path from an input to an output | none | none in either mode | `make check-flow` |
 | DRC and LVS | no marker | both pass | sign-off |
-| Size | about 31,000 cells (estimate); corrected plan 53,413 placed and 56,764 routed, within 10% | 52,948 placed (-0.9%), 55,333 routed (-2.5%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
-| Global routing | no overflow before detailed routing | 727 tracks over the capacity held back (32,132 in the frozen layout) | flow, 11_global_route |
-| Power at the workload | none set | 41.4 mW | sign-off, power |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, gate-level simulation fails on a bench check that the bench no longer makes (commit `df25faf`); gatesim alone then passes 24 of 24 | `make signoff` |
+| Size | about 31,000 cells (estimate); corrected plan 53,413 placed and 56,764 routed, within 10% | 53,084 placed (-0.6%), 55,656 routed (-2.0%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
+| Global routing | no overflow before detailed routing | 1 track over the capacity held back (32,132 in the frozen layout, 727 in the closure layout) | flow, 11_global_route |
+| Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 | sign-off, mutants |
+| Power at the workload | none set | 41.5 mW | sign-off, power |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks, 11 of 11 faults caught | `make release` |
 
 The requirement's 31,000 cells is an estimate. The specification's size
 section accounts for every cell by unit and by layout class and corrects
@@ -46,52 +49,45 @@ timing of the block.
 
 ## Status
 
-The design is not signed off. The clean rebuild of commit `39579f0` gave
-SIGNOFF FAIL: 28 checks passed (DRC, LVS, slack, IR, equivalence, mutants
-and coverage included), and gate-level simulation of the routed netlist
-failed three of its twelve runs on one bench check. That check expected
-every scan output to change during a functional run, which the interface
-never specified, and one chain of the new layout ends on a training-code
-register that holds 1 through those runs. The bench no longer makes the
-check (commit `df25faf`), and the interface now states that `scan_out`
-carries no function in functional mode. Sign-off's gate-level simulation
-alone (`--only gatesim`) then passed all 24 items on the same rebuild, but
-a whole sign-off after that change has not been run. Every project check passed on the same rebuild: the
-floorplan, register-column and routed checks, the size check against the
-corrected plan, the clock report, equivalence of the RTL, synthesized and
-placed netlists, the four-state reset simulation and the scan shift
-simulation through all 16 chains. The faults of the project's checks are
-registered for the release run, and all 11 were caught in a run of the
-fault group alone on that rebuild.
+Sign-off gives SIGNOFF PASS on one clean rebuild of release 1.0, with the
+outline goal in and the release bars, and every project check passes on
+the same layout: the floorplan, register-column and routed checks, the size
+check against the corrected plan, the clock report, equivalence of the
+RTL, synthesized and placed netlists, the four-state reset simulation and
+the scan shift simulation through all 16 chains. The hand-off views were
+built and read back in the same run (`doc/release.rst`,
+`doc/integration.rst`).
 
-Release 1.0 has not been built. `make release` rebuilds from a fresh clone,
-runs sign-off with the release bars against the committed record, and then
-builds the hand-off folder. It will fail while the global-route overflow
-stays open, because the release bars allow no open item.
+The block is still not signed off in full, because one item of the
+project's own bar stays open in `signoff/pending`: global routing ends one
+track over the capacity that it holds back per layer, on Metal3 at the SRAM
+column's east edge (two after the repair on global routes), where the
+floorplan asks for none before detailed routing starts. It came down from
+32,132 tracks in the frozen layout and 727 in the closure layout, and
+detailed routing and the ECO stage end with no violation (floorplan
+document, section 9). Sign-off itself does not read that row.
 
 The RTL is frozen at commit `c0461e4`, and the outline in the table is
 written into the layout settings. Any later RTL change needs a reason from
 a report, a review or a failing test.
 
-The items still open:
+The other items still open:
 
-- Global routing ends 727 tracks over the capacity held back per layer, all
-  on Metal2 and Metal4 at the tap columns and where the sample bus enters
-  channel B (`global-route-overflow` in `signoff/pending`). Five changes
-  were tried after the three that brought it down from 32,132, and none
-  brought it lower (floorplan document, section 9). Detailed routing and
-  the ECO stage end with no violation.
 - Sign-off's mutant run catches 30 of 30 mutants over all modules and 18 of
-  20 in control logic (run 2026-12-23-mutants). Both survivors are
-  equivalent mutants by reasoning: the traceback's write-buffer register
-  without its reset changes no output, and the correlator's `train_shift`
-  loaded outside its FINISH state changes no output while `scan_en` is low.
-  Neither was proved by a tool (the proofs ran out of time undecided). The
-  clock-gate test-enable mutant is set aside by sign-off, since it shows
-  only with `scan_en` high; the scan shift simulation of the routed netlist
-  and the wrapper's unit bench test it.
-- The SRAM clock pins are not scheduled early as useful skew. They arrive
-  about 0.12 ns before the mean, and 658 hold cells remain.
+  20 in control logic. Both survivors are equivalent mutants by reasoning
+  (run 2026-12-23-mutants): the traceback's write-buffer register without
+  its reset changes no output, and the correlator's `train_shift` loaded
+  outside its FINISH state changes no output while `scan_en` is low.
+  Neither was proved by a tool, since the proofs ran out of time
+  undecided. The clock-gate test-enable mutant is set aside by sign-off,
+  since it shows only with `scan_en` high; the scan shift simulation of
+  the routed netlist and the wrapper's unit bench test it.
+- The SRAM clock pins are not scheduled early as useful skew. 371 of the
+  714 hold cells sit on SRAM inputs, but the binding setup paths are the
+  sample inputs, so it would save cells and no slack (clock document,
+  section 3).
+- Capture-mode timing has not been run, and metal density has not been
+  checked.
 
 ## Build and test
 
@@ -111,7 +107,9 @@ abstract, netlists and timing views of the signed-off layout,
 `make check-views` reads them back, and
 `make handoff HANDOFF_RUN=... LAYOUT_COMMIT=...` gathers them with the GDS,
 parasitics, constraints and report excerpts into `build/handoff/damietta_eq`
-(chip integration notes, section 1).
+(chip integration notes, section 1). `make release RELEASE_RUN=...` does all
+of it from a fresh clone with the release bars, after a record run
+(`make signoff SIGNOFF_FLAGS=--record`).
 
 The project needs the `signoff` command, which is the sign-off of this
 design: only a `SIGNOFF PASS` from it is signed off. Synthesis, layout,
@@ -128,5 +126,6 @@ open tools used beside them are Verilator, OpenROAD, KLayout and Python 3.
 | `doc/floorplan.rst` | Outline, macro column, pins, power grid, register columns |
 | `doc/clocks_power.rst` | Clock trees, control port trees, hold margins, supply feed points |
 | `doc/integration.rst` | Notes for chip integration |
+| `doc/release.rst` | Release notes |
 | `doc/design_review.rst` | Review findings and their cover |
 | `runs/` | Run table and records of the runs that decided something |
