@@ -41,13 +41,28 @@ extract_corners $flow_dir/eco/before
 write_timing_summary $report_dir/eco_before.txt
 write_clock_report   $report_dir/clocks_eco_before.txt
 
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# clk tree on routed wires
+# ----------------------------------------------------------------------------
+
+# The tree builder balances clk on estimated wires, and the routed tree
+# comes out about 0.1 ns wider, late at the gated branches along channel C
+# and early at the east edge. The hook repairs the tree on extracted wires and routes its
+# own changes, so it runs before the snapshot below.
+set clock_hook [file join [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : ""}] eco_clock.tcl]
+if {[file exists $clock_hook]} {
+    source $clock_hook
+    write_clock_report $report_dir/clocks_eco_tree.txt
+}
+
 # Cell and place of every instance, to find what the edits touch
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------

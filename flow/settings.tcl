@@ -258,4 +258,5 @@ set antenna_margin   10
 # The stage times sign-off's extraction, so it repairs to zero setup slack
 # and keeps the hold margin of the routed repair.
 set eco_setup_margin  0.0
+set eco_clock_rounds  3
 set eco_hold_margin   0.05
