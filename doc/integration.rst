@@ -297,9 +297,12 @@ East   39    Metal4, 0.48 um pitch  18.7
 South  145   Metal3, 0.42 um pitch  60.9
 =====  ====  =====================  ============
 
-The GDS holds no metal fill, and sign-off checked no density. The abstract
-bars the chip's fill from the die on Metal1 to TopMetal1, so the chip's
-density check must cover the block's area (section 9).
+The GDS holds no fill. The kit's density rules, run alone on the GDS of
+release 1.0 (run 2026-12-23-density), find Activ and Metal1 to Metal5 below
+their minimum global density of 35%, lowest on Metal5 (9.45%) and Metal2
+(20.84%). The abstract bars the chip's fill from the die on Metal1 to
+TopMetal1, so the chip's fill of the merged GDS and its density check must
+cover the block's area (section 9).
 
 4. Supply
 =========
@@ -624,7 +627,9 @@ Liberty models                Abstract models of the flat timing, within +2.7 an
                               Reset arcs count the insertion delay.
 SRAMs                         The kit's layouts and Liberty views, black boxes in DRC and
                               LVS.
-Metal density                 Not checked. The block holds no metal fill.
+Metal density                 Measured without fill (run 2026-12-23-density), below the
+                              kit's minimum on Activ and Metal1 to Metal5. Fill is left
+                              to the chip.
 Capture timing                Not run.
 Channel widths (section 3.2)  Planning figures, not measured on a chip layout.
 ============================  ==============================================================

@@ -5,7 +5,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-route-first,12_route,-0.446,-3.09,-0.122,28004 tracks over adjusted capacity (5 over full),0,,first routed layout; SRAM reads to far capture registers miss
 2026-12-23-route,12_route,-0.124,-0.18,0.070,about 28000 tracks over adjusted capacity (not remeasured),0,929022,capture registers at SRAM read pins; port buffers; extraction as sign-off; sign-off setup -0.002 ns on 1 endpoint
 2026-12-23-signoff-first,signoff,-3.511,-438.8,0.016,,0 (drc pass),941507,first whole sign-off on the committed top: 19 checks pass; final netlist unreadable (buffer and net of one name)
-2026-12-23-signoff-second,signoff (part),-0.388,-45.73,0.080,,not rerun,939041,capture registers at SRAM pins and routed repair; electrical, parasitics, gatesim, power, ir and equiv pass
+2026-12-23-signoff-second,signoff (part),-0.388,-45.73,0.080,,not rerun,939041,"capture registers at SRAM pins and routed repair; electrical, parasitics, gatesim, power, ir and equiv pass"
 2026-12-23-rls-timing,13_eco,0.008,0,0.085,27814 gcell overflows over adjusted capacity,0,968603,RLS selects registered a cycle ahead; ECO stage balances aclk on extracted wires; flow timing
 2026-12-23-rtl-freeze,13_eco,0.048,0,0.096,32132 gcell overflows over adjusted capacity,0 (router),959658,frozen outline 1748.16 x 1398.60 um at 56.1%; flow timing
 2026-12-23-rtl-freeze-signoff,signoff,0.115,0,0.097,,0 (drc pass),959658,whole sign-off of the frozen layout; IR stopped on a stale VSS feed point
@@ -24,4 +24,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-closure-grid-2,13_eco,0.274,0,0.100,1 track over adjusted capacity (2 after the repair on global routes),0 (router),942024,run 1 with Metal5 straps over the SRAMs only; clk skew 0.275 ns; layout taken forward
 2026-12-23-closure-grid-3,11_global_route,,,,256 tracks over adjusted capacity,not routed,,run 2 with a 15 um strip at 50% density beside the column's east edge; stopped
 2026-12-23-release-record,signoff,0.353,0,0.095,1 track over adjusted capacity,0 (drc pass),942024,clean rebuild of 444a35e in a fresh clone and whole sign-off with --record: SIGNOFF PASS (29 pass); floorplan and routed checks failed on the grid's Metal3 via fill and pass with the corrected check; other project checks pass
-2026-12-23-release-1.0,signoff,0.353,0,0.095,1 track over adjusted capacity,0 (drc pass),942024,release run of 58c65fa from a fresh clone: SIGNOFF PASS with --release (31 pass; 11 of 11 faults; record 17 of 17); all project checks pass; hand-off folder of 19 files, view read-back 0 faults
+2026-12-23-release-1.0,signoff,0.353,0,0.095,1 track over adjusted capacity,0 (drc pass),942024,"release run of 58c65fa from a fresh clone: SIGNOFF PASS with --release (31 pass; 11 of 11 faults; record 17 of 17); all project checks pass; hand-off folder of 19 files, view read-back 0 faults"
+2026-12-23-closure-last-track-1,11_global_route,,,,1 track over adjusted capacity (50 and 100 rounds),not routed,,release clock tree database; all rounds of global routing; same edge
+2026-12-23-closure-last-track-2,11_global_route,,,,"2, 0, 1, 2 tracks",not routed,,macro column moved by -0.48/+0.48/+0.96/+1.44 um without placing again; diagnostic only; not taken
+2026-12-23-closure-eco-clock-1,13_eco,0.439,0,0.091,1 track over adjusted capacity,0 (router),,clock tree stage estimates with the extraction rules; clk skew 0.291 ns routed; not kept
+2026-12-23-closure-eco-clock-2,13_eco,0.336,0,0.091,1 track over adjusted capacity,0 (router),943073,clk tree repaired on routed wires in the ECO stage; clk skew 0.247 ns (sign-off 0.211 ns); sign-off slack/clocks/electrical pass at +0.425 ns; taken
+2026-12-23-density,gds,,,,,11 density rules,,kit's density rules alone on the release 1.0 GDS without fill; Activ and Metal1 to Metal5 below minimum

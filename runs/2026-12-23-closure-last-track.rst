@@ -1,0 +1,115 @@
+..
+   ===========================================================================
+   2026-12-23-closure-last-track.rst
+   The last global-route track at the SRAM column's east edge
+   ===========================================================================
+
+======================================
+Run 2026-12-23-closure-last-track
+======================================
+
+1. Starting point
+=================
+
+The release layout (run 2026-12-23-release-1.0) leaves global routing one
+track over the capacity held back, after 21 of its 50 rounds, and two after
+the repair on global routes. Detailed routing and the ECO stage end with no
+violation.
+
+.. code-block:: text
+
+   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+   Metal3          411965        138919           33.72%             1 /  0 /  1
+
+2. The gcell
+============
+
+The congestion report places the track in the gcell from (849.6, 259.2)
+to (856.8, 266.4) um. u_mmem0 reaches x = 856.00 um and starts at
+y = 260.82 um, so the macro covers 69% of that gcell, and only the strip
+below its pin edge is open to Metal3. Global routing counts the gcell's
+east edge at its full 17 tracks, because the macro stops 0.8 um short of
+it, and routes 16 nets through the gcell.
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   srcs: net:_1136_ net:clknet_6_40__f_clk net:net82312 ... net:u_rls._08386_
+   comment: capacity:17 usage:16 congestion:1
+   bbox = (849.6000, 259.2000) - (856.8000, 266.4000)
+
+Thirteen of the 16 nets join RLS logic in channel C (x = 677 to 817 um) to
+RLS cells east of u_mmem0 (x = 861 to 961 um, y = 253 to 363 um), which
+form part of the matrix write data. Of the other three, one is a ``clk``
+trunk, one ties the ``A_BIST_DIN[63]`` pin of u_mmem0 from a tie cell at
+the corner, and one is a buffered net that passes by.
+
+3. Runs
+=======
+
+Runs 1 and 2 started from the clock tree database of the release layout
+and ran global routing alone (about 3 s), at three or four threads.
+
+====  ==============================================================  ========
+Run   Change                                                          Overflow
+====  ==============================================================  ========
+0     Release settings                                                1
+1     All 50 rounds (``-congestion_iterations 50``), and 100          1, 1
+2     Macro column moved by -0.48, +0.48, +0.96 and +1.44 um          2, 0, 1, 2
+3     Clock tree balanced on estimates with the extraction rules      1
+====  ==============================================================  ========
+
+Run 1 shows that the rounds do not bind. The same edge ends one track over.
+
+Run 2 moved the six column macros without placing the cells again, to see
+whether the gcell cut by the macro's corner holds the track. The count moves
+between 0 and 2 for shifts of a site or two, and its place moves with it,
+so the last track lies at the resolution of global routing at this edge.
+No offset has a reason of its own, so none was taken into the floorplan.
+Taking the one that gives 0 would be a sweep, not a fix.
+
+Run 3 came from the clock tree trial of run 2026-12-23-closure-eco-clock,
+which rebuilt the tree and everything after it, and it ended one track over
+as well.
+
+The shares held back per layer were measured again on the release layout,
+with the method of the floorplan document, section 9. Detailed routing laid
+7.2% of Metal2's tracks beyond the plan of global routing (14.3% on the
+frozen layout) and 11.0% of Metal3's (7.6% before). The method would lower
+Metal2's share to 15% and raise Metal3's to 22%, so it gives no ground for
+more Metal3 capacity, and the shares stay as they are.
+
+.. code-block:: text
+
+   global route, release layout        detailed route, release layout
+   Metal2   719,820 um                 Metal2   888,268 um
+   Metal3 1,020,898 um                 Metal3 1,414,654 um
+   Metal4 1,101,607 um                 Metal4 1,000,683 um
+   Metal5 1,202,864 um                 Metal5   755,518 um
+
+The layout tool's routability check of the same database reports that the
+design will route.
+
+.. code-block:: text
+
+   [INFO GRT-9041] The design will route. The tightest area, (892.8, 504.0) (921.6, 532.8) um,
+   asks for 116% of what detailed routing fills with ease; 4% of the die asks for over 100%,
+   and what passes 115% adds up to 60 tracks.
+
+4. Result
+=========
+
+No change was taken into the flow. The global-route-overflow row stays in
+the pending list at one track, its best figure, after the grid, channel and
+placement attempts of runs 2026-12-23-closure-routing and
+2026-12-23-closure-grid and the three of this run. What limits it is the
+gcell that the macro's south-east corner cuts, which global routing counts
+at more capacity than the macro leaves, and a count of one that moves with
+sub-micron shifts of the column.
+
+5. Not checked
+==============
+
+The shifted columns of run 2 were routed globally only. Their detailed
+routing and timing were not run.
