@@ -335,3 +335,13 @@ pitch of the tap columns (1,611), the routing shares given to the placer
 as well (1,674), and a strip of 15 um at 50% density beside the column's
 east edge (256, since the cells it turned away crowded the mouth of
 channel B). Detailed routing ends with no violation.
+
+The last track lies in a gcell that the corner of u_mmem0 covers by 69%,
+whose east edge global routing counts at its full 17 tracks. All 50 rounds
+of global routing leave it, and moving the macro column by one or two
+sites without placing the cells again turns it into 0 to 2 tracks at
+nearby edges, so the count sits at the resolution of global routing there
+(run 2026-12-23-closure-last-track). No shift was taken, since none has a
+reason of its own. The shares measured again on the release layout would
+lower Metal2's to 15% and raise Metal3's to 22%, so they give no ground for
+more Metal3 capacity and stay as derived above.
