@@ -13,6 +13,7 @@ FLOW       ?= build/flow
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
+CAPTURE_SDC := constraints/capture.sdc
 NETLIST    := $(FLOW)/synth/$(TOP).v
 FLOW_HOME  ?= /opt/orfs/flow
 
@@ -124,7 +125,7 @@ stem_corner  = $(lastword $(subst _, ,$*))
 # A layout rebuilt elsewhere arrives with its own file times, so the views
 # follow the checksums of their inputs.
 $(VIEW_DIR)/inputs.sum: FORCE
-	$(call stamp,$@,$(FINAL).def $(SIGNOFF_DIR)/parasitics/*.spef $(FUNC_SDC) $(SHIFT_SDC) \
+	$(call stamp,$@,$(FINAL).def $(SIGNOFF_DIR)/parasitics/*.spef $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) \
 		flow/settings.tcl flow/corners.tcl flow/views.tcl)
 
 # The layout and sign-off files are taken as they stand and never remade
@@ -220,6 +221,24 @@ $(VIEW_CHECKS)/compare_%.txt: $(VIEW_CHECKS)/flat_%.tsv $(VIEW_CHECKS)/model_%.t
 
 VIEW_READBACK := $(VIEW_CHECKS)/gds.txt $(VIEW_CHECKS)/abstract.txt $(VIEW_CHECKS)/pg_netlist.txt \
 	$(VIEW_TIMINGS:%=$(VIEW_CHECKS)/compare_%.txt)
+
+# ----------------------------------------------------------------------------
+# Capture mode
+# ----------------------------------------------------------------------------
+
+# Sign-off times the functional and shift modes. Capture mode is timed here
+# on the netlist view and sign-off's extraction at the slow and fast
+# corners. A slack that is negative or missing fails, and so does a net
+# that the extraction leaves unannotated.
+CAPTURE_REPORTS := $(VIEW_CHECKS)/netlist_capture_slow.txt $(VIEW_CHECKS)/netlist_capture_fast.txt
+
+capture-timing: $(CAPTURE_REPORTS)
+	@for report in $^; do \
+		awk '/^(setup|hold)_slack_ns / { seen++; if ($$2 !~ /^-?[0-9]+[.][0-9]+$$/ || $$2 < 0) bad = 1 } \
+			/^(partial_annotation|loaded_unannotated) / { annotated++; if ($$2 != "0") bad = 1 } \
+			END { exit (seen != 2 || annotated != 2 || bad) }' $$report || { echo "capture-timing: $$report"; cat $$report; exit 1; }; \
+		echo "$$report"; grep -E '^(setup|hold)_slack_ns ' $$report; \
+	done
 
 # ----------------------------------------------------------------------------
 # Hand-off folder
@@ -319,7 +338,7 @@ ci-flow:     check-flow check-floorplan
 clean-flow:
 	rm -rf $(FLOW)
 
-.PHONY: synth floorplan place cts route eco gds finish views check-views handoff clocks ci-flow check-flow check-floorplan congestion picture clean-flow
+.PHONY: synth floorplan place cts route eco gds finish views check-views capture-timing handoff clocks ci-flow check-flow check-floorplan congestion picture clean-flow
 
 # ----------------------------------------------------------------------------
 # Verification and sign-off
@@ -346,7 +365,7 @@ ci:
 # The whole sign-off of a rebuilt layout, then the project's own checks.
 # Each check runs even when sign-off or an earlier check fails, and the
 # target fails at the end if any of them did.
-PROJECT_CHECKS := check-flow check-floorplan check-routed placed-size clocks equiv reset-sim scan-sim
+PROJECT_CHECKS := check-flow check-floorplan check-routed placed-size clocks capture-timing equiv reset-sim scan-sim
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED := build/signoff_failed.txt
 
