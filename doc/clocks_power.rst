@@ -30,35 +30,41 @@ insertion delay is within 50 ps of that of ``clk``. The integration notes
 ask for the two trees to be within 100 ps.
 
 The tree builder times the trees on placement estimates. On extracted wires
-the ``clk`` tree comes out 0.1 to 0.16 ns later than that, most of it in the
-long leaf nets into the macro channels, while the ``aclk`` tree barely
-moves. The ECO stage on the routed design therefore measures both trees on
-extracted wires again and adds delay cells at the ``aclk`` pin until the
-means are within 50 ps, before its setup and hold repair.
+the ``clk`` tree comes out about 0.1 ns wider than that, late at the gated
+branches along channel C and early at the east edge, while the ``aclk``
+tree barely moves. The ECO stage on the routed design therefore repairs the
+``clk`` tree on extracted wires first, with the layout tool's routed tree
+repair, which reroutes and extracts what it changes and keeps a round only
+where the skew falls. It then measures both trees again and adds delay
+cells at the ``aclk`` pin until the means are within 50 ps, before its
+setup and hold repair.
 
-The trees of the release layout (run 2026-12-23-release-record, after the
+The trees of the release layout (run 2026-12-23-record-eco-clock, after the
 ECO stage) are listed below, timed on extracted wires at the slow corner
 with the derates of the constraints.
 
 =========  ======  ======  ========  ========  =========  ========  =========
 Clock      Sinks   Levels  Buffers   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =========  ======  ======  ========  ========  =========  ========  =========
-clk        7,613   8       1,852     1.254     1.381      1.529     0.275
-aclk       265     5       43        1.355     1.362      1.369     0.014
+clk        7,613   8       1,852     1.510     1.610      1.757     0.247
+aclk       265     7       45        1.581     1.587      1.593     0.012
 =========  ======  ======  ========  ========  =========  ========  =========
 
-The mean insertion delay of ``aclk`` is 19 ps earlier than that of ``clk``.
-The skew of ``clk`` is 0.275 ns on extracted wires, against the tree
-builder's aim of 0.15 ns with its routing reserve. It is set at the early
-end by the sequencer's status registers and the SRAM clock pins of u_smem1
-and u_smem2, and at the late end by the matrix write and entry registers
-at the mouth of channel C, while 7,085 of the 7,613 sinks arrive within
-75 ps of the mean. In the frozen layout the skew was 0.42 ns, set by RLS
-gain registers that the placer had spread into channel B and the west
-gutter, far from their clock gate. The gutter south of channel B now holds
-no cells (floorplan document, section 2). The closure layout had 0.230 ns
-with the same ends, and the placement that followed the power grid change
-of run 2026-12-23-closure-grid added 45 ps.
+The mean insertion delay of ``aclk`` is 24 ps earlier than that of ``clk``.
+The skew of ``clk`` is 0.247 ns by this report and 0.211 ns by sign-off's
+clocks check, against the tree builder's aim of 0.15 ns. The routed repair
+took it from 0.275 ns, moved every arrival about 0.23 ns later, and stopped
+when a second round gained nothing (run 2026-12-23-closure-eco-clock). The
+skew is now set at the early end by the sequencer's burst records and the
+correlator's taps near the middle of the die (from 1.510 ns), and at the
+late end by the sample writer's registers in channel A beside u_smem1 and
+at the west end of channel B (up to 1.757 ns), the sinks farthest from the
+clock pin on the south edge. The gated branches of channel C, which set the
+late end before the repair, now arrive between 1.568 and 1.719 ns. 7,148 of
+the 7,613 sinks arrive within 75 ps of the mean. In the frozen layout the
+skew was 0.42 ns, set by RLS gain registers that the placer had spread into
+channel B and the west gutter, far from their clock gate. The gutter south
+of channel B now holds no cells (floorplan document, section 2).
 
 The registers that take or drive the ports of each interface are listed
 below with their spread about the mean arrival of their clock. Sign-off
@@ -67,9 +73,9 @@ holds them within the larger of 2% of the period and 300 ps.
 ==========  ======  =========  ========  ========  ================
 Interface   Clock   Registers  Min (ns)  Max (ns)  Off mean (ns)
 ==========  ======  =========  ========  ========  ================
-Sample      clk     151        1.344     1.412     0.037
-Decision    clk     79         1.275     1.360     0.106
-Control     aclk    91         1.357     1.369     0.008
+Sample      clk     151        1.659     1.737     0.127
+Decision    clk     79         1.558     1.646     0.052
+Control     aclk    91         1.581     1.593     0.007
 ==========  ======  =========  ========  ========  ================
 
 ``flow/clock_report.tcl`` measures these figures, and ``make clocks`` fails
@@ -90,14 +96,14 @@ balanced.
 ===============
 
 Hold is repaired after the clock tree and again on the global routes, at
-both corners, with a margin of 0.1 ns. The SRAM data and address inputs need
-up to 1.4 ns of hold at the slow corner and lose part of their margin on
-routed wires, so during these repairs the SRAM clock pins carry 0.1 ns more
-hold uncertainty than the constraints give. The ECO stage repairs hold once
-more on extracted wires with a margin of 0.05 ns. After it the layout meets
-hold by 0.292 ns at the slow corner and 0.100 ns at the fast corner in the
-flow's timing, with 714 hold cells (run 2026-12-23-release-record, 954 in the
-frozen layout).
+both corners, with a margin of 0.1 ns. The SRAM data and address inputs
+need up to 1.4 ns of hold at the slow corner and lose part of their margin
+on routed wires, so during these repairs the SRAM clock pins carry 0.1 ns
+more hold uncertainty than the constraints give. The ECO stage repairs hold
+once more on extracted wires with a margin of 0.05 ns. After it the layout
+meets hold by 0.299 ns at the slow corner and 0.091 ns at the fast corner
+in the flow's timing, with 714 hold delay cells and 469 hold buffers (run
+2026-12-23-record-eco-clock, 954 hold cells in the frozen layout).
 
 The SRAM clock pins are not scheduled early on purpose. In the layout of
 run 2026-12-23-closure-grid, 371 of the 714 hold cells lie on paths into
