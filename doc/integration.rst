@@ -16,8 +16,8 @@ on its west edge and decisions leave on its east edge, and the AXI4-Lite
 control port, the clocks, the resets and the scan ports are on its south
 edge.
 
-The figures of this document come from run 2026-12-23-release-1.0, the
-clean rebuild of commit ``58c65fa`` that was released as 1.0 (release note,
+The figures of this document come from run 2026-12-23-release-1.1, the
+clean rebuild of commit ``211fb51`` that was released as 1.1 (release note,
 section 1), from its whole sign-off with the release bars, from the flow
 reports and the routed DEF of that layout, and from the read-back of the
 hand-off views that the same run built.
@@ -162,8 +162,8 @@ the constraints, the driver and the load, so the model can differ only by
 interpolation in its tables and by the one path that it keeps for each port.
 An optimistic model hides a miss at the chip, so its bound is a tenth of the
 50 ps hold uncertainty of the constraints and about a twentieth of the
-smallest port hold slack, which is 95 ps at the fast corner in the sign-off
-of run 2026-12-23-release-1.0. A pessimistic model only costs the chip
+smallest port hold slack, which is 90 ps at the fast corner in the sign-off
+of run 2026-12-23-release-1.1. A pessimistic model only costs the chip
 margin, and 20 ps is 0.25% of the ``clk`` period. The netlist is held to
 10 ps of sign-off, which times the same netlist and parasitics with another
 timer.
@@ -171,10 +171,10 @@ timer.
 The resets are left out of the comparison and only reported. Their
 constraint is a maximum delay that ignores the clock latency, which a
 Liberty setup check cannot express, so their model slack exceeds the flat
-slack by the insertion delay. In the views of run 2026-12-23-release-1.0
-this was 1.25 ns at the slow corner and 0.53 ns at the fast corner.
+slack by the insertion delay. In the views of run 2026-12-23-release-1.1
+this was 1.44 ns at the slow corner and 0.58 ns at the fast corner.
 
-The read-back results of the views of run 2026-12-23-release-1.0 are
+The read-back results of the views of run 2026-12-23-release-1.1 are
 listed below, as Liberty slack less flat slack over 480 port checks of each
 mode and corner.
 
@@ -182,17 +182,17 @@ mode and corner.
 Mode, corner  Lowest (ps)           Highest (ps)           Periods (ps)  Netlist against
                                                                          sign-off (ps)
 ============  ====================  =====================  ============  =====================
-func, slow    -4.1 ``dec_data``     +2.7 ``dec_data``      -1.7 to 0.0   -0.0 setup, -0.1 hold
-func, typ     -3.0 ``smp_data``     +2.4 ``smp_data``      -0.2 to 0.0   +0.2 setup, +0.2 hold
-func, fast    -2.8 ``smp_data``     +2.4 ``smp_data``      -0.3 to 0.0   -0.0 setup, +0.1 hold
-shift, slow   -4.1 ``dec_data``     +2.7 ``dec_word``      -1.6 to 0.0   -0.2 setup, -0.1 hold
-shift, fast   -2.9 ``smp_data``     +2.4 ``smp_data``      -0.4 to -0.1  +0.2 setup, +0.1 hold
+func, slow    -4.4 ``dec_data``     +3.2 ``smp_data``      -1.4 to 0.0   -0.2 setup, 0.0 hold
+func, typ     -3.9 ``scan_out``     +2.8 ``smp_data``      -0.8 to 0.0   0.0 setup, +0.2 hold
+func, fast    -2.7 ``smp_data``     +2.3 ``smp_data``      -0.2 to 0.0   -0.2 setup, -0.0 hold
+shift, slow   -4.4 ``dec_data``     +3.2 ``smp_data``      -1.4 to 0.0   -0.6 setup, 0.0 hold
+shift, fast   -2.7 ``smp_data``     +2.3 ``smp_data``      -0.3 to 0.0   +0.2 setup, -0.0 hold
 ============  ====================  =====================  ============  =====================
 
 Every check of that read-back passed. The GDS carried a label on all 262
 pins, the abstract matched the DEF in all 260 signal pins and both supply
 nets, every loaded net was annotated, and the netlist with supply pins
-matched the other in all 108,500 instances of that layout.
+matched the other in all 108,576 instances of that layout.
 
 1.4 Committed views
 -------------------
@@ -241,7 +241,7 @@ face one channel between them and both control edges face south.
 Every signal pin is a rectangle 0.20 um wide along the die edge and 0.72 um
 deep, flush with the edge, and carries the antenna gate and metal areas of
 the block's side. The pins of each edge in R0 in the routed layout of run
-2026-12-23-release-1.0 are listed below, with the span of their centres
+2026-12-23-release-1.1 are listed below, with the span of their centres
 along the edge.
 
 =====  ===================================================  ====  ======  ====================  ==========
@@ -298,7 +298,8 @@ South  145   Metal3, 0.42 um pitch  60.9
 =====  ====  =====================  ============
 
 The GDS holds no fill. The kit's density rules, run alone on the GDS of
-release 1.0 (run 2026-12-23-density), find Activ and Metal1 to Metal5 below
+release 1.0 (run 2026-12-23-density), whose layout differs from this one
+only by the clock tree repair of the ECO stage, find Activ and Metal1 to Metal5 below
 their minimum global density of 35%, lowest on Metal5 (9.45%) and Metal2
 (20.84%). The abstract bars the chip's fill from the die on Metal1 to
 TopMetal1, so the chip's fill of the merged GDS and its density check must
@@ -351,14 +352,14 @@ then be computed again.
 4.3 Static IR drop and power
 ----------------------------
 
-The static drop of run 2026-12-23-release-1.0 at the workload's power,
+The static drop of run 2026-12-23-release-1.1 at the workload's power,
 with ideal supplies at the feed points, is listed below.
 
 ===  =========  ========  =========  ================
 Net  Drop (mV)  Drop (%)  Limit (%)  Worst point (um)
 ===  =========  ========  =========  ================
 VDD  0.941      0.078     3          867.12, 454.11
-VSS  1.000      0.083     3          867.12, 456.99
+VSS  0.999      0.083     3          867.12, 456.99
 ===  =========  ========  =========  ================
 
 The block's share of the chip's static IR-drop budget is its sign-off limit
@@ -366,7 +367,7 @@ of 3% a rail. The drop of the chip's grid from its supply pads to the feed
 points adds to the block's own, so the chip's grid must hold the chip
 budget less that share.
 
-The power of one instance in run 2026-12-23-release-1.0, on the
+The power of one instance in run 2026-12-23-release-1.1, on the
 testbench's workload at the typical corner (1.20 V, 25 C), is listed below.
 The workload runs three timeslots on four carriers at the highest Doppler
 shift, each timeslot's samples arriving while the one before is equalized,
@@ -376,17 +377,17 @@ with AXI4-Lite reads in the background, for 1.174 ms with ``clk`` at
 =============  ==========
 Part           Power (mW)
 =============  ==========
-Total          41.50
-Internal       30.27
-Switching      11.21
+Total          41.60
+Internal       30.37
+Switching      11.22
 Leakage        0.01
-Clock network  7.78
-Registers      23.39
+Clock network  7.85
+Registers      23.43
 Logic          6.56
 SRAMs          3.76
 =============  ==========
 
-One instance thus draws 34.6 mA from 1.20 V, and the two instances 83.0 mW.
+One instance thus draws 34.7 mA from 1.20 V, and the two instances 83.2 mW.
 
 5. Clocks
 =========
@@ -408,55 +409,56 @@ between them with 150 ps of uncertainty, of which 100 ps is left for the
 pins. In scan shift mode both pins are driven at 25 MHz (40 ns) with aligned
 edges.
 
-The mean insertion delays of the two trees in run 2026-12-23-release-1.0
+The mean insertion delays of the two trees in run 2026-12-23-release-1.1
 are listed below. The mean is sign-off's mean clock arrival at the
 registers, midway between early and late.
 
 ======  =============  ==============
 Corner  clk mean (ns)  aclk mean (ns)
 ======  =============  ==============
-slow    1.313          1.288
-typ     0.836          0.811
-fast    0.565          0.545
+slow    1.533          1.500
+typ     0.946          0.942
+fast    0.618          0.634
 ======  =============  ==============
 
 The flow's clock report of the same layout, timed on extracted wires at the
 slow corner with the derates of the constraints, puts the ``clk`` sinks
-between 1.254 and 1.529 ns, with a mean of 1.381 ns and a skew of 0.275 ns,
-and the ``aclk`` sinks between 1.355 and 1.369 ns, with a mean of 1.362 ns.
-In that report the mean of ``aclk`` is 0.019 ns earlier than that of
-``clk``.
+between 1.510 and 1.757 ns, with a mean of 1.610 ns and a skew of 0.247 ns,
+and the ``aclk`` sinks between 1.581 and 1.593 ns, with a mean of 1.587 ns.
+In that report the mean of ``aclk`` is 0.024 ns earlier than that of
+``clk``. Sign-off's clocks check gives the ``clk`` tree a skew of
+0.211 ns.
 
 The minimum and maximum clock-tree paths of the Liberty models at a clock
 pin transition of 0 ns are listed below, from the views of run
-2026-12-23-release-1.0.
+2026-12-23-release-1.1.
 
 ======  ============  ============
 Corner  clk (ns)      aclk (ns)
 ======  ============  ============
-slow    1.128..1.378  1.255..1.268
-typ     0.730..0.875  0.792..0.802
-fast    0.498..0.590  0.532..0.544
+slow    1.392..1.604  1.463..1.475
+typ     0.853..1.051  0.920..0.930
+fast    0.553..0.741  0.620..0.630
 ======  ============  ============
 
 The chip must deliver both clocks to the pins with the same latency, within
 the 100 ps above. Its registers that meet the block's ports see the block's
 insertion delay through the Liberty arcs, which include it. In run
-2026-12-23-release-1.0 the ``clk`` tree has 7,613 sinks, 1,852 buffers
-and 8 levels, and the ``aclk`` tree 265 sinks, 43 buffers and 5 levels. No
+2026-12-23-release-1.1 the ``clk`` tree has 7,613 sinks, 1,852 buffers
+and 8 levels, and the ``aclk`` tree 265 sinks, 45 buffers and 7 levels. No
 clock net drives more than 8 loads, and the clock pin transition at the
 registers is at most 102.8 ps at the typical corner.
 
-The minimum periods of the Liberty models of run 2026-12-23-release-1.0
-are listed below. They lie within 1.7 ps of those of the flat register
+The minimum periods of the Liberty models of run 2026-12-23-release-1.1
+are listed below. They lie within 1.4 ps of those of the flat register
 paths of the same views (section 1.3).
 
 ======  ========  =========
 Corner  clk (ns)  aclk (ns)
 ======  ========  =========
-slow    8.026     5.337
-typ     4.881     3.413
-fast    3.227     2.322
+slow    8.012     5.343
+typ     4.885     3.417
+fast    3.226     2.324
 ======  ========  =========
 
 6. Resets
@@ -523,10 +525,11 @@ Every input is taken as driven by ``sg13g2_buf_4`` and every output as loaded
 with 10 fF, in both modes, and no net may drive more than 8 loads. No path
 runs from an input to an output in either mode.
 
-The worst slack of sign-off in run 2026-12-23-release-1.0 is listed
+The worst slack of sign-off in run 2026-12-23-release-1.1 is listed
 below by mode and corner, for the setup and hold checks at the registers
 and memories and for the paths that end at an output port. In both modes
-the worst hold path starts at an input port, ``scan_in[13]``. The worst
+the worst hold path starts at an input port, ``scan_in[9]`` at the slow and
+typical corners and ``s_axi_wdata[6]`` at the fast corner. The worst
 output paths end at ``smp_ready`` for setup in the functional mode, at
 ``scan_out[0]`` for setup in the shift mode and at ``s_axi_bvalid`` for
 hold.
@@ -535,34 +538,34 @@ hold.
 Mode, corner  Setup (ns)  Hold (ns)  Outputs, setup   Outputs, hold
                                      (ns)             (ns)
 ============  ==========  =========  ===============  ==============
-func, slow    0.353       0.280      3.532            0.421
-func, typ     1.969       0.165      3.876            0.243
-func, fast    2.860       0.095      4.076            0.142
-shift, slow   24.928      0.280      27.216           0.421
-shift, typ    26.866      0.165      28.266           0.243
-shift, fast   27.977      0.095      28.859           0.142
+func, slow    0.425       0.262      3.428            0.421
+func, typ     2.031       0.164      3.796            0.243
+func, fast    2.922       0.090      4.001            0.142
+shift, slow   24.704      0.262      27.250           0.421
+shift, typ    26.753      0.164      28.281           0.242
+shift, fast   27.922      0.090      28.865           0.142
 ============  ==========  =========  ===============  ==============
 
 In the functional mode the recovery and removal checks at the registers
-that the reset synchronizers clear have at least 4.184 ns and 0.331 ns of
+that the reset synchronizers clear have at least 4.276 ns and 0.331 ns of
 slack.
 
 The worst port slack of each interface under these budgets is listed
 below. It comes from the read-back of the netlist and parasitics of run
-2026-12-23-release-1.0.
+2026-12-23-release-1.1.
 
 =========  =========  ================  ===============
 Interface  Direction  Setup, slow (ns)  Hold, fast (ns)
 =========  =========  ================  ===============
-Sample     in         0.353             0.280
-Sample     out        3.455             0.251
-Decision   in         2.303             0.211
-Decision   out        3.918             0.124
-Control    in         6.139             0.099
-Control    out        7.264             0.129
-Reset      in         4.549
-Scan       in         4.127             0.095
-Scan       out        3.493             0.126
+Sample     in         0.425             0.260
+Sample     out        3.315             0.301
+Decision   in         2.266             0.179
+Decision   out        3.833             0.126
+Control    in         6.117             0.090
+Control    out        7.263             0.129
+Reset      in         4.305
+Scan       in         4.077             0.096
+Scan       out        3.519             0.131
 =========  =========  ================  ===============
 
 The chip times its side with the Liberty models, whose arcs count from the
@@ -574,7 +577,7 @@ clock pins, so its own paths need not follow these budgets.
 Every flip-flop of the block is a scan flip-flop (``sg13g2_sdfrbpq_1``),
 7,870 in all, stitched into 16 chains that never mix clocks, so no lockup
 latch is needed. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``,
-which its last cell drives. The chains of run 2026-12-23-release-1.0
+which its last cell drives. The chains of run 2026-12-23-release-1.1
 are listed below.
 
 =======  =====  ==================  =================
@@ -622,23 +625,26 @@ Static IR drop                Estimate. Assumed TopMetal2 strap positions of the
                               supplies at the feed points, no dynamic drop.
 Slow and fast parasitics      One extraction with nominal rules, its capacitance scaled by
                               1.12 and 0.88.
-Liberty models                Abstract models of the flat timing, within +2.7 and -4.1 ps of
-                              it at the ports in the read-back of run 2026-12-23-release-1.0.
+Liberty models                Abstract models of the flat timing, within +3.2 and -4.4 ps of
+                              it at the ports in the read-back of run 2026-12-23-release-1.1.
                               Reset arcs count the insertion delay.
 SRAMs                         The kit's layouts and Liberty views, black boxes in DRC and
                               LVS.
 Metal density                 Measured without fill (run 2026-12-23-density), below the
                               kit's minimum on Activ and Metal1 to Metal5. Fill is left
                               to the chip.
-Capture timing                Not run.
+Capture timing                Timed by the project's own check on the netlist view and
+                              sign-off's extraction, not by sign-off: setup +24.703 ns,
+                              hold +0.090 ns (run 2026-12-23-release-1.1).
 Channel widths (section 3.2)  Planning figures, not measured on a chip layout.
 ============================  ==============================================================
 
-The sign-off of run 2026-12-23-release-1.0 with the release bars ended in
+The sign-off of run 2026-12-23-release-1.1 with the release bars ended in
 SIGNOFF PASS, with 31 checks passed (the faults of the project's checks and
-the record of run 2026-12-23-release-record among them) and three not
-applicable. Every project check of that layout passed, the size check among
-them, with 53,084 placed cells and 55,656 routed cells against the 53,413
+the record of run 2026-12-23-record-eco-clock among them) and three not
+applicable. Every project check of that layout passed, the size check and
+the capture-mode timing among them, with 53,084 placed cells and 55,718
+routed cells against the 53,413
 and 56,764 planned in the specification (section 12.5). One target of the
 layout flow is still open: global routing ends one track over the capacity
 that it holds back per layer (floorplan document, section 9), although

@@ -8,7 +8,85 @@
 Damietta-EQ release notes
 ==============================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 of ``damietta_eq`` is commit ``211fb51``, built by run
+2026-12-23-release-1.1. The run cloned that commit afresh, with ``build`` a
+link to an empty folder, and ran ``make release
+RELEASE_RUN=2026-12-23-release-1.1``. It rebuilt synthesis and the layout to
+GDS, ran the whole sign-off with the release bars and every project check,
+and then built the hand-off views, read them back and gathered them into
+``build/handoff/damietta_eq`` (19 files, listed in its manifest with their
+checksums, the layout's commit and the run). The run took 31 minutes.
+
+The results of the run are listed below.
+
+=====================================  ===========================================
+Item                                   Result
+=====================================  ===========================================
+Sign-off with the release bars         SIGNOFF PASS, 31 checks passed, 3 not
+                                       applicable (frozen, rebuilt, levels)
+Faults of the project's checks         11 of 11 caught
+Figures against the record             17 of 17 within 2% of run
+                                       2026-12-23-record-eco-clock
+Project checks                         All 9 passed, capture-mode timing among
+                                       them
+View read-back                         All 8 reports with 0 faults
+Setup slack, slow corner               +0.425 ns
+Hold slack, fast and slow corners      +0.090 ns, +0.262 ns
+Capture mode, setup and hold           +24.703 ns, +0.090 ns
+``clk`` skew, sign-off                 0.211 ns
+Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
+Power at the workload                  41.6 mW
+Placed and routed cells                53,084 and 55,718
+Global-route overflow                  1 track (open, section 3)
+=====================================  ===========================================
+
+The figures of the README and of the integration notes come from this run
+and from the record run before it (run 2026-12-23-record-eco-clock), whose
+routed DEF has the same checksum.
+
+2. Changes in release 1.1
+=========================
+
+The RTL, the floorplan and the placement are those of release 1.0. The
+changes are listed below.
+
+==================  ======================================================  ================================
+Area                Change                                                  Run
+==================  ======================================================  ================================
+ECO stage           The routed ``clk`` tree is repaired on extracted        2026-12-23-closure-eco-clock
+                    wires before the timing repair: skew by sign-off
+                    0.251 to 0.211 ns, setup slack +0.353 to +0.425 ns,
+                    insertion delay 0.22 ns longer
+Project checks      Capture mode timed on the netlist view and sign-off's   2026-12-23-record-eco-clock
+                    extraction at the slow and fast corners
+Density             The kit's density rules run on the GDS of release       2026-12-23-density
+                    1.0, fill left to the chip
+==================  ======================================================  ================================
+
+3. Open items
+=============
+
+The items below are open in release 1.1.
+
+- Global routing ends one track over the capacity that it holds back per
+  layer, on Metal3 in the gcell that the corner of u_mmem0 cuts, and two
+  after the repair on global routes. The count sits at the resolution of
+  global routing there (run 2026-12-23-closure-last-track). The row stays in
+  the pending list, so the block is not signed off against the project's own
+  bar, although sign-off passes and detailed routing ends with no violation
+  (floorplan document, section 9).
+- The ``clk`` skew stays above the tree builder's aim of 0.15 ns (clock
+  document, section 1).
+- The SRAM clock pins are not scheduled early (clock document, section 3).
+- The two control-logic mutants that survive are equivalent by reasoning
+  only, since their proofs ended undecided (run 2026-12-23-mutants).
+- The GDS holds no fill, and the kit's density minimums on Activ and Metal1
+  to Metal5 are left to the chip's fill (run 2026-12-23-density).
+
+4. Release 1.0
 ==============
 
 Release 1.0 of ``damietta_eq`` is commit ``58c65fa``, built by run
@@ -37,14 +115,14 @@ Hold slack, fast and slow corners      +0.095 ns, +0.280 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.5 mW
 Placed and routed cells                53,084 and 55,656
-Global-route overflow                  1 track (open, section 3)
+Global-route overflow                  1 track (open, section 6)
 =====================================  ===========================================
 
-The figures of the README and of the integration notes come from this run
-and from the record run before it, whose routed DEF has the same checksum.
+The figures of release 1.0 came from this run and from the record run
+before it, whose routed DEF had the same checksum.
 
-2. Changes since the freeze
-===========================
+5. Changes up to release 1.0
+============================
 
 The RTL was frozen at commit ``c0461e4`` and the frozen layout first passed
 sign-off at commit ``aaa6968`` (run 2026-12-23-rtl-freeze), on a build
@@ -79,10 +157,10 @@ Release                       Faults of the project's checks planted by the     
                               via fill apart from its straps
 ============================  ====================================================  ==================================
 
-3. Open items
-=============
+6. Open items in release 1.0
+============================
 
-The items below are open in release 1.0.
+The items below were open in release 1.0.
 
 - Global routing ends one track over the capacity that it holds back per
   layer, on Metal3 at the column's east edge beside u_mmem0, and two after

@@ -12,21 +12,22 @@ burst by a decision-directed RLS update. It is one flat IHP SG13G2 block,
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured. The figures come from release 1.0, commit `58c65fa`, rebuilt from a
-fresh clone by `make release` (run 2026-12-23-release-1.0). Its sign-off
+measured. The figures come from release 1.1, commit `211fb51`, rebuilt from a
+fresh clone by `make release` (run 2026-12-23-release-1.1). Its sign-off
 took the release bars and held its figures to those of the record run of
-commit `444a35e` (run 2026-12-23-release-record, `runs/signoff.csv`), which
-built the same routed layout. Commits after `58c65fa` change documents
+commit `a4e8a38` (run 2026-12-23-record-eco-clock, `runs/signoff.csv`), which
+built the same routed layout. Commits after `211fb51` change documents
 and records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.353 ns | sign-off, slack |
+| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.425 ns | sign-off, slack |
 | Control clock `aclk` | 17.02 ns | met | sign-off, slack |
-| Hold, slow and fast corners | >= 0 | +0.280 ns slow, +0.095 ns fast | sign-off, slack |
-| Scan shift mode, 40 ns | setup and hold >= 0 | +24.928 ns setup, +0.095 ns hold | sign-off, slack |
+| Hold, slow and fast corners | >= 0 | +0.262 ns slow, +0.090 ns fast | sign-off, slack |
+| Scan shift mode, 40 ns | setup and hold >= 0 | +24.704 ns setup, +0.090 ns hold | sign-off, slack |
+| Scan capture mode, 40 ns | setup and hold >= 0 | +24.703 ns setup, +0.090 ns hold | `make capture-timing` |
 | Uncertainty, derates, port budgets | as specified | sdc, constrained and exceptions pass | sign-off |
-| Clock trees | `aclk` within 100 ps of `clk` | 19 ps; `clk` skew 0.275 ns, 1,852 buffers | `make clocks` |
+| Clock trees | `aclk` within 100 ps of `clk` | 24 ps; `clk` skew 0.211 ns by sign-off (0.247 ns by the clock report), 1,852 buffers | sign-off, clocks; `make clocks` |
 | Step time | <= 64 cycles | 64 cycles | bench, workload |
 | Timeslot | <= 47,000 cycles (400 us) | 32,124 cycles | bench, workload |
 | Static IR drop | <= 3% per rail | 0.078% on VDD, 0.083% on VSS | sign-off, ir |
@@ -35,10 +36,10 @@ and records only.
 | Scripted register placement | >= 98% at their sites | 1,876 of 1,876 bits at their sites in the routed database | `make check-routed` |
 | No path from an input to an output | none | none in either mode | `make check-flow` |
 | DRC and LVS | no marker | both pass | sign-off |
-| Size | about 31,000 cells (estimate); corrected plan 53,413 placed and 56,764 routed, within 10% | 53,084 placed (-0.6%), 55,656 routed (-2.0%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
+| Size | about 31,000 cells (estimate); corrected plan 53,413 placed and 56,764 routed, within 10% | 53,084 placed (-0.6%), 55,718 routed (-1.8%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
 | Global routing | no overflow before detailed routing | 1 track over the capacity held back (32,132 in the frozen layout, 727 in the closure layout) | flow, 11_global_route |
 | Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 | sign-off, mutants |
-| Power at the workload | none set | 41.5 mW | sign-off, power |
+| Power at the workload | none set | 41.6 mW | sign-off, power |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks, 11 of 11 faults caught | `make release` |
 
 The requirement's 31,000 cells is an estimate. The specification's size
@@ -49,23 +50,27 @@ timing of the block.
 
 ## Status
 
-Sign-off gives SIGNOFF PASS on one clean rebuild of release 1.0, with the
+Sign-off gives SIGNOFF PASS on one clean rebuild of release 1.1, with the
 outline goal in and the release bars, and every project check passes on
 the same layout: the floorplan, register-column and routed checks, the size
-check against the corrected plan, the clock report, equivalence of the
-RTL, synthesized and placed netlists, the four-state reset simulation and
-the scan shift simulation through all 16 chains. The hand-off views were
-built and read back in the same run (`doc/release.rst`,
+check against the corrected plan, the clock report, capture-mode timing,
+equivalence of the RTL, synthesized and placed netlists, the four-state
+reset simulation and the scan shift simulation through all 16 chains. The
+hand-off views were built and read back in the same run (`doc/release.rst`,
 `doc/integration.rst`).
 
 The block is still not signed off in full, because one item of the
 project's own bar stays open in `signoff/pending`: global routing ends one
-track over the capacity that it holds back per layer, on Metal3 at the SRAM
-column's east edge (two after the repair on global routes), where the
-floorplan asks for none before detailed routing starts. It came down from
-32,132 tracks in the frozen layout and 727 in the closure layout, and
-detailed routing and the ECO stage end with no violation (floorplan
-document, section 9). Sign-off itself does not read that row.
+track over the capacity that it holds back per layer, on Metal3 in the
+gcell that the south-east corner of u_mmem0 cuts (two after the repair on
+global routes), where the floorplan asks for none before detailed routing
+starts. It came down from 32,132 tracks in the frozen layout and 727 in the
+closure layout. All rounds of global routing leave it, and sub-micron
+shifts of the SRAM column move it between 0 and 2, so it sits at the
+resolution of global routing at that edge (run
+2026-12-23-closure-last-track). Detailed routing and the ECO stage end with
+no violation (floorplan document, section 9). Sign-off itself does not read
+that row.
 
 The RTL is frozen at commit `c0461e4`, and the outline in the table is
 written into the layout settings. Any later RTL change needs a reason from
@@ -73,6 +78,10 @@ a report, a review or a failing test.
 
 The other items still open:
 
+- The `clk` skew is 0.211 ns by sign-off, above the tree builder's aim of
+  0.15 ns. The ECO stage repairs the routed tree (from 0.251 ns), and the
+  ends are now the sample writer's registers in channels A and B and the
+  sequencer's burst records (clock document, section 1).
 - Sign-off's mutant run catches 30 of 30 mutants over all modules and 18 of
   20 in control logic. Both survivors are equivalent mutants by reasoning
   (run 2026-12-23-mutants): the traceback's write-buffer register without
@@ -83,11 +92,12 @@ The other items still open:
   since it shows only with `scan_en` high; the scan shift simulation of
   the routed netlist and the wrapper's unit bench test it.
 - The SRAM clock pins are not scheduled early as useful skew. 371 of the
-  714 hold cells sit on SRAM inputs, but the binding setup paths are the
-  sample inputs, so it would save cells and no slack (clock document,
-  section 3).
-- Capture-mode timing has not been run, and metal density has not been
-  checked.
+  714 hold cells sit on SRAM inputs (run 2026-12-23-closure-grid), but the
+  binding setup paths are the sample inputs, so it would save cells and no
+  slack (clock document, section 3).
+- The GDS holds no fill. The kit's density rules find Activ and Metal1 to
+  Metal5 below their minimum (run 2026-12-23-density), so the chip's fill
+  must cover the block's area (integration notes, section 3).
 
 ## Build and test
 
@@ -104,7 +114,8 @@ checks. Other targets are `make bench`, `make unit-tests`, `make model-tests`,
 `make place`, `make route`, `make eco` (the scripted ECO stage on the routed
 design) and `make gds`. After a whole sign-off, `make views` writes the
 abstract, netlists and timing views of the signed-off layout,
-`make check-views` reads them back, and
+`make check-views` reads them back, `make capture-timing` times the scan
+capture mode on them, and
 `make handoff HANDOFF_RUN=... LAYOUT_COMMIT=...` gathers them with the GDS,
 parasitics, constraints and report excerpts into `build/handoff/damietta_eq`
 (chip integration notes, section 1). `make release RELEASE_RUN=...` does all
