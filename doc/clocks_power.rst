@@ -106,12 +106,15 @@ in the flow's timing, with 714 hold delay cells and 469 hold buffers (run
 2026-12-23-record-eco-clock, 954 hold cells in the frozen layout).
 
 The SRAM clock pins are not scheduled early on purpose. In the layout of
-run 2026-12-23-closure-grid, 371 of the 714 hold cells lie on paths into
-SRAM inputs (316 on ``A_DIN``, 55 on ``A_ADDR``). Those inputs keep 2.57 ns
-of setup slack and the read paths 0.93 ns, while the worst setup paths of
-the block are the sample inputs from ``smp_valid`` (+0.27 ns in the flow's
-timing). Clocking the SRAMs earlier would therefore save hold cells but no
-setup slack on a binding path, and it is left open.
+release 1.1, 621 of the 1,183 hold cells stand in front of SRAM inputs.
+A lead of 1.0 ns at the SRAM clock pins, built by the tree builder from a
+latency on those pins, removed 580 of them and raised the read paths'
+slack from 0.92 to 1.87 ns (run 2026-12-23-sram-clock-lead). The SRAMs are
+among the latest sinks of the tree, so the builder made the lead by
+delaying the registers, with 13 levels instead of 8. Register skew rose
+from 0.247 to 0.348 ns, the add-compare-select recursion became the worst
+setup path at +0.149 ns against +0.336 ns in the flow's timing, and the
+layout saved only 171 cells. The lead is therefore not taken.
 
 4. Supply feed points
 =====================

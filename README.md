@@ -91,10 +91,12 @@ The other items still open:
   undecided. The clock-gate test-enable mutant is set aside by sign-off,
   since it shows only with `scan_en` high; the scan shift simulation of
   the routed netlist and the wrapper's unit bench test it.
-- The SRAM clock pins are not scheduled early as useful skew. 371 of the
-  714 hold cells sit on SRAM inputs (run 2026-12-23-closure-grid), but the
-  binding setup paths are the sample inputs, so it would save cells and no
-  slack (clock document, section 3).
+- The SRAM clock pins are not scheduled early as useful skew. A lead of
+  1.0 ns removed 580 of the 621 hold cells in front of SRAM inputs, but the
+  tree builder made it by delaying the registers, which cost 0.19 ns of
+  setup slack at the add-compare-select and 0.10 ns of register skew for
+  171 fewer cells, so it was not taken (run 2026-12-23-sram-clock-lead,
+  clock document, section 3).
 - The GDS holds no fill. The kit's density rules find Activ and Metal1 to
   Metal5 below their minimum (run 2026-12-23-density), so the chip's fill
   must cover the block's area (integration notes, section 3).
