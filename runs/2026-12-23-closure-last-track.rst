@@ -45,6 +45,16 @@ form part of the matrix write data. Of the other three, one is a ``clk``
 trunk, one ties the ``A_BIST_DIN[63]`` pin of u_mmem0 from a tie cell at
 the corner, and one is a buffered net that passes by.
 
+The routing guides of the same global route, read again on a rebuild of
+release 1.1, split the edge by layer. Fourteen nets cross it on Metal5 and
+two on Metal3, the ``clk`` trunk and the tie net. The macro blocks Metal3
+over 89% of the gcell's width, so Metal3 keeps only the strip below the
+pin edge, and its adjusted capacity at this edge is one track. The track
+over is that second Metal3 net. Moving the tie cell into channel C in
+front of its pin, as a check, only let two other nets take the Metal3
+tracks, and the edge stayed one over with a second edge one over at the
+column's east edge further north.
+
 3. Runs
 =======
 
