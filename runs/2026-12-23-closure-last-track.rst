@@ -68,6 +68,7 @@ Run   Change                                                          Overflow
 1     All 50 rounds (``-congestion_iterations 50``), and 100          1, 1
 2     Macro column moved by -0.48, +0.48, +0.96 and +1.44 um          2, 0, 1, 2
 3     Clock tree balanced on estimates with the extraction rules      1
+4     Pin edge of u_mmem0 on the gcell grid (y = 259.20 um)           3, 1
 ====  ==============================================================  ========
 
 Run 1 shows that the rounds do not bind. The same edge ends one track over.
@@ -82,6 +83,15 @@ Taking the one that gives 0 would be a sweep, not a fix.
 Run 3 came from the clock tree trial of run 2026-12-23-closure-eco-clock,
 which rebuilt the tree and everything after it, and it ended one track over
 as well.
+
+Run 4 followed from the split by layer in section 2. It moved u_mmem0
+down by 1.62 um, so that its pin edge lies on a gcell boundary and the
+gcell row below it keeps its whole Metal3 capacity where the channel's
+buses turn north. The macros above it kept their places, channel C became
+1.62 um lower, and the layout was placed and routed again from the macro
+stage. The corner of u_mmem0 then held no overflow, but global routing
+ended three tracks over elsewhere, and one after the repair on global
+routes, at the east end of channel A. The change was not kept.
 
 The shares held back per layer were measured again on the release layout,
 with the method of the floorplan document, section 9. Detailed routing laid
@@ -113,7 +123,7 @@ design will route.
 No change was taken into the flow. The global-route-overflow row stays in
 the pending list at one track, its best figure, after the grid, channel and
 placement attempts of runs 2026-12-23-closure-routing and
-2026-12-23-closure-grid and the three of this run. What limits it is the
+2026-12-23-closure-grid and the four of this run. What limits it is the
 gcell that the macro's south-east corner cuts, which global routing counts
 at more capacity than the macro leaves, and a count of one that moves with
 sub-micron shifts of the column.
@@ -122,4 +132,6 @@ sub-micron shifts of the column.
 ==============
 
 The shifted columns of run 2 were routed globally only. Their detailed
-routing and timing were not run.
+routing and timing were not run. Run 4 was taken through the ECO stage
+(setup +0.312 ns, hold +0.301 ns in the flow's timing) but not through
+sign-off.
