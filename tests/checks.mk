@@ -134,5 +134,32 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_TRACED) tests/scan_sim/scan_sim_tb.sv tests/sca
 	$(call check_result,$(SCAN_SIM)/scan.log,SCAN SIM PASS)
 	@grep '^SCAN SIM' $(SCAN_SIM)/scan.log
 
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# The two survivors of sign-off's mutant run are proved equivalent to the
+# design on the RTL by a model checker, since the equivalence checker ended
+# without an answer on them. Each proof passes only with a PASS status.
+FORMAL          := build/formal
+MUTANT_PROOFS   := 98 104
+FORMAL_TIMEOUT_S ?= 3600
+
+mutant-proofs: $(foreach mutant,$(MUTANT_PROOFS),$(FORMAL)/mutant_$(mutant).txt)
+
+$(FORMAL)/mutant_98.txt: tests/formal/traceback_buffer_check.sv
+$(FORMAL)/mutant_104.txt: tests/formal/correlator_shift_check.sv
+
+$(FORMAL)/mutant_%.txt: tests/formal/mutant_%.sby tests/formal/cells.sv $(RTL_FILES)
+	mkdir -p $(FORMAL)
+	rm -f $@
+	cd tests/formal && timeout $(FORMAL_TIMEOUT_S) sby -f -d $(abspath $(FORMAL))/mutant_$* mutant_$*.sby \
+		> $(abspath $(FORMAL))/mutant_$*.log 2>&1; \
+		status=$$?; result=$$(cat $(abspath $(FORMAL))/mutant_$*/status 2>/dev/null); \
+		if [ $$status -ne 0 ] || [ "$${result%% *}" != PASS ]; then \
+			echo "mutant $*: proof not passed (exit $$status, status '$$result'), see $(FORMAL)/mutant_$*.log"; exit 1; fi
+	grep 'summary\|DONE' $(FORMAL)/mutant_$*.log > $@
+	@echo "mutant $*: equivalent, proof passed"
+
 .NOTPARALLEL: equiv reset-sim
-.PHONY: placed-netlist equiv equiv-synth equiv-place reset-sim reset-sim-rtl reset-sim-place scan-sim
+.PHONY: placed-netlist equiv equiv-synth equiv-place reset-sim reset-sim-rtl reset-sim-place scan-sim mutant-proofs

@@ -16,8 +16,9 @@ measured. The figures come from release 1.1, commit `211fb51`, rebuilt from a
 fresh clone by `make release` (run 2026-12-23-release-1.1). Its sign-off
 took the release bars and held its figures to those of the record run of
 commit `a4e8a38` (run 2026-12-23-record-eco-clock, `runs/signoff.csv`), which
-built the same routed layout. Commits after `211fb51` change documents
-and records only.
+built the same routed layout. Commits after `211fb51` add documents,
+records and the mutant proofs, and change no input of the layout: the
+rebuild at `55e8655` gave the same routed DEF.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +39,7 @@ and records only.
 | DRC and LVS | no marker | both pass | sign-off |
 | Size | about 31,000 cells (estimate); corrected plan 53,413 placed and 56,764 routed, within 10% | 53,084 placed (-0.6%), 55,718 routed (-1.8%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
 | Global routing | no overflow before detailed routing | 1 track over the capacity held back (32,132 in the frozen layout, 727 in the closure layout) | flow, 11_global_route |
-| Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 | sign-off, mutants |
+| Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20; both survivors proved equivalent (104 with `scan_en` low) | sign-off, mutants; `make mutant-proofs` |
 | Power at the workload | none set | 41.6 mW | sign-off, power |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks, 11 of 11 faults caught | `make release` |
 
@@ -83,14 +84,16 @@ The other items still open:
   ends are now the sample writer's registers in channels A and B and the
   sequencer's burst records (clock document, section 1).
 - Sign-off's mutant run catches 30 of 30 mutants over all modules and 18 of
-  20 in control logic. Both survivors are equivalent mutants by reasoning
-  (run 2026-12-23-mutants): the traceback's write-buffer register without
-  its reset changes no output, and the correlator's `train_shift` loaded
-  outside its FINISH state changes no output while `scan_en` is low.
-  Neither was proved by a tool, since the proofs ran out of time
-  undecided. The clock-gate test-enable mutant is set aside by sign-off,
-  since it shows only with `scan_en` high; the scan shift simulation of
-  the routed netlist and the wrapper's unit bench test it.
+  20 in control logic. Both survivors are equivalent mutants, proved on the
+  RTL by `make mutant-proofs` (run 2026-12-23-mutant-proofs, reasons in run
+  2026-12-23-mutants). Mutant 98, the traceback's write-buffer register
+  without its reset, is equivalent in every mode. Mutant 104, the
+  correlator's `train_shift` loaded outside its FINISH state, is equivalent
+  while `scan_en` is low; with `scan_en` high it can reach `frame_shift`
+  if the block runs on from shift mode without a reset, where the netlist
+  has no defined state. The clock-gate test-enable mutant is set aside by
+  sign-off, since it shows only with `scan_en` high; the scan shift
+  simulation of the routed netlist and the wrapper's unit bench test it.
 - The SRAM clock pins are not scheduled early as useful skew. A lead of
   1.0 ns removed 580 of the 621 hold cells in front of SRAM inputs, but the
   tree builder made it by delaying the registers, which cost 0.19 ns of
@@ -117,7 +120,8 @@ checks. Other targets are `make bench`, `make unit-tests`, `make model-tests`,
 design) and `make gds`. After a whole sign-off, `make views` writes the
 abstract, netlists and timing views of the signed-off layout,
 `make check-views` reads them back, `make capture-timing` times the scan
-capture mode on them, and
+capture mode on them, `make mutant-proofs` proves the two surviving mutants
+of sign-off's mutant run equivalent on the RTL, and
 `make handoff HANDOFF_RUN=... LAYOUT_COMMIT=...` gathers them with the GDS,
 parasitics, constraints and report excerpts into `build/handoff/damietta_eq`
 (chip integration notes, section 1). `make release RELEASE_RUN=...` does all
