@@ -34,3 +34,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-release-1.1,signoff,0.425,0,0.090,1 track over adjusted capacity,0 (drc pass),943073,"release run of 211fb51 from a fresh clone: SIGNOFF PASS with --release (31 pass; 11 of 11 faults; record 17 of 17); all 9 project checks pass, capture-mode timing among them; hand-off folder of 19 files, view read-back 0 faults; 31 min"
 2026-12-23-sram-clock-lead,13_eco,0.149,0,0.105,"0 first route, 2 after repair",0 (router),945974,"SRAM clock pins led the registers by 1.0 ns (latency built as skew by the tree builder): hold cells 1183 -> 702, read paths +0.92 -> +1.87 ns, clk register skew 0.247 -> 0.348 ns, 13 levels; setup 0.336 -> 0.149 ns at the add-compare-select; not taken"
 2026-12-23-closure-last-track-4,13_eco,0.312,0,0.301,"3 first route, 1 after repair (channel A east end)",0 (router),945420,"u_mmem0 pin edge moved 1.62 um down onto the gcell grid: corner overflow gone, new overflow in channel A; not kept"
+2026-12-24-sram-clock-spine,13_eco,0.552,0,0.098,"3 first route, 2 after repair",0 (router),935623,"SRAM clock pins off the tree builder and on a spine of buf_16 every 400 um from the clk pin (lead 0.33 to 0.99 ns): hold cells 1183 -> 436, setup 0.336 -> 0.552 ns, register skew 0.248 ns; sign-off slack/electrical/clocks pass at +0.542 ns; taken"
+2026-12-24-record-sram-spine,signoff,0.542,0,0.091,"3 first route, 2 after repair",0 (drc pass),935623,"clean rebuild of c06f12f in a fresh clone with --record: SIGNOFF PASS (28 pass; lock not applicable outside the lock's folder); all 9 project checks pass; clk skew 0.232 ns, port skew 0.057 ns, 42.0 mW; 26 min"
