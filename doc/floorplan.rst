@@ -319,7 +319,6 @@ clock leaves at 150 ps
 Gutter south of channel B closed    727         Tap columns, gutter at channel B
 Rail stacks two cuts wide           21          East end of channel A
 Metal5 straps over the SRAMs only   1           Column's east edge
-SRAM clock spine                    3           Column's east edge
 ==================================  ==========  ====================================
 
 Up to the 727 tracks the overflow lay on the vertical layers, at the tap
@@ -347,11 +346,3 @@ nearby edges, so the count sits at the resolution of global routing there
 reason of its own. The shares measured again on the release layout would
 lower Metal2's to 15% and raise Metal3's to 22%, so they give no ground for
 more Metal3 capacity and stay as derived above.
-
-With the SRAM clock spine (clock document, section 1.1) the layout was
-placed again from the clock tree stage on. Global routing then ends three
-tracks over, at the same corner and at two vertical edges beside u_smem3
-along the column's east edge, and two after the repair on global routes,
-as before (run 2026-12-24-sram-clock-spine). Moving the pin edge of u_mmem0
-onto the gcell grid cleared that corner but left three tracks elsewhere
-(run 2026-12-23-closure-last-track).

@@ -62,5 +62,8 @@ spine's 14 strong buffers.
 3. Not checked
 ==============
 
-The lock check did not run in this clone. The release run is made in a
-clone beside the locked limits.
+The lock check did not run in this clone. The release run that followed,
+in a clone beside the locked limits, passed sign-off with the release bars,
+but the read-back of its hand-off views failed, and the spine was reverted
+(run 2026-12-24-sram-clock-spine, section 5). ``runs/signoff.csv`` holds
+the figures of release 1.1 again.

@@ -104,11 +104,14 @@ before the record run, with +0.542 ns of setup and +0.091 ns of hold.
 =========
 
 The change was reviewed as a change of the clock plan, with concrete
-cases at both corners and in every mode. No serious fault was found, and
-four minor findings became cases 16 to 19 of the design review. The clock
-report now keeps the SRAM pins out of the registers' mean and skew and
-fails any SRAM pin that arrives after the register mean or leads it by
-more than 1.2 ns. It was seen to fail on the layout of release 1.1:
+cases at both corners and in every mode. No serious fault was found. The
+four minor findings asked for the SRAM pins to be reported apart from the
+registers with a window on each lead, for the documents to follow, and
+noted that ``aclk`` ended 51 ps before ``clk`` and that channel A, whose
+reads are the slowest, got the smallest lead. The clock report then kept
+the SRAM pins out of the registers' mean and skew and failed any SRAM pin
+that arrived after the register mean or led it by more than 1.2 ns. It was
+seen to fail on the layout of release 1.1:
 
 .. code-block:: text
 
@@ -116,19 +119,57 @@ more than 1.2 ns. It was seen to fail on the layout of release 1.1:
      u_smem1.u_macro/A_CLK leads the clk registers by -0.066 ns
      u_smem2.u_macro/A_CLK leads the clk registers by -0.023 ns
 
-5. Result
+5. Sign-off and hand-off
+========================
+
+The spine was committed as ``c06f12f``, and its clean rebuild gave
+SIGNOFF PASS with all nine project checks (run
+2026-12-24-record-sram-spine). The release run of the commit after it,
+``131453d``, in a fresh clone beside the locked limits, then gave SIGNOFF
+PASS with the release bars (31 checks, 11 of 11 faults caught, 17 of 17
+figures within 2% of the record) and passed every project check, but the
+read-back of the hand-off views failed at the first mode and corner it
+compared.
+
+.. code-block:: text
+
+   mode func, corner slow_1p08V_125C: 480 port checks compared, Liberty slack within +5.0 / -20.0 ps of flat
+   69 faults
+     dec_carrier[0] hold: Liberty 1.9947 ns, flat 1.9890 ns (+5.7 ps)
+     dec_data[0] hold: Liberty 1.9942 ns, flat 1.9885 ns (+5.7 ps)
+
+The timing model was up to 5.7 ps optimistic on output hold and on input
+setup, so its clock arrived about 5.7 ps later than in the flat timing.
+The spine hung on the ``clk`` pin's own net, 197 um from the pin, and the
+model gives that pin 86 fF of capacitance as one lumped load. The chip's
+driver then sees the whole load at once, where the flat timing sees the
+far branch shielded by its wire.
+
+Two changes to the start of the spine were tried. A buffer beside the pin
+kept the pin's net short, and the output arcs came back within 2.4 ps, but
+``smp_data[19]`` stood at +5.0 ps on input hold and one net of the tap
+file was reported as unannotated at every corner, which was not explained.
+Starting from the output of the tree's root instead fed the spine from an
+inverter, so the SRAMs were clocked on the falling edge (SRAM arrivals of
+5.0 to 5.6 ns, setup -3.1 ns), and that variant was dropped at once.
+
+6. Result
 =========
 
-The spine is taken. It removes 747 hold cells and 472 cells in all, gives
-0.22 ns more setup slack in the flow's timing and 0.2 ns more to the
-slowest reads, and leaves the register tree as it was. Global routing ends
-two tracks over after the repair on global routes, as before, and three
-after its first pass, against one.
+The spine is not taken, and commit ``c06f12f`` is reverted with its
+documents, so the layout is again that of release 1.1. In the runs above
+the spine removed 747 hold cells and 472 cells in all and gave about
+0.1 ns more setup slack, but the hand-off views of its layout missed their
+read-back bound, and the remaining time did not allow the change at the
+start of the spine to be taken through a clean rebuild, a sign-off and a
+read-back of its own. Starting the spine at a buffer beside the pin is the
+change to take up again, with the annotation fault explained first.
 
-6. Not checked
+7. Not checked
 ==============
 
-The lead window of the clock report is held at the slow corner, where the
-report reads the late arrivals. The fast-corner leads were read from the
-timing reports only. A faster trunk, with wider wires or another spacing,
-was not tried.
+The read-back of the release run stopped at its first mode and corner, so
+the other four were not compared. The variant with a buffer beside the pin
+was read back in all five, on a sign-off run of its slack, electrical and
+clocks checks only. The lead window of the clock report was held at the
+slow corner only.

@@ -36,3 +36,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-23-closure-last-track-4,13_eco,0.312,0,0.301,"3 first route, 1 after repair (channel A east end)",0 (router),945420,"u_mmem0 pin edge moved 1.62 um down onto the gcell grid: corner overflow gone, new overflow in channel A; not kept"
 2026-12-24-sram-clock-spine,13_eco,0.552,0,0.098,"3 first route, 2 after repair",0 (router),935623,"SRAM clock pins off the tree builder and on a spine of buf_16 every 400 um from the clk pin (lead 0.33 to 0.99 ns): hold cells 1183 -> 436, setup 0.336 -> 0.552 ns, register skew 0.248 ns; sign-off slack/electrical/clocks pass at +0.542 ns; taken"
 2026-12-24-record-sram-spine,signoff,0.542,0,0.091,"3 first route, 2 after repair",0 (drc pass),935623,"clean rebuild of c06f12f in a fresh clone with --record: SIGNOFF PASS (28 pass; lock not applicable outside the lock's folder); all 9 project checks pass; clk skew 0.232 ns, port skew 0.057 ns, 42.0 mW; 26 min"
+2026-12-24-release-1.2,signoff,0.542,0,0.091,"3 first route, 2 after repair",0 (drc pass),935623,"release run of 131453d (SRAM clock spine) in a fresh clone: SIGNOFF PASS with --release (31 pass; 11 of 11 faults; record 17 of 17); all 9 project checks pass; hand-off view read-back fails at func slow (69 ports where the timing model is over 5 ps optimistic, up to +5.7 ps, from the spine's branch on the clk pin's net); not released, spine reverted"
+2026-12-24-sram-clock-spine-pin-buffer,13_eco,0.350,0,0.086,"1 first route, 1 after repair",not checked,,"spine started at a buffer beside the clk pin: view read-back output arcs within 2.4 ps, but smp_data[19] input hold +5.0 ps and one tap-file net unannotated at every corner; not taken"
+2026-12-24-sram-clock-spine-root,13_eco,-3.115,-923.8,0.086,"1 first route, 1 after repair",not checked,,"spine started at the tree's root output, an inverter: SRAMs clocked on the falling edge (5.0 to 5.6 ns); dropped"

@@ -18,7 +18,8 @@ took the release bars and held its figures to those of the record run of
 commit `a4e8a38` (run 2026-12-23-record-eco-clock, `runs/signoff.csv`), which
 built the same routed layout. Commits after `211fb51` add documents,
 records and the mutant proofs, and change no input of the layout: the
-rebuild at `55e8655` gave the same routed DEF.
+SRAM clock spine that was tried in between is reverted, and a rebuild
+after the revert gave the routed DEF of release 1.1.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -94,12 +95,13 @@ The other items still open:
   has no defined state. The clock-gate test-enable mutant is set aside by
   sign-off, since it shows only with `scan_en` high; the scan shift
   simulation of the routed netlist and the wrapper's unit bench test it.
-- The SRAM clock pins are not scheduled early as useful skew. A lead of
-  1.0 ns removed 580 of the 621 hold cells in front of SRAM inputs, but the
-  tree builder made it by delaying the registers, which cost 0.19 ns of
-  setup slack at the add-compare-select and 0.10 ns of register skew for
-  171 fewer cells, so it was not taken (run 2026-12-23-sram-clock-lead,
-  clock document, section 3).
+- The SRAM clock pins are not scheduled early as useful skew. A lead built
+  by the tree builder delayed every register and cost setup slack (run
+  2026-12-23-sram-clock-lead). A spine of their own took the hold cells
+  from 1,183 to 436 and passed sign-off with the release bars, but the
+  hand-off timing models of that layout were up to 5.7 ps optimistic
+  against the flat timing, beyond the read-back's 5 ps, so it was reverted
+  (run 2026-12-24-sram-clock-spine, clock document, section 3).
 - The GDS holds no fill. The kit's density rules find Activ and Metal1 to
   Metal5 below their minimum (run 2026-12-23-density), so the chip's fill
   must cover the block's area (integration notes, section 3).
