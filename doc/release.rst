@@ -47,6 +47,12 @@ The figures of the README and of the integration notes come from this run
 and from the record run before it (run 2026-12-23-record-eco-clock), whose
 routed DEF has the same checksum.
 
+A later release run, of commit ``131453d`` with the SRAM clock spine (run
+2026-12-24-release-1.2), passed sign-off with the release bars and every
+project check, but the read-back of its timing views failed, so it was not
+released and the spine was reverted (run 2026-12-24-sram-clock-spine). The
+layout of the current commit is that of release 1.1.
+
 2. Changes in release 1.1
 =========================
 
