@@ -603,8 +603,9 @@ Shift runs with ``scan_en`` and ``test_mode`` at 1 throughout and both clocks
 at 25 MHz, and the shift models give its arcs at the slow and fast corners.
 Both controls are static in each signed-off mode, so the models hold no arcs
 for them and the chip's test constraints must hold them by case analysis.
-Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not a signed-off
-mode, and its timing has not been run.
+Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not a mode of
+sign-off. The project's own check times it on the netlist view and
+sign-off's extraction (section 9).
 
 The BIST ports of the eight SRAMs are tied off inside the block and
 ``A_DLY`` is tied high, so the memories have no test access at the block's
