@@ -67,10 +67,11 @@ track over the capacity that it holds back per layer, on Metal3 in the
 gcell that the south-east corner of u_mmem0 cuts (two after the repair on
 global routes), where the floorplan asks for none before detailed routing
 starts. It came down from 32,132 tracks in the frozen layout and 727 in the
-closure layout. All rounds of global routing leave it, and sub-micron
-shifts of the SRAM column move it between 0 and 2, so it sits at the
-resolution of global routing at that edge (run
-2026-12-23-closure-last-track). Detailed routing and the ECO stage end with
+closure layout. All rounds of global routing leave it, and shifts of the
+SRAM column of up to 1.6 um move it between 0 and 3 at nearby edges, so it
+sits at the resolution of global routing at that edge (run
+2026-12-23-closure-last-track). There the macro leaves Metal3 one track of
+adjusted capacity. Detailed routing and the ECO stage end with
 no violation (floorplan document, section 9). Sign-off itself does not read
 that row.
 
