@@ -5,15 +5,19 @@
 
 # Insertion delays are late clock arrivals at the register and SRAM clock
 # pins, derates included, as the timer gives them for the loaded corners.
+# The SRAM clock pins lead the registers on purpose, so they are reported
+# apart and kept out of the registers' mean and skew.
 set port_interfaces {
     sample   clk  {smp_*}
     decision clk  {dec_*}
     control  aclk {s_axi_* irq}
 }
 
-proc clock_arrivals {clock} {
+proc clock_arrivals {clock {sinks registers}} {
     set arrivals {}
     foreach pin [get_pins [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]] {
+        set macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+        if {$macro != ($sinks eq "macros")} continue
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival ne ""} {
             dict set arrivals [get_full_name $pin] $arrival
@@ -87,12 +91,17 @@ proc tree_shape {port} {
 }
 
 # Limits held by the report: IHP's fanout limit on every clock net, the
-# balance of the two trees, and the spread of port registers about the mean
-# (the larger of 2 % of the period and 300 ps).
+# balance of the two trees, the spread of port registers about the mean
+# (the larger of 2 % of the period and 300 ps), and the lead of each SRAM
+# clock pin on the registers' mean. An SRAM pin is never later than the
+# registers, so that its read paths keep the time of the plan, and leads
+# by no more than the largest hold that its inputs need.
 set clock_limits {
-    fanout       8
-    tree_balance 0.10
-    port_spread  0.30
+    fanout        8
+    tree_balance  0.10
+    port_spread   0.30
+    sram_lead_min 0.0
+    sram_lead_max 1.2
 }
 
 proc write_clock_report {file_name} {
@@ -121,6 +130,23 @@ proc write_clock_report {file_name} {
             lappend faults "$clock tree drives $fanout loads from $net"
         }
     }
+    set sram_arrivals [clock_arrivals clk macros]
+    if {![dict size $sram_arrivals] || ![dict exists $means clk]} {
+        lappend faults "no SRAM clock pin has a clk arrival"
+    } else {
+        set values [dict values $sram_arrivals]
+        set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set low    [tcl::mathfunc::min {*}$values]
+        set high   [tcl::mathfunc::max {*}$values]
+        puts $report [format "%-8s %7d %6s %9.3f %9.3f %9.3f %9.3f" SRAM [llength $values] "" $low $mean $high [expr {$high - $low}]]
+        dict for {pin arrival} $sram_arrivals {
+            set lead [expr {[dict get $means clk] - $arrival}]
+            if {$lead < [dict get $clock_limits sram_lead_min] || $lead > [dict get $clock_limits sram_lead_max]} {
+                lappend faults [format "%s leads the clk registers by %.3f ns" $pin $lead]
+            }
+        }
+    }
+
     if {[dict size $means] == 2} {
         set balance [expr {[dict get $means clk] - [dict get $means aclk]}]
         puts $report [format "\n%-26s %9.3f ns" "clk mean - aclk mean" $balance]

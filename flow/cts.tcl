@@ -14,14 +14,23 @@ estimate_parasitics -placement
 # Trees
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins are sinks of the clk tree like any register. The skew
-# bound keeps the tree builder from spending skew on data paths, which would
-# move the port registers away from the mean arrival.
+# The SRAM clock pins leave clk while the tree is built, and a spine of
+# their own clocks them afterwards. The skew bound keeps the tree builder
+# from spending skew on data paths, which would move the port registers away
+# from the mean arrival.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        [$inst findITerm A_CLK] disconnect
+    }
+}
+
 clock_tree_synthesis \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_slew                     $cts_leaf_slew \
     -max_skew                     $cts_max_skew
+
+source [file join [file dirname [info script]] sram_clock.tcl]
 
 # ----------------------------------------------------------------------------
 # aclk against clk

@@ -54,8 +54,13 @@ remove_fillers
 set clock_hook [file join [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : ""}] eco_clock.tcl]
 if {[file exists $clock_hook]} {
     source $clock_hook
-    write_clock_report $report_dir/clocks_eco_tree.txt
 }
+
+# The tree repair leaves the timer on its own extraction, without the
+# corners' capacitance spread, where the clk lag on aclk read 37 ps less than
+# on the corners' copies. Both trees are measured again on those copies.
+extract_corners $flow_dir/eco/tree
+write_clock_report $report_dir/clocks_eco_tree.txt
 
 # Cell and place of every instance, to find what the edits touch
 set before {}

@@ -218,6 +218,18 @@ set hold_margin           0.10
 # constraints' 0.05 ns and 0.10 ns more
 set sram_hold_uncertainty 0.15
 
+# SRAM clock spine from the clk pin. The SRAM inputs need up to 1.38 ns of
+# hold at the slow corner against about 0.38 ns of clock-to-output, so the
+# SRAM pins should lead the registers by up to 1 ns. The far SRAMs lie
+# about 1.8 mm of spine from the pin, so the spine uses the strongest
+# buffer at 400 um spacing, five stages to channel A, where the weaker one
+# at 200 um reached them 0.18 ns after the registers. The first buffer
+# stands 10 um from the pin.
+set sram_spine_cell       sg13g2_buf_16
+set sram_spine_step       400.0
+set sram_spine_pin_offset 10.0
+set sram_pair_span        140.0
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------

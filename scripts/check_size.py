@@ -24,7 +24,7 @@ UNCOUNTED_CLASSES = {"BLOCK", "CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP",
 # are known by their master. A cell in none of these is reported as
 # unclassified.
 LAYOUT_CLASSES = [
-    ("Clock tree buffers", r"clkbuf_"),
+    ("Clock tree buffers", r"clkbuf_|sram_clock_buf_\d+$"),
     ("aclk delay cells", r"aclk_(eco_)?delay_\d+$"),
     ("Hold repair cells", r"hold\d+$"),
     ("Setup repair cells", r"(rebuffer|remap)\d+$"),
