@@ -11,17 +11,18 @@ Damietta-EQ clock trees and supply
 1. Clock trees
 ==============
 
-Each clock enters on its own pin on the south edge and drives one buffer
-tree. The ``clk`` tree reaches every register of the core, the clock gates
-and the clock pins of all eight SRAMs, which are sinks of the tree like any
-register and get no latency of their own. The ``aclk`` tree reaches the
-registers of the AXI4-Lite block. Every net of both trees drives at most 8
-loads, since the kit's Liberty limits the fanout of every net, clock nets
-included. The leaf clusters hold at most 8 sinks within 100 um, and the
-leaves aim at a slew of 150 ps at the clock pins, so that they fill up to
-the fanout limit rather than stop at the tree builder's own slew aim of
-84 ps. The tree builder keeps the skew under 150 ps so that it spends no
-skew on data paths and the port registers stay at the mean arrival.
+Each clock enters on its own pin on the south edge. The ``clk`` pin drives
+one buffer tree that reaches every register of the core and the clock
+gates, and a spine of its own to the clock pins of the eight SRAMs, which
+clocks them ahead of the registers (section 1.1). The ``aclk`` tree reaches
+the registers of the AXI4-Lite block. Every net of the trees and the spine
+drives at most 8 loads, since the kit's Liberty limits the fanout of every
+net, clock nets included. The leaf clusters hold at most 8 sinks within
+100 um, and the leaves aim at a slew of 150 ps at the clock pins, so that
+they fill up to the fanout limit rather than stop at the tree builder's own
+slew aim of 84 ps. The tree builder keeps the skew under 150 ps so that it
+spends no skew on data paths and the port registers stay at the mean
+arrival.
 
 The ``aclk`` tree is much smaller than the ``clk`` tree and comes out about
 1 ns earlier. Because the two clocks are timed as synchronous, delay cells
@@ -29,42 +30,70 @@ are put at the root of the ``aclk`` tree, one at a time, until its mean
 insertion delay is within 50 ps of that of ``clk``. The integration notes
 ask for the two trees to be within 100 ps.
 
-The tree builder times the trees on placement estimates. On extracted wires
-the ``clk`` tree comes out about 0.1 ns wider than that, late at the gated
-branches along channel C and early at the east edge, while the ``aclk``
-tree barely moves. The ECO stage on the routed design therefore repairs the
-``clk`` tree on extracted wires first, with the layout tool's routed tree
-repair, which reroutes and extracts what it changes and keeps a round only
-where the skew falls. It then measures both trees again and adds delay
-cells at the ``aclk`` pin until the means are within 50 ps, before its
-setup and hold repair.
+The tree builder times the trees on placement estimates, and routed wires
+move them. The ECO stage on the routed design therefore first runs the
+layout tool's routed tree repair, which reroutes and extracts what it
+changes and keeps a round only where the skew of ``clk`` falls. That skew
+counts the SRAM clock pins, which lead on purpose, so with the spine no
+round is kept. The stage then extracts every corner again, measures both
+trees and adds delay cells at the ``aclk`` pin until the means are within
+50 ps, before its setup and hold repair.
 
-The trees of the release layout (run 2026-12-23-record-eco-clock, after the
-ECO stage) are listed below, timed on extracted wires at the slow corner
-with the derates of the constraints.
+The trees of the layout after the ECO stage (run
+2026-12-24-sram-spine-retake) are listed below, timed on extracted wires at
+the slow corner with the derates of the constraints. The ``clk`` row counts
+the registers alone, and its levels and buffers include the SRAM spine.
 
 =========  ======  ======  ========  ========  =========  ========  =========
 Clock      Sinks   Levels  Buffers   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =========  ======  ======  ========  ========  =========  ========  =========
-clk        7,613   8       1,852     1.510     1.610      1.757     0.247
-aclk       265     7       45        1.581     1.587      1.593     0.012
+clk        7,605   10      1,868     1.436     1.523      1.618     0.182
+aclk       265     7       45        1.559     1.567      1.574     0.015
 =========  ======  ======  ========  ========  =========  ========  =========
 
-The mean insertion delay of ``aclk`` is 24 ps earlier than that of ``clk``.
-The skew of ``clk`` is 0.247 ns by this report and 0.211 ns by sign-off's
-clocks check, against the tree builder's aim of 0.15 ns. The routed repair
-took it from 0.275 ns, moved every arrival about 0.23 ns later, and stopped
-when a second round gained nothing (run 2026-12-23-closure-eco-clock). The
-skew is now set at the early end by the sequencer's burst records and the
-correlator's taps near the middle of the die (from 1.510 ns), and at the
-late end by the sample writer's registers in channel A beside u_smem1 and
-at the west end of channel B (up to 1.757 ns), the sinks farthest from the
-clock pin on the south edge. The gated branches of channel C, which set the
-late end before the repair, now arrive between 1.568 and 1.719 ns. 7,148 of
-the 7,613 sinks arrive within 75 ps of the mean. In the frozen layout the
-skew was 0.42 ns, set by RLS gain registers that the placer had spread into
-channel B and the west gutter, far from their clock gate. The gutter south
-of channel B now holds no cells (floorplan document, section 2).
+The mean insertion delay of ``aclk`` is 45 ps later than that of ``clk``.
+The skew of ``clk`` is 0.182 ns by this report and 0.178 ns by sign-off's
+clocks check, against the tree builder's aim of 0.15 ns. It is set at the
+early end by the sequencer's counters at the east edge and the
+branch-metric registers at the north edge (from 1.436 ns), and at the late
+end by RLS registers of channel C, the row terms, the regressor and the
+matrix write data (up to 1.618 ns), where the wires from the mouth of the
+channel are longest. With the SRAM clock pins on the tree, the skew was
+0.247 ns, since those pins were among its latest sinks (run
+2026-12-23-record-eco-clock). In the frozen layout it was 0.42 ns, set by
+RLS gain registers that the placer had spread into channel B and the west
+gutter, far from their clock gate. The gutter south of channel B now holds
+no cells (floorplan document, section 2).
+
+1.1 SRAM clock spine
+--------------------
+
+The SRAM inputs need up to 1.38 ns of hold at the slow corner, against
+about 0.38 ns of clock-to-output from the registers that drive them, so the
+SRAM clock pins are clocked ahead of the registers. They leave ``clk``
+while the tree is built, and ``flow/sram_clock.tcl`` then builds a spine
+from a buffer 10 um north of the ``clk`` pin: a trunk north at the pin's x,
+tapped at the height of each channel, and a branch from each tap to the two
+SRAM clock pins that face that channel. The spine has 15 ``sg13g2_buf_16``
+buffers, the first beside the pin and the others at 400 um spacing, five
+stages to channel A, and is held as built by later repairs. The buffer
+beside the pin keeps the pin's own net short. A timing model of the block
+gives the pin its whole load as one capacitance, and with the spine on the
+pin's net the models came out up to 5.7 ps more optimistic than the flat
+timing (run 2026-12-24-sram-clock-spine). The SRAM clock pins of the layout
+are listed below.
+
+==================  =================  ==============  ===================
+SRAMs               Channel            Arrival (ns)    Lead on the mean
+==================  =================  ==============  ===================
+u_mmem0, u_mmem1    C                  0.626           0.90 ns
+u_smem2, u_smem3    B                  0.898           0.63 ns
+u_svmem0, u_svmem1  D                  1.024           0.50 ns
+u_smem0, u_smem1    A                  1.289           0.23 ns
+==================  =================  ==============  ===================
+
+The lead follows the distance from the ``clk`` pin, so the sample memories
+of channel A get the least.
 
 The registers that take or drive the ports of each interface are listed
 below with their spread about the mean arrival of their clock. Sign-off
@@ -73,14 +102,18 @@ holds them within the larger of 2% of the period and 300 ps.
 ==========  ======  =========  ========  ========  ================
 Interface   Clock   Registers  Min (ns)  Max (ns)  Off mean (ns)
 ==========  ======  =========  ========  ========  ================
-Sample      clk     151        1.659     1.737     0.127
-Decision    clk     79         1.558     1.646     0.052
-Control     aclk    91         1.581     1.593     0.007
+Sample      clk     151        1.479     1.565     0.043
+Decision    clk     79         1.466     1.499     0.057
+Control     aclk    91         1.561     1.572     0.006
 ==========  ======  =========  ========  ========  ================
 
 ``flow/clock_report.tcl`` measures these figures, and ``make clocks`` fails
 when a clock net drives more than 8 loads, when the two trees differ by more
-than 100 ps, or when a port register lies more than 300 ps off its mean.
+than 100 ps, when a port register lies more than 300 ps off its mean, or
+when an SRAM clock pin arrives after the registers' mean or leads it by
+more than 1.2 ns. An SRAM pin must not lag, so that its read paths keep the
+time of the plan, and a lead beyond the largest hold that its inputs need
+would only take setup time from them.
 
 2. Control port trees
 =====================
@@ -97,29 +130,22 @@ balanced.
 
 Hold is repaired after the clock tree and again on the global routes, at
 both corners, with a margin of 0.1 ns. The SRAM data and address inputs
-need up to 1.4 ns of hold at the slow corner and lose part of their margin
-on routed wires, so during these repairs the SRAM clock pins carry 0.1 ns
-more hold uncertainty than the constraints give. The ECO stage repairs hold
-once more on extracted wires with a margin of 0.05 ns. After it the layout
-meets hold by 0.299 ns at the slow corner and 0.091 ns at the fast corner
-in the flow's timing, with 714 hold delay cells and 469 hold buffers (run
-2026-12-23-record-eco-clock, 954 hold cells in the frozen layout).
+need up to 1.4 ns of hold at the slow corner, less the lead of their clock
+pins (section 1.1), and lose part of their margin on routed wires, so
+during these repairs the SRAM clock pins carry 0.1 ns more hold uncertainty
+than the constraints give. The ECO stage repairs hold once more on
+extracted wires with a margin of 0.05 ns. After it the layout meets hold
+by 0.309 ns at the slow corner and 0.097 ns at the fast corner in the
+flow's timing, with 172 hold delay cells and 272 hold buffers (run
+2026-12-24-sram-spine-retake). The layout of release 1.1 held 1,183 hold
+cells, and the frozen layout 954.
 
-The SRAM clock pins are not scheduled early on purpose. In the layout of
-release 1.1, 621 of the 1,183 hold cells stand in front of SRAM inputs.
-A lead of 1.0 ns at the SRAM clock pins, built by the tree builder from a
-latency on those pins, removed 580 of them and raised the read paths'
-slack from 0.92 to 1.87 ns (run 2026-12-23-sram-clock-lead). The SRAMs are
-among the latest sinks of the tree, so the builder made the lead by
-delaying the registers, with 13 levels instead of 8. Register skew rose
-from 0.247 to 0.348 ns, the add-compare-select recursion became the worst
-setup path at +0.149 ns against +0.336 ns in the flow's timing, and the
-layout saved only 171 cells. The lead is therefore not taken. A spine of
-their own from the ``clk`` pin, which leaves the register tree as it is,
-took the hold cells to 436 and passed sign-off at +0.542 ns, but the timing
-models of that layout were up to 5.7 ps more optimistic than its flat
-timing, because the spine hung on the pin's own net. It is not taken
-either (run 2026-12-24-sram-clock-spine).
+Of the hold cells, 100 stand in front of SRAM inputs, against 621 when
+the SRAM clock pins sat on the register tree. A lead built by the tree
+builder from a latency on the SRAM pins removed as many, but the builder
+made it by delaying every register, with 13 levels instead of 8, which
+cost 0.19 ns of setup slack (run 2026-12-23-sram-clock-lead). The spine of
+section 1.1 leaves the register tree to the registers.
 
 4. Supply feed points
 =====================

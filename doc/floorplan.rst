@@ -319,6 +319,7 @@ clock leaves at 150 ps
 Gutter south of channel B closed    727         Tap columns, gutter at channel B
 Rail stacks two cuts wide           21          East end of channel A
 Metal5 straps over the SRAMs only   1           Column's east edge
+SRAM clock spine                    1           Column's east edge
 ==================================  ==========  ====================================
 
 Up to the 727 tracks the overflow lay on the vertical layers, at the tap
@@ -346,3 +347,16 @@ nearby edges, so the count sits at the resolution of global routing there
 reason of its own. The shares measured again on the release layout would
 lower Metal2's to 15% and raise Metal3's to 22%, so they give no ground for
 more Metal3 capacity and stay as derived above.
+
+The corner lies at the top of the mouth of channel C, where every net
+between the channel and the logic east of the column crosses the column's
+east edge. In the global routes of release 1.1, 451 nets cross that edge
+over the 19 gcell rows of the mouth, 9 to 14 a row on Metal3 and 11 to 15
+on Metal5, against about 14 and 16 tracks of adjusted capacity. The largest
+groups are the matrix write data from their registers east of the mouth to
+the SRAM inputs (79 nets) and the matrix read captures in the channel to
+the RLS lanes (54). The mouth is thus near its capacity over its whole
+height, and the last track moves with any change of the layout that moves
+one net there. The SRAM clock spine, clock gates moved to their registers
+and the shares measured again (Metal2 15%, Metal3 22%) each left one track
+at the same corner (run 2026-12-24-channel-c-mouth).

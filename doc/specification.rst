@@ -424,6 +424,12 @@ with 150 ps of uncertainty. Every signal from ``clk`` to ``aclk`` is a level
 held for at least two ``clk`` cycles, and every event from ``aclk`` to
 ``clk`` is a level or a toggle that the core detects once.
 
+The SRAM clock pins are clocked from the ``clk`` pin by a spine of their
+own, ahead of the registers. Each must lead the mean clock arrival of the
+registers by 0 to 1.2 ns at the slow corner, so that its read paths keep
+at least the time of a common tree and its inputs need less hold. The
+clock document gives the spine and its leads.
+
 11.2 Resets
 -----------
 
@@ -702,7 +708,8 @@ Upper 11 bits of the correlator signal energy        45   RTL
 The figures are those of run 2026-12-23-rtl-freeze. One tie cell for each
 level and macro would serve the SRAM pins. The ``clk`` tree holds 2,342
 buffers for 7,878 sinks, where a tree of fanout 8 needs about 1,130. Useful
-skew at the SRAM clock pins can take the place of the hold cells. Section
+skew at the SRAM clock pins can take the place of the hold cells, and the
+SRAM clock spine now does (run 2026-12-24-sram-spine-retake). Section
 10 allows no logic in front of a read capture register, and the layout
 already takes out the inverter pairs, so they add to the synthesized count
 only. The signal energy ``S`` is a sum of 64 squares of 16-bit values and

@@ -39,3 +39,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-release-1.2,signoff,0.542,0,0.091,"3 first route, 2 after repair",0 (drc pass),935623,"release run of 131453d (SRAM clock spine) in a fresh clone: SIGNOFF PASS with --release (31 pass; 11 of 11 faults; record 17 of 17); all 9 project checks pass; hand-off view read-back fails at func slow (69 ports where the timing model is over 5 ps optimistic, up to +5.7 ps, from the spine's branch on the clk pin's net); not released, spine reverted"
 2026-12-24-sram-clock-spine-pin-buffer,13_eco,0.350,0,0.086,"1 first route, 1 after repair",not checked,,"spine started at a buffer beside the clk pin: view read-back output arcs within 2.4 ps, but smp_data[19] input hold +5.0 ps and one tap-file net unannotated at every corner; not taken"
 2026-12-24-sram-clock-spine-root,13_eco,-3.115,-923.8,0.086,"1 first route, 1 after repair",not checked,,"spine started at the tree's root output, an inverter: SRAMs clocked on the falling edge (5.0 to 5.6 ns); dropped"
+2026-12-24-channel-c-mouth,11_global_route,,,,"1 first route, 2 after repair",not routed,,"release 1.1 guides read at the column's east edge: 451 nets cross the mouth of channel C over 19 gcell rows, near the adjusted capacity of Metal3 and Metal5 in every row; the last track is the top row, where u_mmem0 leaves Metal3 one track"
+2026-12-24-clock-gates-at-registers,13_eco,0.245,0,0.093,"1 first route, 1 after repair (same corner)",0 (router),939291,"clock gates moved to the median of their registers before the tree: one clock net left the corner but another took its track; clk skew 0.247 -> 0.277 ns; not taken"
+2026-12-24-channel-roots-clk-nets,10_cts,,,,not routed,not routed,,"one root buffer per channel and clock_tree_synthesis -clk_nets: the trees under the roots are not balanced against each other (clk skew 1.514 ns at the tree stage, 18 levels); dropped"
+2026-12-24-shares-remeasured,11_global_route,,,,"1 first route, 1 after repair (same corner)",not routed,,"Metal2 and Metal3 shares 0.15 and 0.22 as measured on the release layout by the floorplan document's method: the corner stays; not taken"
+2026-12-24-clock-channel-roots,13_eco,0.520,0,0.098,"4 first route, 3 after repair",0 (router),935886,"channel roots for registers and SRAM pins and the non-default rule on every trunk level: clk skew 0.247 -> 0.215 ns, only with both; each alone 0.253 and 0.247 ns; not taken for the overflow"
+2026-12-24-sram-spine-retake,13_eco,0.232,0,0.097,"1 first route, 1 after repair",0 (router),932288,"SRAM clock spine from a buffer 10 um beside the clk pin, ECO measures the trees on the corners' extraction: hold cells 1183 -> 444, clk register skew 0.182 ns, aclk 45 ps after clk; views read back within +2.8 / -7.1 ps with no unannotated net; sign-off passes every check but record (against release 1.1's figures); taken (3e13ac4)"
+2026-12-24-record-spine-retake,signoff,0.234,0,0.095,"1 first route, 1 after repair",0 (drc pass),932299,"clean rebuild of 3e13ac4 in a fresh clone beside the locked limits with --record: SIGNOFF PASS (29 pass, lock included); all 9 project checks pass; clk skew 0.178 ns, port skew 0.076 ns, aclk 36 ps after clk, 41.5 mW; 27 min"
