@@ -305,7 +305,9 @@ overflows over capacity that detailed routing then used.
 Global routing must end with no overflow before detailed routing starts,
 and it does not yet. ``make congestion-map`` sorts the overflowing gcells
 of the congestion report by floorplan region and draws them, and
-``doc/congestion.png`` is its picture of run 2026-12-23-closure-grid.
+``doc/congestion.png`` is its picture of the final global route of
+release 1.3 (run 2026-12-24-release-1.3), with the one gcell over at the
+corner of u_mmem0.
 The overflow of the layouts that led there is listed below.
 
 ==================================  ==========  ====================================

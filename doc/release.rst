@@ -8,7 +8,93 @@
 Damietta-EQ release notes
 ==============================
 
-1. Release 1.1
+1. Release 1.3
+==============
+
+Release 1.3 of ``damietta_eq`` is commit ``f3109a0``, built by run
+2026-12-24-release-1.3. The run cloned that commit afresh beside the locked
+limits, with ``build`` a link to an empty folder, and ran ``make release
+RELEASE_RUN=2026-12-24-release-1.3``. It rebuilt synthesis and the layout
+to GDS, ran the whole sign-off with the release bars and every project
+check, and then built the hand-off views, read them back and gathered them
+into ``build/handoff/damietta_eq`` (19 files, listed in its manifest
+with their checksums, the layout's commit and the run). The run took
+16 minutes.
+
+The results of the run are listed below.
+
+=====================================  ===========================================
+Item                                   Result
+=====================================  ===========================================
+Sign-off with the release bars         SIGNOFF PASS, 31 checks passed, 3 not
+                                       applicable (frozen, rebuilt, levels)
+Faults of the project's checks         11 of 11 caught
+Figures against the record             17 of 17 within 2% of run
+                                       2026-12-24-record-spine-retake
+Project checks                         All 9 passed, capture-mode timing among
+                                       them
+View read-back                         All 8 reports with 0 faults
+Setup slack, slow corner               +0.234 ns
+Hold slack, fast and slow corners      +0.095 ns, +0.310 ns
+Capture mode, setup and hold           +24.640 ns, +0.095 ns
+``clk`` skew, sign-off                 0.178 ns
+``aclk`` against ``clk``, sign-off     36 ps later
+Static IR drop, VDD and VSS            0.065%, 0.061% (limit 3%)
+Power at the workload                  41.5 mW
+Placed and routed cells                53,084 and 55,055
+Hold cells                             444
+Global-route overflow                  1 track, 1 after the repair (open,
+                                       section 3)
+=====================================  ===========================================
+
+The figures of the README and of the integration notes come from this run
+and from the record run before it (run 2026-12-24-record-spine-retake),
+whose routed DEF has the same checksum. The release number 1.2 was given to
+run 2026-12-24-release-1.2, which was not released (section 4).
+
+2. Changes in release 1.3
+=========================
+
+The RTL, the floorplan and the placement are those of release 1.1. The
+changes are listed below.
+
+==================  ======================================================  ================================
+Area                Change                                                  Run
+==================  ======================================================  ================================
+Clock tree          The SRAM clock pins leave the register tree and are     2026-12-24-sram-spine-retake
+                    clocked by a spine of their own from a buffer beside
+                    the ``clk`` pin, 0.23 to 0.90 ns ahead of the
+                    registers: hold cells 1,183 to 444, ``clk`` skew by
+                    sign-off 0.211 to 0.178 ns, setup slack +0.425 to
+                    +0.234 ns
+ECO stage           Both trees are measured on the corners' extraction      2026-12-24-sram-spine-retake
+                    after the routed tree repair, before the ``aclk``
+                    balance
+Clock report        The SRAM clock pins are reported apart, and each must   2026-12-24-sram-clock-spine
+                    lead the registers' mean by 0 to 1.2 ns
+==================  ======================================================  ================================
+
+3. Open items in release 1.3
+============================
+
+The items below are open in release 1.3.
+
+- Global routing ends one track over the capacity that it holds back per
+  layer, and one after the repair on global routes, on Metal3 in the gcell
+  that the corner of u_mmem0 cuts, at the top of the mouth of channel C,
+  which 451 nets cross near the capacity of every row (run
+  2026-12-24-channel-c-mouth). The row stays in the pending list, so the
+  block is not signed off against the project's own bar, although sign-off
+  passes and detailed routing ends with no violation (floorplan document,
+  section 9).
+- The ``clk`` skew stays above the tree builder's aim of 0.15 ns (clock
+  document, section 1, run 2026-12-24-clock-channel-roots).
+- Mutant 104 is proved equivalent only while ``scan_en`` is low (run
+  2026-12-23-mutant-proofs).
+- The GDS holds no fill, and the kit's density minimums on Activ and Metal1
+  to Metal5 are left to the chip's fill (run 2026-12-23-density).
+
+4. Release 1.1
 ==============
 
 Release 1.1 of ``damietta_eq`` is commit ``211fb51``, built by run
@@ -40,20 +126,21 @@ Capture mode, setup and hold           +24.703 ns, +0.090 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.6 mW
 Placed and routed cells                53,084 and 55,718
-Global-route overflow                  1 track (open, section 3)
+Global-route overflow                  1 track (open, section 6)
 =====================================  ===========================================
 
-The figures of the README and of the integration notes come from this run
-and from the record run before it (run 2026-12-23-record-eco-clock), whose
-routed DEF has the same checksum.
+The figures of release 1.1 came from this run and from the record run
+before it (run 2026-12-23-record-eco-clock), whose routed DEF had the same
+checksum.
 
 A later release run, of commit ``131453d`` with the SRAM clock spine (run
 2026-12-24-release-1.2), passed sign-off with the release bars and every
 project check, but the read-back of its timing views failed, so it was not
 released and the spine was reverted (run 2026-12-24-sram-clock-spine). The
-layout of the current commit is that of release 1.1.
+spine returned in release 1.3, from a buffer beside the ``clk`` pin
+(section 1).
 
-2. Changes in release 1.1
+5. Changes in release 1.1
 =========================
 
 The RTL, the floorplan and the placement are those of release 1.0. The
@@ -72,10 +159,10 @@ Density             The kit's density rules run on the GDS of release       2026
                     1.0, fill left to the chip
 ==================  ======================================================  ================================
 
-3. Open items
-=============
+6. Open items in release 1.1
+============================
 
-The items below are open in release 1.1.
+The items below were open in release 1.1.
 
 - Global routing ends one track over the capacity that it holds back per
   layer, on Metal3 in the gcell that the corner of u_mmem0 cuts, and two
@@ -92,7 +179,7 @@ The items below are open in release 1.1.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-4. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 of ``damietta_eq`` is commit ``58c65fa``, built by run
@@ -121,13 +208,13 @@ Hold slack, fast and slow corners      +0.095 ns, +0.280 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.5 mW
 Placed and routed cells                53,084 and 55,656
-Global-route overflow                  1 track (open, section 6)
+Global-route overflow                  1 track (open, section 9)
 =====================================  ===========================================
 
 The figures of release 1.0 came from this run and from the record run
 before it, whose routed DEF had the same checksum.
 
-5. Changes up to release 1.0
+8. Changes up to release 1.0
 ============================
 
 The RTL was frozen at commit ``c0461e4`` and the frozen layout first passed
@@ -163,7 +250,7 @@ Release                       Faults of the project's checks planted by the     
                               via fill apart from its straps
 ============================  ====================================================  ==================================
 
-6. Open items in release 1.0
+9. Open items in release 1.0
 ============================
 
 The items below were open in release 1.0.

@@ -12,36 +12,34 @@ burst by a decision-directed RLS update. It is one flat IHP SG13G2 block,
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured. The figures come from release 1.1, commit `211fb51`, rebuilt from a
-fresh clone by `make release` (run 2026-12-23-release-1.1). Its sign-off
+measured. The figures come from release 1.3, commit `f3109a0`, rebuilt from a
+fresh clone by `make release` (run 2026-12-24-release-1.3). Its sign-off
 took the release bars and held its figures to those of the record run of
-commit `a4e8a38` (run 2026-12-23-record-eco-clock, `runs/signoff.csv`), which
-built the same routed layout. Commits after `211fb51` add documents,
-records and the mutant proofs, and change no input of the layout: the
-SRAM clock spine that was tried in between is reverted, and a rebuild
-after the revert gave the routed DEF of release 1.1.
+commit `3e13ac4` (run 2026-12-24-record-spine-retake, `runs/signoff.csv`),
+which built the same routed layout. Commits after `f3109a0` add documents
+and records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.425 ns | sign-off, slack |
+| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.234 ns | sign-off, slack |
 | Control clock `aclk` | 17.02 ns | met | sign-off, slack |
-| Hold, slow and fast corners | >= 0 | +0.262 ns slow, +0.090 ns fast | sign-off, slack |
-| Scan shift mode, 40 ns | setup and hold >= 0 | +24.704 ns setup, +0.090 ns hold | sign-off, slack |
-| Scan capture mode, 40 ns | setup and hold >= 0 | +24.703 ns setup, +0.090 ns hold | `make capture-timing` |
+| Hold, slow and fast corners | >= 0 | +0.310 ns slow, +0.095 ns fast | sign-off, slack |
+| Scan shift mode, 40 ns | setup and hold >= 0 | +24.640 ns setup, +0.095 ns hold | sign-off, slack |
+| Scan capture mode, 40 ns | setup and hold >= 0 | +24.640 ns setup, +0.095 ns hold | `make capture-timing` |
 | Uncertainty, derates, port budgets | as specified | sdc, constrained and exceptions pass | sign-off |
-| Clock trees | `aclk` within 100 ps of `clk` | 24 ps; `clk` skew 0.211 ns by sign-off (0.247 ns by the clock report), 1,852 buffers | sign-off, clocks; `make clocks` |
+| Clock trees | `aclk` within 100 ps of `clk` | 36 ps by sign-off (45 ps by the clock report); `clk` skew 0.178 ns by sign-off (0.182 ns over the registers by the clock report); SRAM clock pins 0.23 to 0.90 ns ahead of the registers on their own spine | sign-off, clocks; `make clocks` |
 | Step time | <= 64 cycles | 64 cycles | bench, workload |
 | Timeslot | <= 47,000 cycles (400 us) | 32,124 cycles | bench, workload |
-| Static IR drop | <= 3% per rail | 0.078% on VDD, 0.083% on VSS | sign-off, ir |
+| Static IR drop | <= 3% per rail | 0.065% on VDD, 0.061% on VSS | sign-off, ir |
 | Signal layers | Metal1 to Metal5 | routing passes, no violation | sign-off, routing |
 | Outline | 1.25:1 at 56% starting utilization, fixed at RTL freeze | 1,748.16 x 1,398.60 um die (1.2499), 56.1% | floorplan stage |
 | Scripted register placement | >= 98% at their sites | 1,876 of 1,876 bits at their sites in the routed database | `make check-routed` |
 | No path from an input to an output | none | none in either mode | `make check-flow` |
 | DRC and LVS | no marker | both pass | sign-off |
-| Size | about 31,000 cells (estimate); corrected plan 53,413 placed and 56,764 routed, within 10% | 53,084 placed (-0.6%), 55,718 routed (-1.8%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
-| Global routing | no overflow before detailed routing | 1 track over the capacity held back (32,132 in the frozen layout, 727 in the closure layout) | flow, 11_global_route |
+| Size | about 31,000 cells (estimate); corrected plan 53,413 placed and 56,764 routed, within 10% | 53,084 placed (-0.6%), 55,055 routed (-3.0%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
+| Global routing | no overflow before detailed routing | 1 track over the capacity held back, 1 after the repair on global routes (32,132 in the frozen layout, 727 in the closure layout) | flow, 11_global_route |
 | Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20; both survivors proved equivalent (104 with `scan_en` low) | sign-off, mutants; `make mutant-proofs` |
-| Power at the workload | none set | 41.6 mW | sign-off, power |
+| Power at the workload | none set | 41.5 mW | sign-off, power |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks, 11 of 11 faults caught | `make release` |
 
 The requirement's 31,000 cells is an estimate. The specification's size
@@ -52,7 +50,7 @@ timing of the block.
 
 ## Status
 
-Sign-off gives SIGNOFF PASS on one clean rebuild of release 1.1, with the
+Sign-off gives SIGNOFF PASS on one clean rebuild of release 1.3, with the
 outline goal in and the release bars, and every project check passes on
 the same layout: the floorplan, register-column and routed checks, the size
 check against the corrected plan, the clock report, capture-mode timing,
@@ -63,28 +61,40 @@ hand-off views were built and read back in the same run (`doc/release.rst`,
 
 The block is still not signed off in full, because one item of the
 project's own bar stays open in `signoff/pending`: global routing ends one
-track over the capacity that it holds back per layer, on Metal3 in the
-gcell that the south-east corner of u_mmem0 cuts (two after the repair on
-global routes), where the floorplan asks for none before detailed routing
+track over the capacity that it holds back per layer, and one after the
+repair on global routes, on Metal3 in the gcell that the south-east corner
+of u_mmem0 cuts, where the floorplan asks for none before detailed routing
 starts. It came down from 32,132 tracks in the frozen layout and 727 in the
-closure layout. All rounds of global routing leave it, and shifts of the
-SRAM column of up to 1.6 um move it between 0 and 3 at nearby edges, so it
-sits at the resolution of global routing at that edge (run
-2026-12-23-closure-last-track). There the macro leaves Metal3 one track of
-adjusted capacity. Detailed routing and the ECO stage end with
-no violation (floorplan document, section 9). Sign-off itself does not read
+closure layout. The corner is the top row of the mouth of channel C, which
+451 nets cross near the adjusted capacity of Metal3 and Metal5 in every
+row, and there the macro leaves Metal3 one track. Every change that moves
+one net there moves the count between 0 and 3, and none of the attempts
+with a reason of its own reached 0 (runs 2026-12-23-closure-last-track and
+2026-12-24-channel-c-mouth). Detailed routing and the ECO stage end with no
+violation (floorplan document, section 9). Sign-off itself does not read
 that row.
 
 The RTL is frozen at commit `c0461e4`, and the outline in the table is
 written into the layout settings. Any later RTL change needs a reason from
 a report, a review or a failing test.
 
+The SRAM clock pins are clocked ahead of the registers by a spine of their
+own, which starts at a buffer beside the `clk` pin. It took the hold cells
+from 1,183 to 444 and the register skew from 0.211 to 0.178 ns by
+sign-off, and the hand-off timing models of its layout read back within
++2.8 and -7.1 ps of the flat timing (run 2026-12-24-sram-spine-retake,
+clock document, section 1.1). Setup slack fell from +0.425 to +0.234 ns,
+on a correlator path that the ECO stage, which repairs only what fails,
+leaves as it is.
+
 The other items still open:
 
-- The `clk` skew is 0.211 ns by sign-off, above the tree builder's aim of
-  0.15 ns. The ECO stage repairs the routed tree (from 0.251 ns), and the
-  ends are now the sample writer's registers in channels A and B and the
-  sequencer's burst records (clock document, section 1).
+- The `clk` skew is 0.178 ns by sign-off, above the tree builder's aim of
+  0.15 ns. Its ends are the sequencer's counters at the east edge and RLS
+  registers of channel C (clock document, section 1). Root buffers for
+  each channel with a routing rule on every trunk level lowered it by
+  0.03 ns in one run, for three more tracks of overflow, and were not taken
+  (run 2026-12-24-clock-channel-roots).
 - Sign-off's mutant run catches 30 of 30 mutants over all modules and 18 of
   20 in control logic. Both survivors are equivalent mutants, proved on the
   RTL by `make mutant-proofs` (run 2026-12-23-mutant-proofs, reasons in run
@@ -96,13 +106,6 @@ The other items still open:
   has no defined state. The clock-gate test-enable mutant is set aside by
   sign-off, since it shows only with `scan_en` high; the scan shift
   simulation of the routed netlist and the wrapper's unit bench test it.
-- The SRAM clock pins are not scheduled early as useful skew. A lead built
-  by the tree builder delayed every register and cost setup slack (run
-  2026-12-23-sram-clock-lead). A spine of their own took the hold cells
-  from 1,183 to 436 and passed sign-off with the release bars, but the
-  hand-off timing models of that layout were up to 5.7 ps optimistic
-  against the flat timing, beyond the read-back's 5 ps, so it was reverted
-  (run 2026-12-24-sram-clock-spine, clock document, section 3).
 - The GDS holds no fill. The kit's density rules find Activ and Metal1 to
   Metal5 below their minimum (run 2026-12-23-density), so the chip's fill
   must cover the block's area (integration notes, section 3).
