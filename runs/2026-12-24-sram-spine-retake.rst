@@ -45,6 +45,11 @@ counts the SRAM clock pins, which lead on purpose, in the skew of ``clk``
    [INFO CTS-0903] Routed: skew of clk 890.8 ps, of aclk 13.7 ps, ...
    [INFO CTS-0905] Round 1 undone: skew of clk 903.0 ps, of aclk 13.7 ps, ...
 
+As a trial after the release, the SRAM clock pins were taken off their
+spine for the length of the repair, so that it judged the registers alone.
+It measured 160.3 ps and undid its round at 162.8 ps, so the repair has
+nothing to gain on this tree either, and the trial was not kept.
+
 3. Results
 ==========
 

@@ -47,3 +47,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-sram-spine-retake,13_eco,0.232,0,0.097,"1 first route, 1 after repair",0 (router),932288,"SRAM clock spine from a buffer 10 um beside the clk pin, ECO measures the trees on the corners' extraction: hold cells 1183 -> 444, clk register skew 0.182 ns, aclk 45 ps after clk; views read back within +2.8 / -7.1 ps with no unannotated net; sign-off passes every check but record (against release 1.1's figures); taken (3e13ac4)"
 2026-12-24-record-spine-retake,signoff,0.234,0,0.095,"1 first route, 1 after repair",0 (drc pass),932299,"clean rebuild of 3e13ac4 in a fresh clone beside the locked limits with --record: SIGNOFF PASS (29 pass, lock included); all 9 project checks pass; clk skew 0.178 ns, port skew 0.076 ns, aclk 36 ps after clk, 41.5 mW; 27 min"
 2026-12-24-release-1.3,signoff,0.234,0,0.095,"1 first route, 1 after repair",0 (drc pass),932299,"release run of f3109a0 (SRAM clock spine from a buffer beside the clk pin) in a fresh clone beside the locked limits: SIGNOFF PASS with --release (31 pass; 11 of 11 faults; record 17 of 17); all 9 project checks pass; hand-off folder of 19 files, view read-back 0 faults (within +2.8 / -7.1 ps); 16 min"
+2026-12-24-eco-tree-registers,13_eco,0.232,0,0.097,"1 first route, 1 after repair",not routed again,932288,"routed tree repair of the ECO stage run with the SRAM clock pins off their spine, to judge the registers alone: 160.3 ps, round undone at 162.8 ps; no gain, not kept"
