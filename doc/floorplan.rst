@@ -331,7 +331,8 @@ horizontal layers at the east end of channel A, where the sample capture
 buses leave the channel under the Metal5 straps, and with those straps
 kept to the SRAMs one track is left. It lies on Metal3 in the gcell across
 the south-east corner of u_mmem0, and the repair on the global routes
-leaves two, both at the column's east edge. Four changes made it worse
+left two, both at the column's east edge, until the SRAM clock spine,
+after which it leaves one. Four changes made it worse
 and were not kept: a density limit of 40% in channels A and B (24,671,
 since the placement could no longer reach its target density), a wider
 pitch of the tap columns (1,611), the routing shares given to the placer
