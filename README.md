@@ -67,9 +67,9 @@ of u_mmem0 cuts, where the floorplan asks for none before detailed routing
 starts. It came down from 32,132 tracks in the frozen layout and 727 in the
 closure layout. The corner is the top row of the mouth of channel C, which
 451 nets cross near the adjusted capacity of Metal3 and Metal5 in every
-row, and there the macro leaves Metal3 one track. Every change that moves
-one net there moves the count between 0 and 3, and none of the attempts
-with a reason of its own reached 0 (runs 2026-12-23-closure-last-track and
+row, and there the macro leaves Metal3 one track. Changes that moved one
+net there moved the count between 0 and 3, and none of the attempts with a
+reason of its own reached 0 (runs 2026-12-23-closure-last-track and
 2026-12-24-channel-c-mouth). Detailed routing and the ECO stage end with no
 violation (floorplan document, section 9). Sign-off itself does not read
 that row.
