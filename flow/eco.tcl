@@ -36,6 +36,45 @@ proc extract_corners {spef_base} {
     }
 }
 
+# Cell and place of every instance, to find what the edits touch
+proc cell_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $snapshot
+}
+
+# Nets at cells that were added, resized or moved since the snapshot lose
+# their wires and are routed again with the rest untouched.
+proc route_changes {snapshot drc_report} {
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $snapshot [$inst getName]] && [dict get $snapshot [$inst getName]] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+
+    global_route -end_incremental
+    detailed_route \
+        -output_drc  $drc_report \
+        -bottom_routing_layer Metal1 \
+        -top_routing_layer    Metal5 \
+        -verbose 1
+}
+
 file mkdir $flow_dir/eco
 extract_corners $flow_dir/eco/before
 write_timing_summary $report_dir/eco_before.txt
@@ -44,30 +83,12 @@ write_clock_report   $report_dir/clocks_eco_before.txt
 remove_fillers
 
 # ----------------------------------------------------------------------------
-# clk tree on routed wires
+# clk tree sizing
 # ----------------------------------------------------------------------------
 
-# The tree builder balances clk on estimated wires, and the routed tree
-# comes out about 0.1 ns wider, late at the gated branches along channel C
-# and early at the east edge. The hook repairs the tree on extracted wires and routes its
-# own changes, so it runs before the snapshot below.
-set clock_hook [file join [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : ""}] eco_clock.tcl]
-if {[file exists $clock_hook]} {
-    source $clock_hook
-}
+source [file join [file dirname [info script]] clock_skew.tcl]
 
-# The tree repair leaves the timer on its own extraction, without the
-# corners' capacitance spread, where the clk lag on aclk read 37 ps less than
-# on the corners' copies. Both trees are measured again on those copies.
-extract_corners $flow_dir/eco/tree
-write_clock_report $report_dir/clocks_eco_tree.txt
-
-# Cell and place of every instance, to find what the edits touch
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
+set before [cell_snapshot]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -102,34 +123,7 @@ close $balance_report
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
-
-# Nets at cells that were added, resized or moved lose their wires and are
-# routed again with the rest untouched.
-set touched {}
-foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets routed again"
-
-global_route -end_incremental
-detailed_route \
-    -output_drc  $report_dir/eco_drc.rpt \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer    Metal5 \
-    -verbose 1
+route_changes $before $report_dir/eco_drc.rpt
 
 filler_placement $fill_cells
 global_connect

@@ -270,5 +270,11 @@ set antenna_margin   10
 # The stage times sign-off's extraction, so it repairs to zero setup slack
 # and keeps the hold margin of the routed repair.
 set eco_setup_margin  0.0
-set eco_clock_rounds  3
 set eco_hold_margin   0.05
+
+# Sizing of the routed clk tree: the window about the mean arrival, the
+# registers taken at each end, and the most rounds of a pass and passes
+set clock_skew_window 0.06
+set clock_skew_ends   60
+set clock_skew_rounds 10
+set clock_skew_passes 3
