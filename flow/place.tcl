@@ -34,6 +34,8 @@ foreach port $case_ports {
         -buffer_name ${port}_input -net_name ${port}_buffered
 }
 
+source [file join [file dirname [info script]] tie_cells.tcl]
+
 # ----------------------------------------------------------------------------
 # Design and setup repair
 # ----------------------------------------------------------------------------

@@ -200,6 +200,12 @@ set tree_fanout    8
 # Ports under case analysis in the flow, which get their port buffer by hand
 set case_ports     {test_mode}
 
+# Tie cells of the SRAM pins, shared up to the fanout limit over a span of
+# about four bit slices of the wide macros' pin edges
+set tie_master_pattern {^sg13g2_tie(hi|lo)$}
+set tie_fanout         8
+set tie_span           50.0
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
