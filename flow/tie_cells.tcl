@@ -68,9 +68,10 @@ foreach sram [$block getInsts] {
 
         set index 0
         foreach group $groups {
-            set name   ${sram_name}_tie_${level}_${index}
-            set driver [odb::dbInst_create $block $cell $name]
-            set branch [odb::dbNet_create $block $name]
+            # Cell and net take different names, since a Verilog module
+            # can't hold an instance and a net of one name.
+            set driver [odb::dbInst_create $block $cell ${sram_name}_tie_${level}_${index}]
+            set branch [odb::dbNet_create $block ${sram_name}_tied_${level}_${index}]
             set x 0
             foreach load $group {
                 set iterm [lindex $load 2]
