@@ -10,7 +10,10 @@
 # registers one size up and one size down, on the extracted wires, and keeps
 # the size that most lowers the squared arrival outside a window about the
 # mean. Trunks that feed over an eighth of the registers only shift the mean
-# and are left as they are.
+# and are left as they are. A size that takes the slew at the registers below
+# the buffer past the tree builder's leaf slew, or past what it was if that
+# was more, is not taken, since smaller leaf drivers would trade skew for
+# slew.
 set skew_ladders {
     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
@@ -38,6 +41,10 @@ proc skew_cost {window} {
         }
     }
     list $cost $mean $arrivals
+}
+
+proc worst_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]
 }
 
 proc resized_master {cell step} {
@@ -111,16 +118,18 @@ for {set pass 0} {$pass < $clock_skew_passes} {incr pass} {
 
         set kept 0
         foreach cell [dict keys $candidates] {
-            set instance  [get_cells $cell]
-            set original  [get_property $instance ref_name]
-            set best      ""
-            set best_cost $cost
+            set instance   [get_cells $cell]
+            set original   [get_property $instance ref_name]
+            set registers  [get_pins [dict get $below $cell]]
+            set slew_bound [expr {max($cts_leaf_slew, [worst_slew $registers])}]
+            set best       ""
+            set best_cost  $cost
             foreach step {1 -1} {
                 set master [resized_master $instance $step]
                 if {$master eq ""} continue
                 replace_cell $instance $master
                 set trial [lindex [skew_cost $clock_skew_window] 0]
-                if {$trial < $best_cost * 0.999} {
+                if {$trial < $best_cost * 0.999 && [worst_slew $registers] <= $slew_bound} {
                     set best      $master
                     set best_cost $trial
                 }
