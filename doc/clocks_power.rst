@@ -31,39 +31,47 @@ insertion delay is within 50 ps of that of ``clk``. The integration notes
 ask for the two trees to be within 100 ps.
 
 The tree builder times the trees on placement estimates, and routed wires
-move them. The ECO stage on the routed design therefore first runs the
-layout tool's routed tree repair, which reroutes and extracts what it
-changes and keeps a round only where the skew of ``clk`` falls. That skew
-counts the SRAM clock pins, which lead on purpose, so with the spine no
-round is kept. The stage then extracts every corner again, measures both
-trees and adds delay cells at the ``aclk`` pin until the means are within
-50 ps, before its setup and hold repair.
+move them. Routed clock nets carry from 0.7 to over twice the capacitance
+of their estimate, the long trunks through the crowded channels the most,
+so the routed ``clk`` tree comes out 0.04 to 0.18 ns wider than built, by
+an amount that no estimate foretells (run 2026-12-24-clock-sizing). The ECO
+stage on the routed design therefore sizes the tree on extracted wires
+(``flow/clock_skew.tcl``). It takes the 60 latest and 60 earliest
+registers, tries every buffer and inverter above them that feeds fewer
+than an eighth of the registers one size up and one size down, and keeps
+the size that most lowers the squared arrival outside 60 ps of the mean.
+After its rounds it routes the changed nets again and extracts, and it
+does so in up to three passes, because new routes of the resized buffers'
+nets move their delay again. The stage then measures both trees and adds
+delay cells at the ``aclk`` pin until the means are within 50 ps, before
+its setup and hold repair.
 
 The trees of the layout after the ECO stage (run
-2026-12-24-sram-spine-retake) are listed below, timed on extracted wires at
+2026-12-24-record-tie-sizing) are listed below, timed on extracted wires at
 the slow corner with the derates of the constraints. The ``clk`` row counts
 the registers alone, and its levels and buffers include the SRAM spine.
 
 =========  ======  ======  ========  ========  =========  ========  =========
 Clock      Sinks   Levels  Buffers   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
 =========  ======  ======  ========  ========  =========  ========  =========
-clk        7,605   10      1,868     1.436     1.523      1.618     0.182
-aclk       265     7       45        1.559     1.567      1.574     0.015
+clk        7,605   9       1,844     1.633     1.704      1.771     0.139
+aclk       265     7       46        1.673     1.681      1.689     0.016
 =========  ======  ======  ========  ========  =========  ========  =========
 
-The mean insertion delay of ``aclk`` is 45 ps later than that of ``clk``.
-The skew of ``clk`` is 0.182 ns by this report and 0.178 ns by sign-off's
-clocks check, against the tree builder's aim of 0.15 ns. It is set at the
-early end by the sequencer's counters at the east edge and the
-branch-metric registers at the north edge (from 1.436 ns), and at the late
-end by RLS registers of channel C, the row terms, the regressor and the
-matrix write data (up to 1.618 ns), where the wires from the mouth of the
-channel are longest. With the SRAM clock pins on the tree, the skew was
-0.247 ns, since those pins were among its latest sinks (run
-2026-12-23-record-eco-clock). In the frozen layout it was 0.42 ns, set by
-RLS gain registers that the placer had spread into channel B and the west
-gutter, far from their clock gate. The gutter south of channel B now holds
-no cells (floorplan document, section 2).
+The mean insertion delay of ``aclk`` is 23 ps earlier than that of ``clk``.
+The skew of ``clk`` is 0.139 ns by this report and SIGNOFF_SKEW ns by
+sign-off's clocks check, within the tree builder's aim of 0.15 ns. The
+sizing passes took it from 0.278 ns as routed. Its late end is tap
+registers below one clock gate of the tap file (up to 1.771 ns), and its
+early end is branch-metric error registers (from 1.633 ns). At both ends
+no single size step of a buffer above them lowers the arrival outside the
+window in sum, or one would take the slew at its registers past 150 ps.
+With the SRAM clock
+pins on the tree, the skew was 0.247 ns, since those pins were among its
+latest sinks (run 2026-12-23-record-eco-clock). In the frozen layout it was
+0.42 ns, set by RLS gain registers that the placer had spread into channel
+B and the west gutter, far from their clock gate. The gutter south of
+channel B now holds no cells (floorplan document, section 2).
 
 1.1 SRAM clock spine
 --------------------
@@ -86,10 +94,10 @@ are listed below.
 ==================  =================  ==============  ===================
 SRAMs               Channel            Arrival (ns)    Lead on the mean
 ==================  =================  ==============  ===================
-u_mmem0, u_mmem1    C                  0.626           0.90 ns
-u_smem2, u_smem3    B                  0.898           0.63 ns
-u_svmem0, u_svmem1  D                  1.024           0.50 ns
-u_smem0, u_smem1    A                  1.289           0.23 ns
+u_mmem0, u_mmem1    C                  0.633           1.07 ns
+u_smem2, u_smem3    B                  0.884           0.82 ns
+u_svmem0, u_svmem1  D                  1.011           0.69 ns
+u_smem0, u_smem1    A                  1.296           0.41 ns
 ==================  =================  ==============  ===================
 
 The lead follows the distance from the ``clk`` pin, so the sample memories
@@ -102,9 +110,9 @@ holds them within the larger of 2% of the period and 300 ps.
 ==========  ======  =========  ========  ========  ================
 Interface   Clock   Registers  Min (ns)  Max (ns)  Off mean (ns)
 ==========  ======  =========  ========  ========  ================
-Sample      clk     151        1.479     1.565     0.043
-Decision    clk     79         1.466     1.499     0.057
-Control     aclk    91         1.561     1.572     0.006
+Sample      clk     151        1.656     1.753     0.049
+Decision    clk     79         1.647     1.742     0.058
+Control     aclk    91         1.679     1.689     0.008
 ==========  ======  =========  ========  ========  ================
 
 ``flow/clock_report.tcl`` measures these figures, and ``make clocks`` fails
@@ -135,12 +143,13 @@ pins (section 1.1), and lose part of their margin on routed wires, so
 during these repairs the SRAM clock pins carry 0.1 ns more hold uncertainty
 than the constraints give. The ECO stage repairs hold once more on
 extracted wires with a margin of 0.05 ns. After it the layout meets hold
-by 0.309 ns at the slow corner and 0.097 ns at the fast corner in the
-flow's timing, with 172 hold delay cells and 272 hold buffers (run
-2026-12-24-sram-spine-retake). The layout of release 1.1 held 1,183 hold
-cells, and the frozen layout 954.
+by 0.322 ns at the slow corner and 0.098 ns at the fast corner in the
+flow's timing, with 124 hold delay cells and 514 hold buffers (run
+2026-12-24-record-tie-sizing). The ECO stage adds 92 of them after the
+``clk`` tree is sized. Release 1.3 held 444 hold cells, release 1.1 held
+1,183, and the frozen layout 954.
 
-Of the hold cells, 100 stand in front of SRAM inputs, against 621 when
+Of the hold cells, 64 stand in front of SRAM inputs, against 621 when
 the SRAM clock pins sat on the register tree. A lead built by the tree
 builder from a latency on the SRAM pins removed as many, but the builder
 made it by delaying every register, with 13 levels instead of 8, which

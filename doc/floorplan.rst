@@ -302,13 +302,22 @@ layers below. The shares of 65%, 50%, 15% and 15% used before came from
 the router's run time on other designs and left global routing 32,132
 overflows over capacity that detailed routing then used.
 
-Global routing must end with no overflow before detailed routing starts,
-and it does not yet. ``make congestion-map`` sorts the overflowing gcells
-of the congestion report by floorplan region and draws them, and
-``doc/congestion.png`` is its picture of the final global route of
-release 1.3 (run 2026-12-24-release-1.3), with the one gcell over at the
-corner of u_mmem0.
-The overflow of the layouts that led there is listed below.
+Global routing must end with no overflow before detailed routing starts.
+The stage routes once, repairs slew, load, setup and hold on the routes'
+parasitics, and routes the changed nets again, rerouting the nets around
+any overflow. Since the SRAM tie cells are shared (run
+2026-12-24-tie-sharing), the first route leaves one track and the
+incremental route after the repair ends with none, so detailed routing
+starts from routes without overflow. The ECO stage routes the nets that
+it changes the same way, and the incremental route of its first sizing pass
+of the ``clk`` tree ends eight tracks over (run
+2026-12-24-record-tie-sizing), which its detailed routing closes with no
+violation. ``make congestion-map`` sorts the
+overflowing gcells of the congestion report of the first route by
+floorplan region and draws them, and ``doc/congestion.png`` is its picture
+of release 1.4 (run 2026-12-24-release-1.4), with the one gcell over at the
+column's east edge beside u_smem3. The first-route overflow of the layouts
+that led there is listed below.
 
 ==================================  ==========  ====================================
 Layout                              Overflow    Most crowded
@@ -322,6 +331,9 @@ Gutter south of channel B closed    727         Tap columns, gutter at channel B
 Rail stacks two cuts wide           21          East end of channel A
 Metal5 straps over the SRAMs only   1           Column's east edge
 SRAM clock spine                    1           Column's east edge
+SRAM tie cells shared               1, none     Column's east edge
+                                    after the
+                                    repair
 ==================================  ==========  ====================================
 
 Up to the 727 tracks the overflow lay on the vertical layers, at the tap
@@ -363,3 +375,17 @@ height, and the last track moves with any change of the layout that moves
 one net there. The SRAM clock spine, clock gates moved to their registers
 and the shares measured again (Metal2 15%, Metal3 22%) each left one track
 at the same corner (run 2026-12-24-channel-c-mouth).
+
+With the SRAM tie cells shared, the first route's track moved to the
+vertical layers in the gcell from (856.8, 496.8) to (864.0, 504.0) um
+beside u_smem3, which holds a TopMetal1 strap and its rail stacks, and the
+repair's incremental route took it away. TopMetal1 straps counted from the
+column's edge freed that gcell but brought the track back to the corner of
+u_mmem0, one after the repair as well. Rail stacks one cut wide ended the
+first route with none, but the repair's buffers at the decision pins took
+the gutter beside u_svmem1 three tracks over. Decision pins in front of
+channel D moved the global placement so far that the mouth of channel B
+overflowed over 48 gcells (run 2026-12-24-overflow-trials). None was
+taken. The channel mouths stay near their capacity, and a change that
+moves the placement can move the first route's last track to another
+edge of the column.

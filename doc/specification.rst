@@ -692,8 +692,8 @@ delay cells, which are counted in their own classes.
 ------------------
 
 The accounting found the structures below, which the specification does
-not need. None is removed here, since the RTL is frozen and the layout is
-still being worked on.
+not need. The layout work has since taken up the first three, as the text
+below the table says. The last two stay, since the RTL is frozen.
 
 ================================================  ======  ============================
 Finding                                           Cells   Stage
@@ -705,11 +705,15 @@ Inverter pairs between SRAM reads and captures      768   Synthesis, removed in 
 Upper 11 bits of the correlator signal energy        45   RTL
 ================================================  ======  ============================
 
-The figures are those of run 2026-12-23-rtl-freeze. One tie cell for each
-level and macro would serve the SRAM pins. The ``clk`` tree holds 2,342
-buffers for 7,878 sinks, where a tree of fanout 8 needs about 1,130. Useful
-skew at the SRAM clock pins can take the place of the hold cells, and the
-SRAM clock spine now does (run 2026-12-24-sram-spine-retake). Section
+The figures are those of run 2026-12-23-rtl-freeze. Placement now shares
+the tie cells of the SRAM pins, up to eight pins of one polarity along 50 um
+of pin edge to a cell, which took the 1,362 cells to 212 and the tie cells
+of the layout from 2,302 to 1,150 (run 2026-12-24-tie-sharing). The ``clk``
+tree held 2,342 buffers for 7,878 sinks, where a tree of fanout 8 needs
+about 1,130. With the SRAM pins on a spine of their own and the tree sized
+on routed wires it holds 1,801 buffers, the 15 of the spine included. Useful skew at
+the SRAM clock pins can take the place of the hold cells, and the SRAM
+clock spine now does (run 2026-12-24-sram-spine-retake). Section
 10 allows no logic in front of a read capture register, and the layout
 already takes out the inverter pairs, so they add to the synthesized count
 only. The signal energy ``S`` is a sum of 64 squares of 16-bit values and
@@ -727,9 +731,9 @@ cells and the SRAMs are not counted. The figures are those of the run named
 in each row, and a row is taken anew from a later run when the layout work
 moves it, since the clock tree and the hold cells are expected to shrink.
 
-=============================  ========  ========  ======================
+=============================  ========  ========  ============================
 Row                            Placed    Routed    Run
-=============================  ========  ========  ======================
+=============================  ========  ========  ============================
 u_rls                            17,520    16,791  2026-12-23-rtl-freeze
 u_acs                             7,739     7,109  2026-12-23-rtl-freeze
 u_correlator                      5,388     5,193  2026-12-23-rtl-freeze
@@ -741,15 +745,15 @@ u_axi_regs                        1,187     1,158  2026-12-23-rtl-freeze
 u_traceback                         920       888  2026-12-23-rtl-freeze
 u_rst_*                              10        10  2026-12-23-rtl-freeze
 top level                            74        65  2026-12-23-rtl-freeze
-Clock tree buffers                    0     2,342  2026-12-23-rtl-freeze
+Clock tree buffers                    0     1,801  2026-12-24-record-tie-sizing
 aclk delay cells                      0         5  2026-12-23-rtl-freeze
-Hold repair cells                     3       954  2026-12-23-rtl-freeze
+Hold repair cells                    12       638  2026-12-24-record-tie-sizing
 Setup repair cells                2,283     5,030  2026-12-23-rtl-freeze
 Slew, load and fanout buffers     2,651     2,375  2026-12-23-rtl-freeze
 Wire-length repeaters               859       476  2026-12-23-rtl-freeze
 Port buffers                        243       243  2026-12-23-rtl-freeze
 scan_en and test_mode trees       1,127     1,127  2026-12-23-rtl-freeze
-Tie cells                         2,302     2,302  2026-12-23-rtl-freeze
+Tie cells                         1,150     1,150  2026-12-24-record-tie-sizing
 Unclassified                          0         0  2026-12-23-rtl-freeze
-Total                            53,413    56,764
-=============================  ========  ========  ======================
+Total                            52,270    54,755
+=============================  ========  ========  ============================

@@ -48,3 +48,17 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-record-spine-retake,signoff,0.234,0,0.095,"1 first route, 1 after repair",0 (drc pass),932299,"clean rebuild of 3e13ac4 in a fresh clone beside the locked limits with --record: SIGNOFF PASS (29 pass, lock included); all 9 project checks pass; clk skew 0.178 ns, port skew 0.076 ns, aclk 36 ps after clk, 41.5 mW; 27 min"
 2026-12-24-release-1.3,signoff,0.234,0,0.095,"1 first route, 1 after repair",0 (drc pass),932299,"release run of f3109a0 (SRAM clock spine from a buffer beside the clk pin) in a fresh clone beside the locked limits: SIGNOFF PASS with --release (31 pass; 11 of 11 faults; record 17 of 17); all 9 project checks pass; hand-off folder of 19 files, view read-back 0 faults (within +2.8 / -7.1 ps); 16 min"
 2026-12-24-eco-tree-registers,13_eco,0.232,0,0.097,"1 first route, 1 after repair",not routed again,932288,"routed tree repair of the ECO stage run with the SRAM clock pins off their spine, to judge the registers alone: 160.3 ps, round undone at 162.8 ps; no gain, not kept"
+2026-12-24-clock-trunk-layers,13_eco,0.396,0,,"1 first route, 1 after repair",not read,,"clock trunks routed on Metal4-Metal5 and estimated with those layers: routed clk skew 0.227 ns on the release 1.3 layout (tree 0.115 on estimates) and 0.317 ns on the shared-tie layout (setup +0.273); not taken"
+2026-12-24-clock-buffers-4-up,13_eco,0.611,0,,"1 first route, 1 after repair",not read,,"tree built of sg13g2_buf_4 and larger: routed clk skew 0.241 ns on the release 1.3 layout and 0.230 ns on the shared-tie layout (setup +0.490); not taken"
+2026-12-24-tie-sharing,13_eco,0.710,0,0.098,"1 first route, none after repair",0 (router),928748,"SRAM tie cells shared, up to 8 pins of one polarity over 50 um of pin edge: tie cells 2301 -> 1150, routed cells 55055 -> 53704; first-route track moved to the vertical layers at (856.8, 496.8); clk skew 0.278 ns as routed (0.138 on estimates); taken with the clk sizing (bbe680e)"
+2026-12-24-leaf-sizing,13_eco,0.694,0,0.095,"1 first route, none after repair",not read,,"shared-tie layout, leaf drivers of the clk tree sized one step a round on extracted wires: unchecked 0.278 -> 0.454 ns (overshoot of smaller drivers), each step kept only where its registers come nearer the mean 0.263 ns; not taken"
+2026-12-24-clock-sizing,13_eco,0.663,0,0.098,"1 first route, none after repair",0 (router),930085,"buffers above the 60 latest and earliest registers sized on extracted wires in three passes with routing and extraction between, a size kept only within the leaf slew of 150 ps: clk skew 0.278 -> 0.139 ns on the shared-tie layout (0.135 ns by sign-off's clocks check); without the slew bound 0.182 -> 0.132 ns on the release 1.3 layout and 570 register clock pins over 150 ps; tool's tree repair hook dropped; taken (d06c24b, e282162, 4a6c646)"
+2026-12-24-overflow-straps-from-column,13_eco,0.267,0,0.091,"1 first route (corner of u_mmem0), 1 after repair",0 (router),927097,"TopMetal1 straps counted from the column's east edge, one over the macros' last microns: the gcell beside u_smem3 freed, the track back at the corner; clk skew 0.146 ns; not taken"
+2026-12-24-overflow-no-slack-weights,13_eco,0.031,0,0.098,"none first route, none after repair",0 (router),927842,"straps from the column's edge and global routing without slack weights (-critical_nets_percentage 0): no overflow, setup margin nearly gone; the option alone left one track on the release 1.3 and shared-tie layouts; not taken"
+2026-12-24-overflow-one-cut-stacks,13_eco,0.423,0,0.098,"none first route, 3 after repair (gutter beside u_svmem1)",0 (router),928519,"rail stacks one cut wide: Metal2 and Metal4 capacity +2.5%, first route clean, the repair's buffers at the decision pins took the east gutter 3 tracks over; not taken"
+2026-12-24-overflow-decision-pins-channel-d,13_eco,0.017,0,0.092,"52 first route, 48 after repair (mouth of channel B)",0 (router),933026,"decision pins in front of channel D: global placement moved and the mouth of channel B overflowed; with one-cut stacks 139 and 130; not taken"
+2026-12-24-overflow-metal1,11_global_route,,,,"2 first route (Metal1 50% held back), 4 (90%)",not routed,,"Metal1 added to global routing: its capacity, taken by the cells' own shapes, overflowed itself; not taken"
+2026-12-24-clock-ndr-and-estimates,13_eco,0.398,0,0.099,"1 first route, 1 after repair",0 (router),926180,"layout with straps from the column's edge and routing without slack weights: non-default rules on every trunk level gave clk skew 0.222 ns, estimates from the extraction rules at the tree stage 0.241 ns (setup +0.200), both before the sizing existed; both took the first route back to one track; not taken"
+2026-12-24-record-tie-sizing-names,signoff,,,,"1 first route, none after repair",not run,,"clean rebuild of bbe680e with --record: sign-off's rtl, structure, crossings and equivalence checks could not read the routed netlist, since each shared tie cell and its net had one name; stopped, fixed in 940ff36"
+2026-12-24-record-tie-sizing-slew,signoff,0.719,0,0.095,"1 first route, none after repair",0 (drc pass),,"clean rebuild of 940ff36 with --record: SIGNOFF FAIL on the clocks check alone, 24 register clock pins over 150 ps of slew at the typical corner (172 ps), left by the first version of the clk sizing; slew bound added in 4a6c646"
+2026-12-24-record-tie-sizing,signoff,0.719,0,0.095,"1 first route, none after repair",0 (drc pass),930090,"clean rebuild of 4a6c646 in a fresh clone beside the locked limits with --record: SIGNOFF PASS (29 pass, lock included); all 9 project checks pass; clk skew 0.135 ns, port skew 0.056 ns, aclk 27 ps before clk, 41.8 mW, IR 0.053% / 0.051%; tie cells 1150, routed cells 53728; ECO's first sizing pass leaves its incremental global route 8 tracks over, its detailed routing none; 23 min"

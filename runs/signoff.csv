@@ -1,16 +1,16 @@
 name,figure,value
 damietta_eq,bench_slot_cycles,32124
 damietta_eq,bench_step_cycles,64
-damietta_eq,cell_area_um2,932299
+damietta_eq,cell_area_um2,930090
 damietta_eq,core_area_um2,2.37363e+06
 damietta_eq,die_area_um2,2.44498e+06
 damietta_eq,excepted_endpoints,790
 damietta_eq,exceptions,10
-damietta_eq,hold_slack_ns,0.095469
+damietta_eq,hold_slack_ns,0.095393
 damietta_eq,max_delays_ns,65.53
 damietta_eq,period_ns,8.51
-damietta_eq,power_mw,41.5086
-damietta_eq,setup_slack_ns,0.233684
+damietta_eq,power_mw,41.7599
+damietta_eq,setup_slack_ns,0.71898
 damietta_eq,synth_cells,46106
 damietta_eq,timed_endpoints,33582
-damietta_eq,wire_length_um,3.97382e+06
+damietta_eq,wire_length_um,4.04774e+06

@@ -12,35 +12,32 @@ burst by a decision-directed RLS update. It is one flat IHP SG13G2 block,
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured. The figures come from release 1.3, commit `f3109a0`, rebuilt from a
-fresh clone by `make release` (run 2026-12-24-release-1.3). Its sign-off
-took the release bars and held its figures to those of the record run of
-commit `3e13ac4` (run 2026-12-24-record-spine-retake, `runs/signoff.csv`),
-which built the same routed layout. Commits after `f3109a0` add documents
-and records only.
+measured. The figures come from the clean rebuild of commit `4a6c646` with
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone (run
+2026-12-24-record-tie-sizing, `runs/signoff.csv`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.234 ns | sign-off, slack |
+| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.719 ns | sign-off, slack |
 | Control clock `aclk` | 17.02 ns | met | sign-off, slack |
-| Hold, slow and fast corners | >= 0 | +0.310 ns slow, +0.095 ns fast | sign-off, slack |
-| Scan shift mode, 40 ns | setup and hold >= 0 | +24.640 ns setup, +0.095 ns hold | sign-off, slack |
-| Scan capture mode, 40 ns | setup and hold >= 0 | +24.640 ns setup, +0.095 ns hold | `make capture-timing` |
+| Hold, slow and fast corners | >= 0 | +0.311 ns slow, +0.095 ns fast | sign-off, slack |
+| Scan shift mode, 40 ns | setup and hold >= 0 | +24.895 ns setup, +0.095 ns hold | sign-off, slack |
+| Scan capture mode, 40 ns | setup and hold >= 0 | +23.822 ns setup, +0.094 ns hold | `make capture-timing` |
 | Uncertainty, derates, port budgets | as specified | sdc, constrained and exceptions pass | sign-off |
-| Clock trees | `aclk` within 100 ps of `clk` | 36 ps by sign-off (45 ps by the clock report); `clk` skew 0.178 ns by sign-off (0.182 ns over the registers by the clock report); SRAM clock pins 0.23 to 0.90 ns ahead of the registers on their own spine | sign-off, clocks; `make clocks` |
+| Clock trees | `aclk` within 100 ps of `clk` | 27 ps before `clk` by sign-off (23 ps by the clock report); `clk` skew 0.135 ns by sign-off (0.139 ns over the registers by the clock report), within the tree builder's aim of 0.15 ns; SRAM clock pins 0.41 to 1.07 ns ahead of the registers on their own spine | sign-off, clocks; `make clocks` |
 | Step time | <= 64 cycles | 64 cycles | bench, workload |
 | Timeslot | <= 47,000 cycles (400 us) | 32,124 cycles | bench, workload |
-| Static IR drop | <= 3% per rail | 0.065% on VDD, 0.061% on VSS | sign-off, ir |
+| Static IR drop | <= 3% per rail | 0.053% on VDD, 0.051% on VSS | sign-off, ir |
 | Signal layers | Metal1 to Metal5 | routing passes, no violation | sign-off, routing |
 | Outline | 1.25:1 at 56% starting utilization, fixed at RTL freeze | 1,748.16 x 1,398.60 um die (1.2499), 56.1% | floorplan stage |
 | Scripted register placement | >= 98% at their sites | 1,876 of 1,876 bits at their sites in the routed database | `make check-routed` |
 | No path from an input to an output | none | none in either mode | `make check-flow` |
 | DRC and LVS | no marker | both pass | sign-off |
-| Size | about 31,000 cells (estimate); corrected plan 53,413 placed and 56,764 routed, within 10% | 53,084 placed (-0.6%), 55,055 routed (-3.0%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
-| Global routing | no overflow before detailed routing | 1 track over the capacity held back, 1 after the repair on global routes (32,132 in the frozen layout, 727 in the closure layout) | flow, 11_global_route |
+| Size | about 31,000 cells (estimate); corrected plan 52,270 placed and 54,755 routed, within 10% | 51,887 placed (-0.7%), 53,728 routed (-1.9%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
+| Global routing | no overflow before detailed routing | none after the repair on global routes, which detailed routing starts from; the first route leaves 1 track (32,132 in the frozen layout, 727 in the closure layout) | flow, 11_global_route |
 | Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20; both survivors proved equivalent (104 with `scan_en` low) | sign-off, mutants; `make mutant-proofs` |
-| Power at the workload | none set | 41.5 mW | sign-off, power |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks, 11 of 11 faults caught | `make release` |
+| Power at the workload | none set | 41.8 mW | sign-off, power |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock | `make signoff` |
 
 The requirement's 31,000 cells is an estimate. The specification's size
 section accounts for every cell by unit and by layout class and corrects
@@ -50,51 +47,36 @@ timing of the block.
 
 ## Status
 
-Sign-off gives SIGNOFF PASS on one clean rebuild of release 1.3, with the
-outline goal in and the release bars, and every project check passes on
-the same layout: the floorplan, register-column and routed checks, the size
-check against the corrected plan, the clock report, capture-mode timing,
-equivalence of the RTL, synthesized and placed netlists, the four-state
-reset simulation and the scan shift simulation through all 16 chains. The
-hand-off views were built and read back in the same run (`doc/release.rst`,
-`doc/integration.rst`).
+The block is signed off at commit `4a6c646`. Sign-off gives SIGNOFF PASS
+on one clean rebuild of that commit, with the outline goal in, and every
+project check passes on the same layout: the floorplan, register-column
+and routed checks, the size check against the corrected plan, the clock
+report, capture-mode timing, equivalence of the RTL, synthesized and placed
+netlists, the four-state reset simulation and the scan shift simulation
+through all 16 chains (run 2026-12-24-record-tie-sizing). `signoff/pending`
+holds no row.
 
-The block is still not signed off in full, because one item of the
-project's own bar stays open in `signoff/pending`: global routing ends one
-track over the capacity that it holds back per layer, and one after the
-repair on global routes, on Metal3 in the gcell that the south-east corner
-of u_mmem0 cuts, where the floorplan asks for none before detailed routing
-starts. It came down from 32,132 tracks in the frozen layout and 727 in the
-closure layout. The corner is the top row of the mouth of channel C, which
-451 nets cross near the adjusted capacity of Metal3 and Metal5 in every
-row, and there the macro leaves Metal3 one track. Changes that moved one
-net there moved the count between 0 and 3, and none of the attempts with a
-reason of its own reached 0 (runs 2026-12-23-closure-last-track and
-2026-12-24-channel-c-mouth). Detailed routing and the ECO stage end with no
-violation (floorplan document, section 9). Sign-off itself does not read
-that row.
+Global routing now ends with no overflow before detailed routing starts.
+Its first route leaves one track on the vertical layers at the SRAM
+column's east edge (856.8, 496.8 um), and the repair on global routes, whose
+incremental route reroutes the nets around it, ends with none (floorplan
+document, section 9). That came with the SRAM tie cells shared, up to eight
+pins to a cell, which took the tie cells from 2,301 to 1,150 (run
+2026-12-24-tie-sharing). The ECO stage sizes the routed `clk` tree on
+extracted wires, which took its skew from 0.278 ns as routed to 0.135 ns by
+sign-off (run 2026-12-24-clock-sizing, clock document, section 1).
 
 The RTL is frozen at commit `c0461e4`, and the outline in the table is
 written into the layout settings. Any later RTL change needs a reason from
 a report, a review or a failing test.
 
-The SRAM clock pins are clocked ahead of the registers by a spine of their
-own, which starts at a buffer beside the `clk` pin. It took the hold cells
-from 1,183 to 444 and the register skew from 0.211 to 0.178 ns by
-sign-off, and the hand-off timing models of its layout read back within
-+2.8 and -7.1 ps of the flat timing (run 2026-12-24-sram-spine-retake,
-clock document, section 1.1). Setup slack fell from +0.425 to +0.234 ns,
-on a correlator path that the ECO stage, which repairs only what fails,
-leaves as it is.
+The items still open, none of them a sign-off check:
 
-The other items still open:
-
-- The `clk` skew is 0.178 ns by sign-off, above the tree builder's aim of
-  0.15 ns. Its ends are the sequencer's counters at the east edge and RLS
-  registers of channel C (clock document, section 1). Root buffers for
-  each channel with a routing rule on every trunk level lowered it by
-  0.03 ns in one run, for three more tracks of overflow, and were not taken
-  (run 2026-12-24-clock-channel-roots).
+- The first global route leaves one track before the repair, and the ECO
+  stage's incremental global route after its first sizing pass ends eight
+  tracks over. Detailed routing closes both with no violation. Trials
+  against the first route's track are recorded in run
+  2026-12-24-overflow-trials.
 - Sign-off's mutant run catches 30 of 30 mutants over all modules and 18 of
   20 in control logic. Both survivors are equivalent mutants, proved on the
   RTL by `make mutant-proofs` (run 2026-12-23-mutant-proofs, reasons in run
