@@ -16,8 +16,8 @@ on its west edge and decisions leave on its east edge, and the AXI4-Lite
 control port, the clocks, the resets and the scan ports are on its south
 edge.
 
-The figures of this document come from run 2026-12-24-release-1.3, the
-clean rebuild of commit ``f3109a0`` that was released as 1.3 (release note,
+The figures of this document come from run 2026-12-24-release-1.4, the
+clean rebuild of commit ``59e1a2e`` that was released as 1.4 (release note,
 section 1), from its whole sign-off with the release bars, from the flow
 reports and the routed DEF of that layout, and from the read-back of the
 hand-off views that the same run built.
@@ -162,8 +162,8 @@ the constraints, the driver and the load, so the model can differ only by
 interpolation in its tables and by the one path that it keeps for each port.
 An optimistic model hides a miss at the chip, so its bound is a tenth of the
 50 ps hold uncertainty of the constraints and about a twentieth of the
-smallest port hold slack, which is 95 ps at the fast corner in the sign-off
-of run 2026-12-24-release-1.3. A pessimistic model only costs the chip
+smallest port hold slack, which is 94 ps at the fast corner in the sign-off
+of run 2026-12-24-release-1.4. A pessimistic model only costs the chip
 margin, and 20 ps is 0.25% of the ``clk`` period. The netlist is held to
 10 ps of sign-off, which times the same netlist and parasitics with another
 timer.
@@ -171,10 +171,10 @@ timer.
 The resets are left out of the comparison and only reported. Their
 constraint is a maximum delay that ignores the clock latency, which a
 Liberty setup check cannot express, so their model slack exceeds the flat
-slack by the insertion delay. In the views of run 2026-12-24-release-1.3
-this was 1.35 ns at the slow corner and 0.55 ns at the fast corner.
+slack by the insertion delay. In the views of run 2026-12-24-release-1.4
+this was 1.51 ns at the slow corner and 0.64 ns at the fast corner.
 
-The read-back results of the views of run 2026-12-24-release-1.3 are
+The read-back results of the views of run 2026-12-24-release-1.4 are
 listed below, as Liberty slack less flat slack over 480 port checks of each
 mode and corner.
 
@@ -182,17 +182,17 @@ mode and corner.
 Mode, corner  Lowest (ps)           Highest (ps)           Periods (ps)  Netlist against
                                                                          sign-off (ps)
 ============  ====================  =====================  ============  =====================
-func, slow    -7.1 ``scan_out``     +2.8 ``scan_out``      -2.2 to +0.1  -2.8 setup, -4.3 hold
-func, typ     -3.3 ``scan_out``     +2.3 ``smp_data``      0.0           +0.1 setup, -1.9 hold
-func, fast    -2.7 ``dec_data``     +2.0 ``scan_in``       0.0           +0.4 setup, -0.9 hold
-shift, slow   -7.1 ``scan_out``     +2.8 ``scan_in``       -2.2 to -0.2  +0.3 setup, -4.3 hold
-shift, fast   -2.7 ``dec_data``     +2.0 ``scan_in``       0.0           -0.1 setup, -0.9 hold
+func, slow    -5.1 ``scan_out``     +3.5 ``scan_in``       0.0           -0.8 setup, -4.2 hold
+func, typ     -4.0 ``scan_out``     +2.9 ``scan_in``       0.0 to +0.1   0.0 setup, -1.7 hold
+func, fast    -3.3 ``smp_ready``    +2.3 ``scan_in``       0.0 to +0.1   +0.3 setup, -1.2 hold
+shift, slow   -5.1 ``scan_out``     +3.5 ``scan_in``       0.0           +1.0 setup, -4.2 hold
+shift, fast   -3.3 ``smp_ready``    +2.3 ``scan_in``       0.0           +0.4 setup, -1.2 hold
 ============  ====================  =====================  ============  =====================
 
 Every check of that read-back passed. The GDS carried a label on all 262
 pins, the abstract matched the DEF in all 260 signal pins and both supply
 nets, every loaded net was annotated, and the netlist with supply pins
-matched the other in all 107,932 instances of that layout.
+matched the other in all 107,985 instances of that layout.
 
 1.4 Committed views
 -------------------
@@ -241,7 +241,7 @@ face one channel between them and both control edges face south.
 Every signal pin is a rectangle 0.20 um wide along the die edge and 0.72 um
 deep, flush with the edge, and carries the antenna gate and metal areas of
 the block's side. The pins of each edge in R0 in the routed layout of run
-2026-12-24-release-1.3 are listed below, with the span of their centres
+2026-12-24-release-1.4 are listed below, with the span of their centres
 along the edge.
 
 =====  ===================================================  ====  ======  ====================  ==========
@@ -298,8 +298,8 @@ South  145   Metal3, 0.42 um pitch  60.9
 =====  ====  =====================  ============
 
 The GDS holds no fill. The kit's density rules, run alone on the GDS of
-release 1.0 (run 2026-12-23-density), whose layout differs from this one
-only by the clock tree repair of the ECO stage, find Activ and Metal1 to Metal5 below
+release 1.0 (run 2026-12-23-density), an earlier layout of the same
+floorplan and grid, find Activ and Metal1 to Metal5 below
 their minimum global density of 35%, lowest on Metal5 (9.45%) and Metal2
 (20.84%). The abstract bars the chip's fill from the die on Metal1 to
 TopMetal1, so the chip's fill of the merged GDS and its density check must
@@ -352,14 +352,14 @@ then be computed again.
 4.3 Static IR drop and power
 ----------------------------
 
-The static drop of run 2026-12-24-release-1.3 at the workload's power,
+The static drop of run 2026-12-24-release-1.4 at the workload's power,
 with ideal supplies at the feed points, is listed below.
 
 ===  =========  ========  =========  ================
 Net  Drop (mV)  Drop (%)  Limit (%)  Worst point (um)
 ===  =========  ========  =========  ================
-VDD  0.782      0.065     3          1,727.00, 558.99
-VSS  0.730      0.061     3          1,727.00, 555.96
+VDD  0.640      0.053     3          913.88, 498.51
+VSS  0.608      0.051     3          1,624.74, 344.28
 ===  =========  ========  =========  ================
 
 The block's share of the chip's static IR-drop budget is its sign-off limit
@@ -367,7 +367,7 @@ of 3% a rail. The drop of the chip's grid from its supply pads to the feed
 points adds to the block's own, so the chip's grid must hold the chip
 budget less that share.
 
-The power of one instance in run 2026-12-24-release-1.3, on the
+The power of one instance in run 2026-12-24-release-1.4, on the
 testbench's workload at the typical corner (1.20 V, 25 C), is listed below.
 The workload runs three timeslots on four carriers at the highest Doppler
 shift, each timeslot's samples arriving while the one before is equalized,
@@ -377,17 +377,17 @@ with AXI4-Lite reads in the background, for 1.174 ms with ``clk`` at
 =============  ==========
 Part           Power (mW)
 =============  ==========
-Total          41.51
-Internal       30.46
-Switching      11.03
+Total          41.76
+Internal       30.56
+Switching      11.19
 Leakage        0.01
-Clock network  8.19
-Registers      23.39
-Logic          6.16
+Clock network  8.15
+Registers      23.42
+Logic          6.42
 SRAMs          3.76
 =============  ==========
 
-One instance thus draws 34.6 mA from 1.20 V, and the two instances 83.0 mW.
+One instance thus draws 34.8 mA from 1.20 V, and the two instances 83.5 mW.
 
 5. Clocks
 =========
@@ -409,60 +409,60 @@ between them with 150 ps of uncertainty, of which 100 ps is left for the
 pins. In scan shift mode both pins are driven at 25 MHz (40 ns) with aligned
 edges.
 
-The mean insertion delays of the two trees in run 2026-12-24-release-1.3
+The mean insertion delays of the two trees in run 2026-12-24-release-1.4
 are listed below. The mean is sign-off's mean clock arrival at the
 registers, midway between early and late.
 
 ======  =============  ==============
 Corner  clk mean (ns)  aclk mean (ns)
 ======  =============  ==============
-slow    1.449          1.485
-typ     0.912          0.933
-fast    0.605          0.627
+slow    1.619          1.592
+typ     1.032          0.998
+fast    0.698          0.672
 ======  =============  ==============
 
 The flow's clock report of the same layout, timed on extracted wires at the
 slow corner with the derates of the constraints, puts the ``clk`` registers
-between 1.436 and 1.618 ns, with a mean of 1.523 ns and a skew of 0.182 ns,
-and the ``aclk`` sinks between 1.559 and 1.574 ns, with a mean of 1.567 ns.
-In that report the mean of ``aclk`` is 0.045 ns later than that of
+between 1.633 and 1.771 ns, with a mean of 1.704 ns and a skew of 0.139 ns,
+and the ``aclk`` sinks between 1.673 and 1.689 ns, with a mean of 1.681 ns.
+In that report the mean of ``aclk`` is 0.023 ns earlier than that of
 ``clk``. Sign-off's clocks check gives the ``clk`` tree a skew of
-0.178 ns. The eight SRAM clock pins are clocked by a spine of their own,
-0.626 to 1.289 ns, so they lead the registers by 0.23 to 0.90 ns (clock
+0.135 ns. The eight SRAM clock pins are clocked by a spine of their own,
+0.633 to 1.296 ns, so they lead the registers by 0.41 to 1.07 ns (clock
 document, section 1.1).
 
 The minimum and maximum clock-tree paths of the Liberty models at a clock
 pin transition of 0 ns are listed below, from the views of run
-2026-12-24-release-1.3. The minimum of ``clk`` is that of the SRAM clock
+2026-12-24-release-1.4. The minimum of ``clk`` is that of the SRAM clock
 pins on their spine.
 
 ======  ============  ============
 Corner  clk (ns)      aclk (ns)
 ======  ============  ============
-slow    0.497..1.453  1.449..1.503
-typ     0.321..0.916  0.912..0.943
-fast    0.226..0.623  0.615..0.634
+slow    0.520..1.605  1.557..1.574
+typ     0.336..1.035  0.979..0.988
+fast    0.236..0.724  0.660..0.667
 ======  ============  ============
 
 The chip must deliver both clocks to the pins with the same latency, within
 the 100 ps above. Its registers that meet the block's ports see the block's
 insertion delay through the Liberty arcs, which include it. In run
-2026-12-24-release-1.3 the ``clk`` tree has 7,605 register sinks, 1,868
-buffers and 10 levels, the SRAM spine's 15 buffers included, and the
-``aclk`` tree 265 sinks, 45 buffers and 7 levels. No clock net drives more
+2026-12-24-release-1.4 the ``clk`` tree has 7,605 register sinks, 1,844
+buffers and 9 levels, the SRAM spine's 15 buffers included, and the
+``aclk`` tree 265 sinks, 46 buffers and 7 levels. No clock net drives more
 than 8 loads, and the clock pin transition at the registers is at most
-101.3 ps at the typical corner.
+107.4 ps at the typical corner.
 
-The minimum periods of the Liberty models of run 2026-12-24-release-1.3
-are listed below. They lie within 2.2 ps of those of the flat register
+The minimum periods of the Liberty models of run 2026-12-24-release-1.4
+are listed below. They lie within 0.1 ps of those of the flat register
 paths of the same views (section 1.3).
 
 ======  ========  =========
 Corner  clk (ns)  aclk (ns)
 ======  ========  =========
-slow    8.281     5.302
-typ     5.029     3.394
-fast    3.343     2.305
+slow    7.792     5.456
+typ     4.823     3.482
+fast    3.244     2.353
 ======  ========  =========
 
 6. Resets
@@ -529,47 +529,47 @@ Every input is taken as driven by ``sg13g2_buf_4`` and every output as loaded
 with 10 fF, in both modes, and no net may drive more than 8 loads. No path
 runs from an input to an output in either mode.
 
-The worst slack of sign-off in run 2026-12-24-release-1.3 is listed
+The worst slack of sign-off in run 2026-12-24-release-1.4 is listed
 below by mode and corner, for the setup and hold checks at the registers
 and memories and for the paths that end at an output port. In both modes
-the worst hold path starts at an input port, ``s_axi_wdata[17]``, at every
+the worst hold path starts at an input port, ``s_axi_wstrb[3]``, at every
 corner. The worst output paths end at ``scan_out[0]`` for setup at the
 slow corner and in the shift mode, at ``smp_ready`` for setup at the
-typical and fast corners of the functional mode, and at ``irq`` for
-hold.
+typical and fast corners of the functional mode, and at ``s_axi_rdata[29]``
+for hold.
 
 ============  ==========  =========  ===============  ==============
 Mode, corner  Setup (ns)  Hold (ns)  Outputs, setup   Outputs, hold
                                      (ns)             (ns)
 ============  ==========  =========  ===============  ==============
-func, slow    0.234       0.310      3.492            0.419
-func, typ     2.464       0.166      3.920            0.240
-func, fast    3.220       0.095      4.119            0.140
-shift, slow   24.640      0.310      27.110           0.419
-shift, typ    26.710      0.166      28.176           0.240
-shift, fast   27.879      0.095      28.789           0.140
+func, slow    0.719       0.311      3.274            0.440
+func, typ     2.285       0.167      3.871            0.253
+func, fast    3.068       0.095      4.080            0.148
+shift, slow   24.895      0.311      26.891           0.440
+shift, typ    26.858      0.167      28.071           0.253
+shift, fast   27.960      0.095      28.743           0.148
 ============  ==========  =========  ===============  ==============
 
 In the functional mode the recovery and removal checks at the registers
-that the reset synchronizers clear have at least 4.052 ns and 0.347 ns of
+that the reset synchronizers clear have at least 3.436 ns and 0.331 ns of
 slack.
 
 The worst port slack of each interface under these budgets is listed
 below. It comes from the read-back of the netlist and parasitics of run
-2026-12-24-release-1.3.
+2026-12-24-release-1.4.
 
 =========  =========  ================  ===============
 Interface  Direction  Setup, slow (ns)  Hold, fast (ns)
 =========  =========  ================  ===============
-Sample     in         1.081             0.141
-Sample     out        3.463             0.199
-Decision   in         2.450             0.155
-Decision   out        4.009             0.117
-Control    in         6.003             0.095
-Control    out        7.353             0.132
-Reset      in         4.396
-Scan       in         4.360             0.137
-Scan       out        3.386             0.098
+Sample     in         0.892             0.115
+Sample     out        3.422             0.226
+Decision   in         2.283             0.227
+Decision   out        3.930             0.133
+Control    in         6.051             0.094
+Control    out        7.146             0.136
+Reset      in         4.202
+Scan       in         3.989             0.125
+Scan       out        3.188             0.120
 =========  =========  ================  ===============
 
 The chip times its side with the Liberty models, whose arcs count from the
@@ -581,7 +581,7 @@ clock pins, so its own paths need not follow these budgets.
 Every flip-flop of the block is a scan flip-flop (``sg13g2_sdfrbpq_1``),
 7,870 in all, stitched into 16 chains that never mix clocks, so no lockup
 latch is needed. Each chain runs from ``scan_in[n]`` to ``scan_out[n]``,
-which its last cell drives. The chains of run 2026-12-24-release-1.3
+which its last cell drives. The chains of run 2026-12-24-release-1.4
 are listed below.
 
 =======  =====  ==================  =================
@@ -630,8 +630,8 @@ Static IR drop                Estimate. Assumed TopMetal2 strap positions of the
                               supplies at the feed points, no dynamic drop.
 Slow and fast parasitics      One extraction with nominal rules, its capacitance scaled by
                               1.12 and 0.88.
-Liberty models                Abstract models of the flat timing, within +2.8 and -7.1 ps of
-                              it at the ports in the read-back of run 2026-12-24-release-1.3.
+Liberty models                Abstract models of the flat timing, within +3.5 and -5.1 ps of
+                              it at the ports in the read-back of run 2026-12-24-release-1.4.
                               Reset arcs count the insertion delay.
 SRAMs                         The kit's layouts and Liberty views, black boxes in DRC and
                               LVS.
@@ -639,18 +639,17 @@ Metal density                 Measured without fill (run 2026-12-23-density), be
                               kit's minimum on Activ and Metal1 to Metal5. Fill is left
                               to the chip.
 Capture timing                Timed by the project's own check on the netlist view and
-                              sign-off's extraction, not by sign-off: setup +24.640 ns,
-                              hold +0.095 ns (run 2026-12-24-release-1.3).
+                              sign-off's extraction, not by sign-off: setup +23.822 ns,
+                              hold +0.094 ns (run 2026-12-24-release-1.4).
 Channel widths (section 3.2)  Planning figures, not measured on a chip layout.
 ============================  ==============================================================
 
-The sign-off of run 2026-12-24-release-1.3 with the release bars ended in
+The sign-off of run 2026-12-24-release-1.4 with the release bars ended in
 SIGNOFF PASS, with 31 checks passed (the faults of the project's checks and
-the record of run 2026-12-24-record-spine-retake among them) and three not
+the record of run 2026-12-24-record-tie-sizing among them) and three not
 applicable. Every project check of that layout passed, the size check and
-the capture-mode timing among them, with 53,084 placed cells and 55,055
-routed cells against the 53,413 and 56,764 planned in the specification
-(section 12.5). One target of the
-layout flow is still open: global routing ends one track over the capacity
-that it holds back per layer (floorplan document, section 9), although
-detailed routing ends with no violation.
+the capture-mode timing among them, with 51,887 placed cells and 53,728
+routed cells against the 52,270 and 54,755 planned in the specification
+(section 12.5). No item of the project's pending list is open. Global
+routing ends with no overflow after its repair, before detailed routing
+starts (floorplan document, section 9).

@@ -8,7 +8,92 @@
 Damietta-EQ release notes
 ==============================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 of ``damietta_eq`` is commit ``59e1a2e``, built by run
+2026-12-24-release-1.4. The run cloned that commit afresh beside the locked
+limits, with ``build`` a link to an empty folder, and ran ``make release
+RELEASE_RUN=2026-12-24-release-1.4``. It rebuilt synthesis and the layout
+to GDS, ran the whole sign-off with the release bars and every project
+check, and then built the hand-off views, read them back and gathered them
+into ``build/handoff/damietta_eq`` (19 files, listed in its manifest
+with their checksums, the layout's commit and the run). The run took
+15 minutes.
+
+The results of the run are listed below.
+
+=====================================  ===========================================
+Item                                   Result
+=====================================  ===========================================
+Sign-off with the release bars         SIGNOFF PASS, 31 checks passed, 3 not
+                                       applicable (frozen, rebuilt, levels)
+Faults of the project's checks         11 of 11 caught
+Figures against the record             17 of 17 within 2% of run
+                                       2026-12-24-record-tie-sizing
+Project checks                         All 9 passed, capture-mode timing among
+                                       them
+View read-back                         All 8 reports with 0 faults
+Setup slack, slow corner               +0.719 ns
+Hold slack, fast and slow corners      +0.095 ns, +0.311 ns
+Capture mode, setup and hold           +23.822 ns, +0.094 ns
+``clk`` skew, sign-off                 0.135 ns
+``aclk`` against ``clk``, sign-off     27 ps earlier
+Static IR drop, VDD and VSS            0.053%, 0.051% (limit 3%)
+Power at the workload                  41.8 mW
+Placed and routed cells                51,887 and 53,728
+Hold cells                             638
+Global-route overflow                  1 track in the first route, none after
+                                       the repair
+Pending list                           No row
+=====================================  ===========================================
+
+The figures of the README and of the integration notes come from this run
+and from the record run before it (run 2026-12-24-record-tie-sizing),
+whose routed DEF has the same checksum. This is the first release with no
+row in the pending list, so the block is signed off at this commit.
+
+2. Changes in release 1.4
+=========================
+
+The RTL and the floorplan are those of release 1.3. The changes are
+listed below.
+
+==================  ======================================================  ================================
+Area                Change                                                  Run
+==================  ======================================================  ================================
+Placement           The tied SRAM pins share tie cells, up to eight pins    2026-12-24-tie-sharing
+                    of one polarity along 50 um of pin edge to a cell: tie
+                    cells 2,301 to 1,150, routed cells 55,055 to 53,728;
+                    global routing's repair now ends with no overflow
+ECO stage           The routed ``clk`` tree is sized on extracted wires in  2026-12-24-clock-sizing
+                    three passes, with routing and extraction between and
+                    the slew at the registers held to 150 ps: ``clk`` skew
+                    by sign-off 0.178 to 0.135 ns
+Tool layer          The routed tree repair hook is dropped, since it        2026-12-24-clock-sizing
+                    counted the SRAM lead as skew and kept no round
+Specification       The planned size takes its clock tree, hold and tie     2026-12-24-record-tie-sizing
+                    rows from the record run: 52,270 placed and 54,755
+                    routed
+==================  ======================================================  ================================
+
+3. Open items in release 1.4
+============================
+
+The items below are open in release 1.4. None is a sign-off check or a row
+of the pending list.
+
+- Global routing's first route leaves one track on the vertical layers at
+  the SRAM column's east edge, which the repair on global routes reroutes,
+  and the ECO stage's incremental route after its first sizing pass ends
+  eight tracks over. Detailed routing closes both with no violation
+  (floorplan document, section 9, run 2026-12-24-overflow-trials).
+- Mutant 104 is proved equivalent only while ``scan_en`` is low (run
+  2026-12-23-mutant-proofs).
+- The GDS holds no fill, and the kit's density minimums on Activ and Metal1
+  to Metal5 are left to the chip's fill (run 2026-12-23-density).
+
+4. Release 1.3
 ==============
 
 Release 1.3 of ``damietta_eq`` is commit ``f3109a0``, built by run
@@ -44,15 +129,15 @@ Power at the workload                  41.5 mW
 Placed and routed cells                53,084 and 55,055
 Hold cells                             444
 Global-route overflow                  1 track, 1 after the repair (open,
-                                       section 3)
+                                       section 6)
 =====================================  ===========================================
 
 The figures of the README and of the integration notes come from this run
 and from the record run before it (run 2026-12-24-record-spine-retake),
 whose routed DEF has the same checksum. The release number 1.2 was given to
-run 2026-12-24-release-1.2, which was not released (section 4).
+run 2026-12-24-release-1.2, which was not released (section 7).
 
-2. Changes in release 1.3
+5. Changes in release 1.3
 =========================
 
 The RTL, the floorplan and the placement are those of release 1.1. The
@@ -74,7 +159,7 @@ Clock report        The SRAM clock pins are reported apart, and each must   2026
                     lead the registers' mean by 0 to 1.2 ns
 ==================  ======================================================  ================================
 
-3. Open items in release 1.3
+6. Open items in release 1.3
 ============================
 
 The items below are open in release 1.3.
@@ -94,7 +179,7 @@ The items below are open in release 1.3.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-4. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 of ``damietta_eq`` is commit ``211fb51``, built by run
@@ -126,7 +211,7 @@ Capture mode, setup and hold           +24.703 ns, +0.090 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.6 mW
 Placed and routed cells                53,084 and 55,718
-Global-route overflow                  1 track (open, section 6)
+Global-route overflow                  1 track (open, section 9)
 =====================================  ===========================================
 
 The figures of release 1.1 came from this run and from the record run
@@ -138,9 +223,9 @@ A later release run, of commit ``131453d`` with the SRAM clock spine (run
 project check, but the read-back of its timing views failed, so it was not
 released and the spine was reverted (run 2026-12-24-sram-clock-spine). The
 spine returned in release 1.3, from a buffer beside the ``clk`` pin
-(section 1).
+(section 4).
 
-5. Changes in release 1.1
+8. Changes in release 1.1
 =========================
 
 The RTL, the floorplan and the placement are those of release 1.0. The
@@ -159,7 +244,7 @@ Density             The kit's density rules run on the GDS of release       2026
                     1.0, fill left to the chip
 ==================  ======================================================  ================================
 
-6. Open items in release 1.1
+9. Open items in release 1.1
 ============================
 
 The items below were open in release 1.1.
@@ -179,8 +264,8 @@ The items below were open in release 1.1.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-7. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 of ``damietta_eq`` is commit ``58c65fa``, built by run
 2026-12-23-release-1.0. The run cloned that commit afresh, with ``build`` a
@@ -208,14 +293,14 @@ Hold slack, fast and slow corners      +0.095 ns, +0.280 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.5 mW
 Placed and routed cells                53,084 and 55,656
-Global-route overflow                  1 track (open, section 9)
+Global-route overflow                  1 track (open, section 12)
 =====================================  ===========================================
 
 The figures of release 1.0 came from this run and from the record run
 before it, whose routed DEF had the same checksum.
 
-8. Changes up to release 1.0
-============================
+11. Changes up to release 1.0
+=============================
 
 The RTL was frozen at commit ``c0461e4`` and the frozen layout first passed
 sign-off at commit ``aaa6968`` (run 2026-12-23-rtl-freeze), on a build
@@ -250,8 +335,8 @@ Release                       Faults of the project's checks planted by the     
                               via fill apart from its straps
 ============================  ====================================================  ==================================
 
-9. Open items in release 1.0
-============================
+12. Open items in release 1.0
+=============================
 
 The items below were open in release 1.0.
 

@@ -12,9 +12,12 @@ burst by a decision-directed RLS update. It is one flat IHP SG13G2 block,
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured. The figures come from the clean rebuild of commit `4a6c646` with
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone (run
-2026-12-24-record-tie-sizing, `runs/signoff.csv`).
+measured. The figures come from release 1.4, commit `59e1a2e`, rebuilt from a
+fresh clone by `make release` (run 2026-12-24-release-1.4). Its sign-off
+took the release bars and held its figures to those of the record run of
+commit `4a6c646` (run 2026-12-24-record-tie-sizing, `runs/signoff.csv`),
+which built the same routed layout. Commits after `59e1a2e` add documents
+and records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +40,7 @@ measured. The figures come from the clean rebuild of commit `4a6c646` with
 | Global routing | no overflow before detailed routing | none after the repair on global routes, which detailed routing starts from; the first route leaves 1 track (32,132 in the frozen layout, 727 in the closure layout) | flow, 11_global_route |
 | Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20; both survivors proved equivalent (104 with `scan_en` low) | sign-off, mutants; `make mutant-proofs` |
 | Power at the workload | none set | 41.8 mW | sign-off, power |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock | `make signoff` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks, 11 of 11 faults caught | `make release` |
 
 The requirement's 31,000 cells is an estimate. The specification's size
 section accounts for every cell by unit and by layout class and corrects
@@ -47,14 +50,15 @@ timing of the block.
 
 ## Status
 
-The block is signed off at commit `4a6c646`. Sign-off gives SIGNOFF PASS
-on one clean rebuild of that commit, with the outline goal in, and every
-project check passes on the same layout: the floorplan, register-column
-and routed checks, the size check against the corrected plan, the clock
-report, capture-mode timing, equivalence of the RTL, synthesized and placed
-netlists, the four-state reset simulation and the scan shift simulation
-through all 16 chains (run 2026-12-24-record-tie-sizing). `signoff/pending`
-holds no row.
+The block is signed off at release 1.4, commit `59e1a2e`. Sign-off gives
+SIGNOFF PASS on one clean rebuild of that commit, with the outline goal in
+and the release bars, and every project check passes on the same layout:
+the floorplan, register-column and routed checks, the size check against
+the corrected plan, the clock report, capture-mode timing, equivalence of
+the RTL, synthesized and placed netlists, the four-state reset simulation
+and the scan shift simulation through all 16 chains. `signoff/pending`
+holds no row. The hand-off views were built and read back in the same run
+(`doc/release.rst`, `doc/integration.rst`).
 
 Global routing now ends with no overflow before detailed routing starts.
 Its first route leaves one track on the vertical layers at the SRAM
