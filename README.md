@@ -76,11 +76,11 @@ a report, a review or a failing test.
 
 The items still open, none of them a sign-off check:
 
-- The first global route leaves one track before the repair, and the ECO
-  stage's incremental global route after its first sizing pass ends eight
-  tracks over. Detailed routing closes both with no violation. Trials
-  against the first route's track are recorded in run
-  2026-12-24-overflow-trials.
+- The first global route leaves one track, which the repair's incremental
+  route clears, and the ECO stage's incremental global route after its
+  first sizing pass ends eight tracks over, which the ECO stage's detailed
+  routing closes with no violation. Trials against the first route's track
+  are recorded in run 2026-12-24-overflow-trials.
 - Sign-off's mutant run catches 30 of 30 mutants over all modules and 18 of
   20 in control logic. Both survivors are equivalent mutants, proved on the
   RTL by `make mutant-proofs` (run 2026-12-23-mutant-proofs, reasons in run
