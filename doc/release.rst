@@ -86,8 +86,9 @@ of the pending list.
 - Global routing's first route leaves one track on the vertical layers at
   the SRAM column's east edge, which the repair on global routes reroutes,
   and the ECO stage's incremental route after its first sizing pass ends
-  eight tracks over. Detailed routing closes both with no violation
-  (floorplan document, section 9, run 2026-12-24-overflow-trials).
+  eight tracks over, which the ECO stage's detailed routing closes with no
+  violation (floorplan document, section 9, run
+  2026-12-24-overflow-trials).
 - Mutant 104 is proved equivalent only while ``scan_en`` is low (run
   2026-12-23-mutant-proofs).
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
