@@ -8,6 +8,7 @@ set previous_stage 12_route
 set stage          13_eco
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] overflow.tcl]
 
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {
@@ -67,7 +68,14 @@ proc route_changes {snapshot drc_report} {
     }
     puts "eco: [dict size $touched] nets routed again"
 
+    # Gcells that the incremental route leaves over their adjusted capacity
+    # are counted. The adjustment holds tracks back, which detailed routing
+    # can still take.
+    clear_overflow
     global_route -end_incremental
+    set overflow_report [open $::report_dir/eco_overflow.txt a]
+    puts $overflow_report [format "%-24s %4d nets %4d gcells over capacity" [file rootname [file tail $drc_report]] [dict size $touched] [overflow_gcells]]
+    close $overflow_report
     detailed_route \
         -output_drc  $drc_report \
         -bottom_routing_layer Metal1 \
@@ -76,6 +84,7 @@ proc route_changes {snapshot drc_report} {
 }
 
 file mkdir $flow_dir/eco
+close [open $report_dir/eco_overflow.txt w]
 extract_corners $flow_dir/eco/before
 write_timing_summary $report_dir/eco_before.txt
 write_clock_report   $report_dir/clocks_eco_before.txt

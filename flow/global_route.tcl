@@ -13,7 +13,11 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+source [file join [file dirname [info script]] overflow.tcl]
+
+clear_overflow
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/global_route_congestion.rpt
+set first_overflow [overflow_gcells]
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
@@ -32,7 +36,18 @@ repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+clear_overflow
 global_route -end_incremental
+
+# Detailed routing starts only from routes with no edge over its capacity.
+set repaired_overflow [overflow_gcells]
+set overflow_report [open $report_dir/global_route_overflow.txt w]
+puts $overflow_report [format "first route      %4d gcells over capacity" $first_overflow]
+puts $overflow_report [format "after the repair %4d gcells over capacity" $repaired_overflow]
+close $overflow_report
+if {$repaired_overflow > 0} {
+    error "global routing ends with $repaired_overflow gcells over capacity"
+}
 
 unset_clock_uncertainty -hold $sram_clock_pins
 estimate_parasitics -global_routing
