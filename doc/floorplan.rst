@@ -184,7 +184,7 @@ tenth of the horizontal tracks that the sample capture buses need, so the
 logic area and the channels have none.
 
 The feed points of the supply, where the chip's TopMetal2 straps cross the
-TopMetal1 straps, are given in ``doc/clocks_power.rst``.
+TopMetal1 straps, are given in the clock and supply document, section 4.
 
 6. Scan
 =======

@@ -66,13 +66,11 @@ Global routing still ended one track over (run
 2026-12-23-closure-last-track).
 
 Run 2 repairs the routed tree on extracted wires before the ECO stage's
-timing repair. The tool's log gives its own measure.
-
-.. code-block:: text
-
-   [INFO CTS-0903] Routed: skew of clk 244.9 ps, of aclk 12.8 ps, ...
-   [INFO CTS-0904] Round 1 kept: skew of clk 216.1 ps, ... setup slack 438.0 ps, hold slack 79.7 ps
-   [INFO CTS-0905] Round 2 undone: skew of clk 216.2 ps, ...
+timing repair. By the repair's own measure the routed ``clk`` skew was
+244.9 ps (``aclk`` 12.8 ps). Its first round took it to 216.1 ps, with
+438.0 ps of setup and 79.7 ps of hold slack, and was kept, and its second
+round, at 216.2 ps, was undone. The log lines are kept with the tool layer
+(``tools/logs``, under this run's name).
 
 The repair was also tried on the release's routed database with the
 rounds judged by skew alone (the round was undone, 0.275 ns stayed) and

@@ -73,7 +73,7 @@ of channel B instead, so it was not kept.
    Metal5    674861  170566   25.27%   0 / 0 / 0
    Total    1762036  563955   32.01%   1 / 0 / 1
    after the repair on global routes
-   2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   2 gcell edges over by 2 tracks, each with free tracks
 
 The track left lies on Metal3 in the gcell across the south-east corner of
 u_mmem0, where the mouth of channel C meets the column's east edge, and the

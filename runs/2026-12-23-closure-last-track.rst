@@ -16,10 +16,11 @@ track over the capacity held back, after 21 of its 50 rounds, and two after
 the repair on global routes. Detailed routing and the ECO stage end with no
 violation.
 
+The router's congestion report gives the track on Metal3, on one gcell
+edge, which still has free tracks beyond the share held back.
+
 .. code-block:: text
 
-   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
    Metal3          411965        138919           33.72%             1 /  0 /  1
 
 2. The gcell
@@ -108,14 +109,12 @@ more Metal3 capacity, and the shares stay as they are.
    Metal4 1,101,607 um                 Metal4 1,000,683 um
    Metal5 1,202,864 um                 Metal5   755,518 um
 
-The layout tool's routability check of the same database reports that the
-design will route.
-
-.. code-block:: text
-
-   [INFO GRT-9041] The design will route. The tightest area, (892.8, 504.0) (921.6, 532.8) um,
-   asks for 116% of what detailed routing fills with ease; 4% of the die asks for over 100%,
-   and what passes 115% adds up to 60 tracks.
+The layout tool's routability check of the same database finds that the
+design will route. Its tightest area, from (892.8, 504.0) to (921.6,
+532.8) um, asks for 116% of what detailed routing fills with ease, 4% of
+the die asks for over 100%, and the demand above 115% adds up to 60
+tracks. The log lines are kept with the tool layer (``tools/logs``, under
+this run's name).
 
 4. Result
 =========

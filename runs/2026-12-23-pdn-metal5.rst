@@ -1,7 +1,7 @@
 ..
    ===========================================================================
    2026-12-23-pdn-metal5.rst
-   Metal5 straps across the core and PDN-0179
+   Metal5 straps across the core and rails left without vias
    ===========================================================================
 
 =====================================
@@ -19,13 +19,10 @@ the Metal1 rails and the TopMetal1 straps. Each try took under 30 seconds.
 ========
 
 With Metal5 straps over the whole core (2 um wide, 20 um pitch, as over the
-SRAMs before) the grid generator stopped.
-
-::
-
-   [WARNING PDN-0178] Remaining channel (11.5200, 116.9600) - (1727.5200, 143.8600) on Metal1 for nets: VDD, VSS
-   [WARNING PDN-0178] Remaining channel (11.5200, 147.2000) - (1727.5200, 253.4800) on Metal1 for nets: VDD, VSS
-   [ERROR PDN-0179] Unable to repair all channels.
+SRAMs before) the grid generator stopped with an error, because it could
+not repair two channels on Metal1 for VDD and VSS, from y = 116.96 to
+143.86 um and from 147.20 to 253.48 um across the core. The log lines are
+kept with the tool layer (``tools/logs``, under this run's name).
 
 A channel here is a stretch of Metal1 rails with no via up to the grid. The
 rails reach TopMetal1 only through stacked vias at the TopMetal1 crossings,
@@ -46,8 +43,8 @@ the same database.
 ==============  ===============================================
 Strap width     Result
 ==============  ===============================================
-2.0 um          PDN-0179, all VSS rails without a via
-1.6 um          PDN-0179
+2.0 um          channels left, all VSS rails without a via
+1.6 um          channels left
 1.4 um          grid built, both nets connected
 1.2 um          grid built, both nets connected (kept)
 1.0 um          grid built, both nets connected
@@ -55,7 +52,7 @@ Strap width     Result
 
 The SRAM grid now adds only the Metal4 to Metal5 vias under the core's
 straps. At 1.0 um one Metal5 strap of each SRAM in R0 overlapped the end of
-its VDD! pin band by 0.13 um, too little for a via (64 warnings PDN-0110).
+its VDD! pin band by 0.13 um, too little for a via (64 warnings).
 At 1.2 um no via fails and the failed-via report stays empty.
 
 4. Not checked

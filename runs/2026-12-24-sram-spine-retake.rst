@@ -38,12 +38,9 @@ measures, and one ``sg13g2_buf_2`` at the ``aclk`` pin took the lag to
 
 With the spine, the routed tree repair finds no round that it keeps. It
 counts the SRAM clock pins, which lead on purpose, in the skew of ``clk``
-(890.8 ps), so no round can lower that skew.
-
-.. code-block:: text
-
-   [INFO CTS-0903] Routed: skew of clk 890.8 ps, of aclk 13.7 ps, ...
-   [INFO CTS-0905] Round 1 undone: skew of clk 903.0 ps, of aclk 13.7 ps, ...
+(890.8 ps), so no round can lower that skew. Its first round gave 903.0 ps
+and was undone. The log lines are kept with the tool layer (``tools/logs``,
+under this run's name).
 
 As a trial after the release, the SRAM clock pins were taken off their
 spine for the length of the repair, so that it judged the registers alone.

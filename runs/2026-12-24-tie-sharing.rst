@@ -15,11 +15,8 @@ The size accounting of run 2026-12-23-size listed one tie cell for each
 tied SRAM pin as an area finding (specification, section 12.4). The wrappers
 tie the BIST, mask and ``A_DLY`` inputs of every macro, and synthesis gives
 them a few tie cells of large fanout. The design repair at placement then
-split them, one tie cell to a pin, which the placement log states.
-
-.. code-block:: text
-
-   [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 2302, moved 8, removed 0 buffers behind them.
+split them, one tie cell to a pin. By the placement log it added 2,302
+tie cells and moved 8 (``tools/logs``, under this run's name).
 
 1,364 of those cells stood in the first three rows in front of the pin
 edges (y = 238.1 to 245.7 um below u_mmem0, for example), where the read
@@ -73,15 +70,12 @@ The first route's track moved from the corner of u_mmem0 to the vertical
 layers at the column's east edge, in the gcell from (856.8, 496.8) to
 (864.0, 504.0) um beside u_smem3, which holds a TopMetal1 strap and its
 rail stacks. The repair on global routes reroutes the nets around it, and
-its incremental route ends with no overflow, which the log shows by the
-absence of a congestion message after it.
-
-.. code-block:: text
-
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-   ...
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 31. Rerouting them with the nets around the congestion, in up to 3 passes.
-   [WARNING GRT-1279] This global route stored no congestion markers. The 1 markers in category "Global route" are from an earlier global route; ...
+its incremental route ends with no overflow. The log gives one gcell edge
+one track over after the first route, an overflow of 31 after the repair's
+own routes, which the nets around it were rerouted to clear, and no
+congestion after that (``tools/logs``, under this run's name). The global
+routing stage now counts the gcells over capacity from the router's markers
+and writes both counts to its report (run 2026-12-24-overflow-count).
 
 The tree of the shared-tie layout routed to 0.278 ns, which the sizing of
 the routed tree took to 0.139 ns. Both changes are taken.

@@ -58,7 +58,7 @@ the corrected plan, the clock report, capture-mode timing, equivalence of
 the RTL, synthesized and placed netlists, the four-state reset simulation
 and the scan shift simulation through all 16 chains. `signoff/pending`
 holds no row. The hand-off views were built and read back in the same run
-(`doc/release.rst`, `doc/integration.rst`).
+(release notes and chip integration notes).
 
 Global routing now ends with no overflow before detailed routing starts.
 Its first route leaves one track on the vertical layers at the SRAM
@@ -128,13 +128,13 @@ open tools used beside them are Verilator, OpenROAD, KLayout and Python 3.
 
 ## Documents
 
-| Document | Contents |
-|---|---|
-| `doc/specification.rst` | Function, arithmetic, schedule, memories, clocks, resets, size |
-| `doc/interface.rst` | Ports, registers and ordering rules |
-| `doc/floorplan.rst` | Outline, macro column, pins, power grid, register columns |
-| `doc/clocks_power.rst` | Clock trees, control port trees, hold margins, supply feed points |
-| `doc/integration.rst` | Notes for chip integration |
-| `doc/release.rst` | Release notes |
-| `doc/design_review.rst` | Review findings and their cover |
-| `runs/` | Run table and records of the runs that decided something |
+| Document | File | Contents |
+|---|---|---|
+| Block specification | `doc/specification.rst` | Function, arithmetic, schedule, memories, clocks, resets, size |
+| Interface specification | `doc/interface.rst` | Ports, registers and ordering rules |
+| Floorplan | `doc/floorplan.rst` | Outline, macro column, pins, power grid, register columns |
+| Clock trees and supply | `doc/clocks_power.rst` | Clock trees, control port trees, hold margins, supply feed points |
+| Chip integration notes | `doc/integration.rst` | Notes for chip integration |
+| Release notes | `doc/release.rst` | Release notes |
+| Design review | `doc/design_review.rst` | Review findings and their cover |
+| Runs | `runs/` | Run table and records of the runs that decided something |
