@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_skew.tcl
-# Buffer sizing of the routed clk tree against its skew
+# Routed clk tree buffer sizing against skew
 # ============================================================================
 
 # The tree builder balances clk on estimated wires. Routed clock nets carry

@@ -24,11 +24,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+set cts_tool_options {}
+set cts_hook [flow_hook cts_options.tcl]
+if {$cts_hook ne ""} {
+    source $cts_hook
+}
 clock_tree_synthesis \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_slew                     $cts_leaf_slew \
-    -max_skew                     $cts_max_skew
+    {*}$cts_tool_options
 
 source [file join [file dirname [info script]] sram_clock.tcl]
 

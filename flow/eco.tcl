@@ -17,14 +17,19 @@ foreach {layer adjustment} $route_adjustments {
 foreach {layer ohms} $via_resistances {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set extract_hook     [flow_hook extract.tcl]
 set block [ord::get_db_block]
 
 # Each corner's copy of the parasitics scales the capacitance as sign-off
 # does, so the repair below sees sign-off's wires.
 proc extract_corners {spef_base} {
-    global capacitance_spread
-    extract_parasitics -for_timing
+    global capacitance_spread extract_hook extraction_rules
+    if {$extract_hook ne ""} {
+        source $extract_hook
+    } else {
+        extract_parasitics -ext_model_file $extraction_rules
+    }
     write_spef $spef_base.spef
     set handle [open $spef_base.spef]
     set nominal [read $handle]

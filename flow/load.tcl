@@ -8,6 +8,15 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 file mkdir $report_dir
 
+# A tool step that the tool layer keeps, or nothing
+proc flow_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        return ""
+    }
+    set path [file join $::env(FLOW_HOOKS) $name]
+    expr {[file exists $path] ? $path : ""}
+}
+
 # Setup is repaired at the slow corner and hold at both.
 define_corners slow fast
 foreach lib $slow_libs {

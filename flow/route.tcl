@@ -26,8 +26,8 @@ puts "route: detailed routing took [expr {[clock seconds] - $route_start}] s"
 foreach {layer ohms} $via_resistances {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-set repair_hook [file join [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : ""}] route_repair.tcl]
-if {[file exists $repair_hook]} {
+set repair_hook [flow_hook route_repair.tcl]
+if {$repair_hook ne ""} {
     remove_fillers
     source $repair_hook
     filler_placement $fill_cells
@@ -47,8 +47,13 @@ source [file join [file dirname [info script]] save.tcl]
 
 # Each corner's copy of the parasitics scales the capacitance as sign-off
 # does.
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set extract_hook     [flow_hook extract.tcl]
+if {$extract_hook ne ""} {
+    source $extract_hook
+} else {
+    extract_parasitics -ext_model_file $extraction_rules
+}
 file mkdir $flow_dir/route
 write_spef $flow_dir/route/$design.spef
 
