@@ -14,24 +14,23 @@ Run 2026-12-23-closure-clock
 The ``clk`` tree of the frozen layout had 2,298 buffers from the tree
 builder (2,383 after the routed repairs) for 7,613 sinks in 11 levels. A
 tree of fanout 8 needs about 1,100. The tree builder's log gave the cause.
+Where the rows had room, its leaves aimed at a slew of 83.6 ps at the
+registers, with at most 8 pins each, and it built 1,837 leaf buffers. The
+leaves by the number of sinks they drive are listed below.
 
-.. code-block:: text
-
-   Where the rows have room, leaves of the tree aim at a slew of 83.6 ps at
-   the registers ... and drive 8 pin(s) at most (set_max_fanout).
-   Fanout distribution for the current clock = 1:123, 2:371, 3:271, 4:248,
-   5:220, 6:284, 7:125, 8:158
-   Leaf buffers 1837
+==============  ====  ====  ====  ====  ====  ====  ====  ====
+Sinks a leaf    1     2     3     4     5     6     7     8
+==============  ====  ====  ====  ====  ====  ====  ====  ====
+Frozen layout   123   371   271   248   220   284   125   158
+Aim of 150 ps   49    65    100   176   158   193   198   387
+==============  ====  ====  ====  ====  ====  ====  ====  ====
 
 The leaves were bound by the builder's own slew aim, not by the fanout
 limit, and drove 4.1 sinks on average. A wider cluster diameter (60 to
 100 um) alone moved the leaves only from 1,837 to 1,750. With the leaves
 aiming at 150 ps, the leaf buffers fell to 1,348 and most drive 8 sinks.
-
-.. code-block:: text
-
-   Fanout distribution for the current clock = 1:49, 2:65, 3:100, 4:176,
-   5:158, 6:193, 7:198, 8:387
+The log lines are kept with the tool layer (``tools/logs``, under this
+run's name).
 
 The rest of the tree above 1,100 comes from the 85 clock gates, each of
 which starts a branch of its own that is filled separately, and from the

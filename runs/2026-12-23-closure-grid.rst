@@ -72,8 +72,10 @@ of channel B instead, so it was not kept.
    Metal4    390252  155512   39.85%   0 / 0 / 0
    Metal5    674861  170566   25.27%   0 / 0 / 0
    Total    1762036  563955   32.01%   1 / 0 / 1
-   after the repair on global routes
-   2 gcell edges over by 2 tracks, each with free tracks
+
+After the repair on global routes two gcell edges were one track over
+each, and both still had free tracks beyond the share held back
+(``tools/logs``, under this run's name).
 
 The track left lies on Metal3 in the gcell across the south-east corner of
 u_mmem0, where the mouth of channel C meets the column's east edge, and the

@@ -111,9 +111,9 @@ more Metal3 capacity, and the shares stay as they are.
 
 The layout tool's routability check of the same database finds that the
 design will route. Its tightest area, from (892.8, 504.0) to (921.6,
-532.8) um, asks for 116% of what detailed routing fills with ease, 4% of
-the die asks for over 100%, and the demand above 115% adds up to 60
-tracks. The log lines are kept with the tool layer (``tools/logs``, under
+532.8) um, needs 116% of the capacity that detailed routing fills easily,
+4% of the die needs more than that capacity, and the demand above 115%
+totals 60 tracks. The log lines are kept with the tool layer (``tools/logs``, under
 this run's name).
 
 4. Result

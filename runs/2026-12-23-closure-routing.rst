@@ -82,7 +82,10 @@ and where the sample bus enters channel B from the west gutter.
    Metal4    293190  151990   51.84%   0 / 1 / 318
    Metal5    590265  139087   23.56%   1 / 0 /   3
    Total    1504879  553232   36.76%   2 / 6 / 727
-   Tightest area (100.8, 633.6) (129.6, 662.4) um: 115%; 1.7% of the die above 100%
+
+The layout tool's routability check put the tightest area of run 4 from
+(100.8, 633.6) to (129.6, 662.4) um, at 115%, with 1.7% of the die above
+100% (``tools/logs``, under this run's name).
 
 =======================================  ============  ============
 Figure                                   Frozen        Run 4

@@ -59,7 +59,7 @@ that count the insertion delay, so the resets are now reported and not
 compared, and the integration notes ask the chip to constrain them as
 asynchronous inputs.
 
-OpenSTA read the fast functional view by hand once, and gave the same
+OpenSTA read the fast functional view once, outside the flow, and gave the same
 ``dec_half`` slack as the read-back (3.723 ns setup, 0.971 ns hold).
 
 3. Checks on bad inputs

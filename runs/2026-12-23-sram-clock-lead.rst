@@ -35,8 +35,8 @@ would gain it.
 ===============
 
 The clock tree stage set a latency of -1.0 ns on the eight SRAM clock pins
-and built the tree with ``-latency_as_skew``, which builds the latency into
-the tree and then removes it. The clock report kept the SRAM pins apart
+and had the tree builder build that latency into the tree as skew and
+then remove it. The clock report kept the SRAM pins apart
 from the registers' skew and mean. The layout was rebuilt from the clock
 tree stage to the ECO stage at eight threads, in a scratch work tree.
 A lead of 0.6 ns was built at the clock tree stage only, to see the trend.

@@ -88,5 +88,5 @@ route leaves one track at the column's east edge.
 
 Trials A, B, C and D were not signed off. Trial B's setup slack was read
 in the flow's timing only. The shares held back for Metal1 in trial E were
-set by hand for the trial and not derived by the floorplan document's
+set for the trial and not derived by the floorplan document's
 method, since the first route already overflowed on Metal1 at both.
