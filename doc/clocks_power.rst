@@ -50,6 +50,9 @@ The trees of the layout after the ECO stage (run
 2026-12-24-record-tie-sizing) are listed below, timed on extracted wires at
 the slow corner with the derates of the constraints. The ``clk`` row counts
 the registers alone, and its levels and buffers include the SRAM spine.
+The buffers column counts every buffer, inverter, delay cell and clock gate
+below the pin, so it holds more than the size check's class of clock tree
+buffers (1,801), which leaves the clock gates out.
 
 =========  ======  ======  ========  ========  =========  ========  =========
 Clock      Sinks   Levels  Buffers   Min (ns)  Mean (ns)  Max (ns)  Skew (ns)
@@ -59,7 +62,7 @@ aclk       265     7       46        1.673     1.681      1.689     0.016
 =========  ======  ======  ========  ========  =========  ========  =========
 
 The mean insertion delay of ``aclk`` is 23 ps earlier than that of ``clk``.
-The skew of ``clk`` is 0.139 ns by this report and SIGNOFF_SKEW ns by
+The skew of ``clk`` is 0.139 ns by this report and 0.135 ns by
 sign-off's clocks check, within the tree builder's aim of 0.15 ns. The
 sizing passes took it from 0.278 ns as routed. Its late end is tap
 registers below one clock gate of the tap file (up to 1.771 ns), and its

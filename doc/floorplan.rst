@@ -389,3 +389,12 @@ overflowed over 48 gcells (run 2026-12-24-overflow-trials). None was
 taken. The channel mouths stay near their capacity, and a change that
 moves the placement can move the first route's last track to another
 edge of the column.
+
+The global routing stage counts the gcells over capacity after its first
+route and after the repair's incremental route, from the congestion
+markers that the router leaves in the database, and writes both to its
+report. It stops before detailed routing if the second count is not zero.
+The ECO stage writes the count of each of its incremental routes. Its first
+``clk`` sizing pass leaves eight gcells over in the logic east of the
+column, which the stage's detailed routing clears in its first iteration,
+and its later routes leave none (run 2026-12-24-overflow-count).

@@ -162,8 +162,9 @@ the constraints, the driver and the load, so the model can differ only by
 interpolation in its tables and by the one path that it keeps for each port.
 An optimistic model hides a miss at the chip, so its bound is a tenth of the
 50 ps hold uncertainty of the constraints and about a twentieth of the
-smallest port hold slack, which is 94 ps at the fast corner in the sign-off
-of run 2026-12-24-release-1.4. A pessimistic model only costs the chip
+smallest port hold slack, which is 94 ps at the fast corner in the
+read-back of the netlist and parasitics of run 2026-12-24-release-1.4
+(section 7). A pessimistic model only costs the chip
 margin, and 20 ps is 0.25% of the ``clk`` period. The netlist is held to
 10 ps of sign-off, which times the same netlist and parasitics with another
 timer.
@@ -447,8 +448,9 @@ fast    0.236..0.724  0.660..0.667
 The chip must deliver both clocks to the pins with the same latency, within
 the 100 ps above. Its registers that meet the block's ports see the block's
 insertion delay through the Liberty arcs, which include it. In run
-2026-12-24-release-1.4 the ``clk`` tree has 7,605 register sinks, 1,844
-buffers and 9 levels, the SRAM spine's 15 buffers included, and the
+2026-12-24-release-1.4 the ``clk`` tree has 7,605 register sinks and 9
+levels, and 1,844 buffers, inverters, delay cells and clock gates below its
+pin, the SRAM spine's 15 buffers included, and the
 ``aclk`` tree 265 sinks, 46 buffers and 7 levels. No clock net drives more
 than 8 loads, and the clock pin transition at the registers is at most
 107.4 ps at the typical corner.

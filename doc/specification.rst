@@ -708,7 +708,7 @@ Upper 11 bits of the correlator signal energy        45   RTL
 The figures are those of run 2026-12-23-rtl-freeze. Placement now shares
 the tie cells of the SRAM pins, up to eight pins of one polarity along 50 um
 of pin edge to a cell, which took the 1,362 cells to 212 and the tie cells
-of the layout from 2,302 to 1,150 (run 2026-12-24-tie-sharing). The ``clk``
+of the layout from 2,301 to 1,150 (run 2026-12-24-tie-sharing). The ``clk``
 tree held 2,342 buffers for 7,878 sinks, where a tree of fanout 8 needs
 about 1,130. With the SRAM pins on a spine of their own and the tree sized
 on routed wires it holds 1,801 buffers, the 15 of the spine included. Useful skew at

@@ -37,7 +37,7 @@ and records only.
 | No path from an input to an output | none | none in either mode | `make check-flow` |
 | DRC and LVS | no marker | both pass | sign-off |
 | Size | about 31,000 cells (estimate); corrected plan 52,270 placed and 54,755 routed, within 10% | 51,887 placed (-0.7%), 53,728 routed (-1.9%), 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
-| Global routing | no overflow before detailed routing | none after the repair on global routes, which detailed routing starts from; the first route leaves 1 track (32,132 in the frozen layout, 727 in the closure layout) | flow, 11_global_route |
+| Global routing | no overflow before detailed routing | none after the repair on global routes, which detailed routing starts from; the first route leaves 1 track (32,132 in the frozen layout, 727 in the closure layout) | flow, 11_global_route, which stops on any gcell over capacity after the repair |
 | Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20; both survivors proved equivalent (104 with `scan_en` low) | sign-off, mutants; `make mutant-proofs` |
 | Power at the workload | none set | 41.8 mW | sign-off, power |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks, 11 of 11 faults caught | `make release` |
@@ -67,8 +67,9 @@ incremental route reroutes the nets around it, ends with none (floorplan
 document, section 9). That came with the SRAM tie cells shared, up to eight
 pins to a cell, which took the tie cells from 2,301 to 1,150 (run
 2026-12-24-tie-sharing). The ECO stage sizes the routed `clk` tree on
-extracted wires, which took its skew from 0.278 ns as routed to 0.135 ns by
-sign-off (run 2026-12-24-clock-sizing, clock document, section 1).
+extracted wires, which took its skew by the clock report from 0.278 ns as
+routed to 0.139 ns, 0.135 ns by sign-off (run 2026-12-24-clock-sizing,
+clock document, section 1).
 
 The RTL is frozen at commit `c0461e4`, and the outline in the table is
 written into the layout settings. Any later RTL change needs a reason from
@@ -78,20 +79,24 @@ The items still open, none of them a sign-off check:
 
 - The first global route leaves one track, which the repair's incremental
   route clears, and the ECO stage's incremental global route after its
-  first sizing pass ends eight tracks over, which the ECO stage's detailed
+  first sizing pass leaves eight gcells over, which the ECO stage's detailed
   routing closes with no violation. Trials against the first route's track
-  are recorded in run 2026-12-24-overflow-trials.
+  are recorded in run 2026-12-24-overflow-trials, and against the ECO
+  stage's in run 2026-12-24-overflow-count.
 - Sign-off's mutant run catches 30 of 30 mutants over all modules and 18 of
   20 in control logic. Both survivors are equivalent mutants, proved on the
   RTL by `make mutant-proofs` (run 2026-12-23-mutant-proofs, reasons in run
   2026-12-23-mutants). Mutant 98, the traceback's write-buffer register
   without its reset, is equivalent in every mode. Mutant 104, the
   correlator's `train_shift` loaded outside its FINISH state, is equivalent
-  while `scan_en` is low; with `scan_en` high it can reach `frame_shift`
+  while `scan_en` is low (the sequencer's part of that argument is read
+  from the RTL, not proved); with `scan_en` high it can reach `frame_shift`
   if the block runs on from shift mode without a reset, where the netlist
   has no defined state. The clock-gate test-enable mutant is set aside by
-  sign-off, since it shows only with `scan_en` high; the scan shift
-  simulation of the routed netlist and the wrapper's unit bench test it.
+  sign-off, since it shows only with `scan_en` high. The scan shift
+  simulation of the routed netlist shifts through every gated flip-flop and
+  the wrapper's unit bench checks its test enable, but neither was run with
+  this mutant applied.
 - The GDS holds no fill. The kit's density rules find Activ and Metal1 to
   Metal5 below their minimum (run 2026-12-23-density), so the chip's fill
   must cover the block's area (integration notes, section 3).
