@@ -19,7 +19,7 @@ runs from an input port to an output port.
 
 The sample input is on the west edge and is clocked by ``clk``. A transfer
 takes place on a rising edge of ``clk`` where ``smp_valid`` and
-``smp_ready`` are both 1.
+``smp_ready`` are both 1. Its ports are listed below.
 
 =================  ===  =====  ===============================================
 Port               Dir  Width  Function
@@ -37,7 +37,7 @@ smp_symbol         in   8      Burst symbol index, 0 to 147
 
 The decision output is on the east edge and is clocked by ``clk``. Once
 ``dec_valid`` is 1, it and the data stay unchanged until the word is taken
-with ``dec_ready``.
+with ``dec_ready``. Its ports are listed below.
 
 =================  ===  =====  ===============================================
 Port               Dir  Width  Function
@@ -56,7 +56,7 @@ dec_word           out  2      Word index within the half, 0 or 1
 
 The control port is an AXI4-Lite slave with a 12-bit address and 32-bit
 data, on the south edge and clocked by ``aclk``. Responses are always OKAY
-(0).
+(0). Its ports are listed below.
 
 =================  ===  =====  ===============================================
 Port               Dir  Width  Function
@@ -84,7 +84,7 @@ irq                out  1      Interrupt, active high, level
 1.4 Clocks, resets and scan
 ---------------------------
 
-These ports are on the south edge.
+The clock, reset and scan ports listed below are on the south edge.
 
 =================  ===  =====  ===============================================
 Port               Dir  Width  Function
@@ -111,7 +111,7 @@ The registers are 32 bits wide at word addresses, and address bits 1:0 are
 ignored. Reads of an unlisted address return 0 and writes to it are ignored.
 Bits outside a register's fields read 0. Writes honour ``s_axi_wstrb`` byte
 by byte. Carrier ``c`` (0 to 3) has its own pair of registers at
-``0x010 + 0x10 c``.
+``0x010 + 0x10 c``. The register map is given below.
 
 .. list-table::
    :header-rows: 1

@@ -373,7 +373,8 @@ decision word of the timeslot is taken.
 
 All eight memories are IHP SG13G2 single-port SRAMs behind wrappers. Every
 read data bus is captured by a register with no logic in front of it. The
-BIST ports are tied off and ``A_DLY`` is tied high.
+BIST ports are tied off and ``A_DLY`` is tied high. The macros are listed
+below.
 
 ===================================  =====  =================================
 Macro                                Count  Contents

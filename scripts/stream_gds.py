@@ -1,6 +1,6 @@
 # ============================================================================
 # stream_gds.py
-# GDS of the routed DEF with cell and SRAM layouts
+# Routed DEF to GDS with cell and SRAM layouts
 # ============================================================================
 #
 # klayout -zz -r scripts/stream_gds.py -rd settings_file=flow/settings.tcl

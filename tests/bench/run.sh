@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run.sh
-# Builds the testbench with Verilator and runs every bench run
+# Verilator build and every bench run
 # ============================================================================
 
 set -euo pipefail

@@ -1,6 +1,6 @@
 // ============================================================================
 // traceback_buffer_check.sv
-// Mutant of the write buffer without reset against the design
+// Unreset write buffer mutant against the design
 // ============================================================================
 
 // The mutant's write buffer keeps its value through a core reset. It is read
