@@ -75,7 +75,20 @@ sign-off, and still leaves two gcells that detailed routing clears as it
 clears the eight. The router's log lines of both trials are kept with the
 tool layer (``tools/logs``, under this run's name).
 
-3. Not checked
+3. Clean rebuild
+================
+
+Commit ``e3b5088``, which adds the count and the stop, was cloned afresh
+beside the locked limits with ``build`` a link to an empty folder, and
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt it to GDS and ran the
+whole sign-off and every project check in 21 minutes at eight threads (run
+2026-12-24-record-overflow-count). Sign-off gave SIGNOFF PASS with 29
+checks passed, all nine project checks passed, the routed DEF has the
+checksum of release 1.4, and the figures written to ``runs/signoff.csv``
+are those of release 1.4, digit for digit. Its reports give the counts
+above.
+
+4. Not checked
 ==============
 
 The scratch copies of both trials and of the failing stop were not signed

@@ -63,3 +63,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-record-tie-sizing-slew,signoff,0.719,0,0.095,"1 first route, none after repair",0 (drc pass),,"clean rebuild of 940ff36 with --record: SIGNOFF FAIL on the clocks check alone, 24 register clock pins over 150 ps of slew at the typical corner (172 ps), left by the first version of the clk sizing; slew bound added in 4a6c646"
 2026-12-24-record-tie-sizing,signoff,0.719,0,0.095,"1 first route, none after repair",0 (drc pass),930090,"clean rebuild of 4a6c646 in a fresh clone beside the locked limits with --record: SIGNOFF PASS (29 pass, lock included); all 9 project checks pass; clk skew 0.135 ns, port skew 0.056 ns, aclk 27 ps before clk, 41.8 mW, IR 0.053% / 0.051%; tie cells 1150, routed cells 53728; ECO's first sizing pass leaves its incremental global route 8 tracks over, its detailed routing none; 23 min"
 2026-12-24-release-1.4,signoff,0.719,0,0.095,"1 first route, none after repair",0 (drc pass),930090,"release run of 59e1a2e (shared SRAM tie cells, clk tree sized in the ECO stage) in a fresh clone beside the locked limits: SIGNOFF PASS with --release (31 pass; 11 of 11 faults; record 17 of 17); all 9 project checks pass; no pending row; hand-off folder of 19 files, view read-back 0 faults (within +3.5 / -5.1 ps); 15 min"
+2026-12-24-overflow-count,13_eco,0.663,0,0.098,"1 first route, 0 after repair (gcells, counted by the stage)",0 (router),930085,"global routing stage counts the gcells over capacity from the router's markers and stops before detailed routing on any after the repair (seen to fail with Metal3 held back 75%: 2171 gcells); routed DEF unchanged; ECO trials not taken: unchanged cells locked in legalization (7 gcells over in the first sizing pass, was 8), incremental route restarted with no new nets (8 to 2, setup +0.653, skew 0.142)"
+2026-12-24-record-overflow-count,signoff,0.719,0,0.095,"1 first route, 0 after repair",0 (drc pass),930090,"clean rebuild of e3b5088 in a fresh clone beside the locked limits with --record: SIGNOFF PASS (29 pass, lock included); all 9 project checks pass; routed DEF and figures as release 1.4; 21 min"
+2026-12-24-record-hooks,signoff,0.719,0,0.095,"1 first route, 0 after repair",0 (drc pass),930090,"clean rebuild of e87b0d3 (layout tool's own tree bounds and extraction as hooks, stock commands otherwise) in a fresh clone beside the locked limits with --record: SIGNOFF PASS (29 pass, lock included); all 9 project checks pass; routed DEF and figures as release 1.4; 20 min"
