@@ -17,10 +17,13 @@ control port, the clocks, the resets and the scan ports are on its south
 edge.
 
 The figures of this document come from run 2026-12-24-release-1.4, the
-clean rebuild of commit ``59e1a2e`` that was released as 1.4 (release note,
-section 1), from its whole sign-off with the release bars, from the flow
-reports and the routed DEF of that layout, and from the read-back of the
-hand-off views that the same run built.
+clean rebuild of commit ``59e1a2e`` that was released as 1.4 (release
+notes, section 4), from its whole sign-off with the release bars, from the
+flow reports and the routed DEF of that layout, and from the read-back of
+the hand-off views that the same run built. Release 1.5, commit
+``a464c13`` (run 2026-12-24-release-1.5, release notes, section 1), builds
+the same routed DEF, and its sign-off figures and view read-back equal
+those of release 1.4.
 
 1. Hand-off views
 =================

@@ -8,7 +8,81 @@
 Damietta-EQ release notes
 ==============================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 of ``damietta_eq`` is commit ``a464c13``, built by run
+2026-12-24-release-1.5. The run cloned that commit afresh beside the locked
+limits, with ``build`` a link to an empty folder, and ran ``make release
+RELEASE_RUN=2026-12-24-release-1.5``. It rebuilt synthesis and the layout
+to GDS, ran the whole sign-off with the release bars and every project
+check, and then built the hand-off views, read them back and gathered them
+into ``build/handoff/damietta_eq`` (19 files, listed in its manifest
+with their checksums, the layout's commit and the run). The run took
+13 minutes.
+
+The routed layout is that of release 1.4 (its routed DEF has the same
+checksum), so the figures of release 1.4 hold for it. The results of the
+run are listed below.
+
+=====================================  ===========================================
+Item                                   Result
+=====================================  ===========================================
+Sign-off with the release bars         SIGNOFF PASS, 31 checks passed, 3 not
+                                       applicable (frozen, rebuilt, levels)
+Faults of the project's checks         11 of 11 caught
+Figures against the record             17 of 17 within 2% of run
+                                       2026-12-24-record-hooks
+Project checks                         All 9 passed, capture-mode timing among
+                                       them
+View read-back                         All 8 reports with 0 faults, the same
+                                       reports as release 1.4
+Setup slack, slow corner               +0.719 ns
+Hold slack, fast and slow corners      +0.095 ns, +0.311 ns
+``clk`` skew, sign-off                 0.135 ns
+Global-route overflow                  1 gcell in the first route, none after
+                                       the repair, both counted by the stage
+Pending list                           No row
+=====================================  ===========================================
+
+2. Changes in release 1.5
+=========================
+
+The RTL, the floorplan and the routed layout are those of release 1.4. The
+changes are listed below.
+
+==================  ======================================================  ================================
+Area                Change                                                  Run
+==================  ======================================================  ================================
+Global routing      The stage counts the gcells over capacity after its     2026-12-24-overflow-count
+                    first route and after the repair, writes both to its
+                    report and stops before detailed routing on any after
+                    the repair; the ECO stage writes the count of each of
+                    its incremental routes
+Tool layer          The tree builder's own bounds and the extraction for    2026-12-24-record-hooks
+                    timing are hooks; the stages run stock commands where
+                    a hook is missing
+Run records         Log lines of the layout tool are kept with the tool     2026-12-24-overflow-count
+                    layer, and the records give their figures in prose
+==================  ======================================================  ================================
+
+3. Open items in release 1.5
+============================
+
+The items below are open in release 1.5. None is a sign-off check or a row
+of the pending list.
+
+- Global routing's first route leaves one gcell over capacity at the SRAM
+  column's east edge, which the repair on global routes reroutes, and the
+  ECO stage's first sizing pass leaves eight, which its detailed routing
+  closes with no violation (floorplan document, section 9, runs
+  2026-12-24-overflow-trials and 2026-12-24-overflow-count).
+- Mutant 104 is proved equivalent only while ``scan_en`` is low (run
+  2026-12-23-mutant-proofs).
+- The GDS holds no fill, and the kit's density minimums on Activ and Metal1
+  to Metal5 are left to the chip's fill (run 2026-12-23-density).
+
+4. Release 1.4
 ==============
 
 Release 1.4 of ``damietta_eq`` is commit ``59e1a2e``, built by run
@@ -53,7 +127,7 @@ and from the record run before it (run 2026-12-24-record-tie-sizing),
 whose routed DEF has the same checksum. This is the first release with no
 row in the pending list, so the block is signed off at this commit.
 
-2. Changes in release 1.4
+5. Changes in release 1.4
 =========================
 
 The RTL and the floorplan are those of release 1.3. The changes are
@@ -77,7 +151,7 @@ Specification       The planned size takes its clock tree, hold and tie     2026
                     routed
 ==================  ======================================================  ================================
 
-3. Open items in release 1.4
+6. Open items in release 1.4
 ============================
 
 The items below are open in release 1.4. None is a sign-off check or a row
@@ -94,7 +168,7 @@ of the pending list.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-4. Release 1.3
+7. Release 1.3
 ==============
 
 Release 1.3 of ``damietta_eq`` is commit ``f3109a0``, built by run
@@ -130,15 +204,15 @@ Power at the workload                  41.5 mW
 Placed and routed cells                53,084 and 55,055
 Hold cells                             444
 Global-route overflow                  1 track, 1 after the repair (open,
-                                       section 6)
+                                       section 9)
 =====================================  ===========================================
 
 The figures of the README and of the integration notes come from this run
 and from the record run before it (run 2026-12-24-record-spine-retake),
 whose routed DEF has the same checksum. The release number 1.2 was given to
-run 2026-12-24-release-1.2, which was not released (section 7).
+run 2026-12-24-release-1.2, which was not released (section 10).
 
-5. Changes in release 1.3
+8. Changes in release 1.3
 =========================
 
 The RTL, the floorplan and the placement are those of release 1.1. The
@@ -160,7 +234,7 @@ Clock report        The SRAM clock pins are reported apart, and each must   2026
                     lead the registers' mean by 0 to 1.2 ns
 ==================  ======================================================  ================================
 
-6. Open items in release 1.3
+9. Open items in release 1.3
 ============================
 
 The items below are open in release 1.3.
@@ -180,8 +254,8 @@ The items below are open in release 1.3.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-7. Release 1.1
-==============
+10. Release 1.1
+===============
 
 Release 1.1 of ``damietta_eq`` is commit ``211fb51``, built by run
 2026-12-23-release-1.1. The run cloned that commit afresh, with ``build`` a
@@ -212,7 +286,7 @@ Capture mode, setup and hold           +24.703 ns, +0.090 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.6 mW
 Placed and routed cells                53,084 and 55,718
-Global-route overflow                  1 track (open, section 9)
+Global-route overflow                  1 track (open, section 12)
 =====================================  ===========================================
 
 The figures of release 1.1 came from this run and from the record run
@@ -224,10 +298,10 @@ A later release run, of commit ``131453d`` with the SRAM clock spine (run
 project check, but the read-back of its timing views failed, so it was not
 released and the spine was reverted (run 2026-12-24-sram-clock-spine). The
 spine returned in release 1.3, from a buffer beside the ``clk`` pin
-(section 4).
+(section 7).
 
-8. Changes in release 1.1
-=========================
+11. Changes in release 1.1
+==========================
 
 The RTL, the floorplan and the placement are those of release 1.0. The
 changes are listed below.
@@ -245,8 +319,8 @@ Density             The kit's density rules run on the GDS of release       2026
                     1.0, fill left to the chip
 ==================  ======================================================  ================================
 
-9. Open items in release 1.1
-============================
+12. Open items in release 1.1
+=============================
 
 The items below were open in release 1.1.
 
@@ -265,7 +339,7 @@ The items below were open in release 1.1.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-10. Release 1.0
+13. Release 1.0
 ===============
 
 Release 1.0 of ``damietta_eq`` is commit ``58c65fa``, built by run
@@ -300,7 +374,7 @@ Global-route overflow                  1 track (open, section 12)
 The figures of release 1.0 came from this run and from the record run
 before it, whose routed DEF had the same checksum.
 
-11. Changes up to release 1.0
+14. Changes up to release 1.0
 =============================
 
 The RTL was frozen at commit ``c0461e4`` and the frozen layout first passed
@@ -336,7 +410,7 @@ Release                       Faults of the project's checks planted by the     
                               via fill apart from its straps
 ============================  ====================================================  ==================================
 
-12. Open items in release 1.0
+15. Open items in release 1.0
 =============================
 
 The items below were open in release 1.0.

@@ -13,11 +13,13 @@ burst by a decision-directed RLS update. It is one flat IHP SG13G2 block,
 
 The table gives each target of the specification against the figure
 measured. The figures come from release 1.4, commit `59e1a2e`, rebuilt from a
-fresh clone by `make release` (run 2026-12-24-release-1.4). Its sign-off
-took the release bars and held its figures to those of the record run of
-commit `4a6c646` (run 2026-12-24-record-tie-sizing, `runs/signoff.csv`),
-which built the same routed layout. Commits after `59e1a2e` add documents
-and records only.
+fresh clone by `make release` (run 2026-12-24-release-1.4). Release 1.5,
+commit `a464c13` (run 2026-12-24-release-1.5), counts the global-route
+overflow in the flow and moves the layout tool's own options into the tool
+layer. It builds the same routed layout (the same DEF checksum), and its
+sign-off and the record run before it (run 2026-12-24-record-hooks, commit
+`e87b0d3`, `runs/signoff.csv`) gave the same figures. Commits after
+`a464c13` add documents and records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,7 +52,7 @@ timing of the block.
 
 ## Status
 
-The block is signed off at release 1.4, commit `59e1a2e`. Sign-off gives
+The block is signed off at release 1.5, commit `a464c13`. Sign-off gives
 SIGNOFF PASS on one clean rebuild of that commit, with the outline goal in
 and the release bars, and every project check passes on the same layout:
 the floorplan, register-column and routed checks, the size check against
