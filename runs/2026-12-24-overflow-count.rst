@@ -75,7 +75,22 @@ sign-off, and still leaves two gcells that detailed routing clears as it
 clears the eight. The router's log lines of both trials are kept with the
 tool layer (``tools/logs``, under this run's name).
 
-3. Clean rebuild
+3. Strap at the column's edge
+=============================
+
+The first route's gcell at (856.8, 496.8) um holds the VSS TopMetal1 strap
+at x = 861.5 um and its rail stacks. As a further trial the grid stage kept
+TopMetal1 straps out of the 12 um beside the column's east edge, by a
+TopMetal1 obstruction there for the length of the grid generator, so that
+only this strap was left out and the straps 15 um to either side fed the
+rows. The layout was rebuilt from the grid stage. The first route's gcell
+moved back to the corner of u_mmem0 (horizontal, 16 of 17 tracks used), as
+with the straps counted from the column's edge (run
+2026-12-24-overflow-trials), and the repair's route left that gcell over
+as well, so the global routing stage stopped before detailed routing, as
+it must. The change was not taken.
+
+4. Clean rebuild
 ================
 
 Commit ``e3b5088``, which adds the count and the stop, was cloned afresh
@@ -88,7 +103,7 @@ checksum of release 1.4, and the figures written to ``runs/signoff.csv``
 are those of release 1.4, digit for digit. Its reports give the counts
 above.
 
-4. Not checked
+5. Not checked
 ==============
 
 The scratch copies of both trials and of the failing stop were not signed

@@ -67,3 +67,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-record-overflow-count,signoff,0.719,0,0.095,"1 first route, 0 after repair",0 (drc pass),930090,"clean rebuild of e3b5088 in a fresh clone beside the locked limits with --record: SIGNOFF PASS (29 pass, lock included); all 9 project checks pass; routed DEF and figures as release 1.4; 21 min"
 2026-12-24-record-hooks,signoff,0.719,0,0.095,"1 first route, 0 after repair",0 (drc pass),930090,"clean rebuild of e87b0d3 (layout tool's own tree bounds and extraction as hooks, stock commands otherwise) in a fresh clone beside the locked limits with --record: SIGNOFF PASS (29 pass, lock included); all 9 project checks pass; routed DEF and figures as release 1.4; 20 min"
 2026-12-24-release-1.5,signoff,0.719,0,0.095,"1 first route, 0 after repair (gcells, counted by the stage)",0 (drc pass),930090,"release run of a464c13 (global-route count and stop, tool options as hooks, run records without tool log quotes) in a fresh clone beside the locked limits: SIGNOFF PASS with --release (31 pass; 11 of 11 faults; record 17 of 17); all 9 project checks pass; no pending row; hand-off folder of 19 files, view read-back 0 faults, comparison reports identical to release 1.4; routed DEF as release 1.4; 13 min"
+2026-12-24-strap-gap,11_global_route,,,,"1 first route, 1 after repair (gcells); stage stopped",not routed,,"TopMetal1 strap beside the column's east edge left out by an obstruction during grid generation: the first route's gcell moved back to the corner of u_mmem0 and the repair left it; global routing stage stopped before detailed routing; not taken"
