@@ -125,13 +125,15 @@ by byte. Carrier ``c`` (0 to 3) has its own pair of registers at
    * - 0x000
      - ID
      - RO
-     - 0xDA3E0100
-     - Block identifier
+     - 0xDA3E0101
+     - Block identifier. Bits 7:0 give the revision, 0x01 from ECO 1 on
+       and 0x00 in release 1.5
    * - 0x004
      - CTRL
      - RW
      - 0x00000000
-     - Bit 0 IRQ_EN, interrupt enable
+     - Bit 0 IRQ_EN, interrupt enable of BURST_DONE. Bits 11:8
+       CARRIER_IRQ_EN, interrupt enable of CARRIER_DONE, one bit a carrier
    * - 0x008
      - STATUS
      - RO
@@ -141,7 +143,9 @@ by byte. Carrier ``c`` (0 to 3) has its own pair of registers at
      - IRQ_STATUS
      - W1C
      - 0x00000000
-     - Bit 0 BURST_DONE, set when the last word of a burst is taken
+     - Bit 0 BURST_DONE, set when the last word of any burst is taken.
+       Bits 11:8 CARRIER_DONE, bit 8 + c set when the last word of a burst
+       of carrier c is taken
    * - 0x010 + 0x10 c
      - LAMBDA_c
      - RW
@@ -153,7 +157,20 @@ by byte. Carrier ``c`` (0 to 3) has its own pair of registers at
      - 0x00000000
      - Bits 25:0 training code, bit t for burst symbol 61 + t
 
-``irq`` is 1 while ``IRQ_STATUS[0]`` and ``CTRL[0]`` are both 1.
+``irq`` is 1 while any bit of ``IRQ_STATUS`` and its enable in ``CTRL`` are
+both 1, that is ``IRQ_STATUS[0]`` with ``CTRL[0]`` or ``IRQ_STATUS[8 + c]``
+with ``CTRL[8 + c]``. It follows the register values one ``aclk`` cycle
+after they change. Software written for revision 0x00 sets and clears bit 0
+alone and sees the interrupt as before, since bits 11:8 of ``CTRL`` reset to
+0.
+
+The last word of a burst is the transfer with ``dec_half`` 1 and
+``dec_word`` 1. ``BURST_DONE`` and the carrier's ``CARRIER_DONE`` bit are
+both 1 by the end of the second ``aclk`` cycle that follows the ``clk`` edge
+of that transfer. They need not rise in the same cycle. Bits 11:8 of
+``IRQ_STATUS`` are cleared by a write with ``s_axi_wstrb[1]`` at 1 and a 1 in
+the bit, and bit 0 by a write with ``s_axi_wstrb[0]`` at 1 and a 1 in the
+bit. Other bits of such a write leave their bits as they are.
 
 A value written to ``LAMBDA_c`` below 0xE000 (0.875) is stored as 0xE000, so
 the register always holds a legal forgetting factor, and reads return the
@@ -199,7 +216,24 @@ both survivor memories are full. The equalizer then waits before its next
 burst, the burst queue fills and the sample input is held with
 ``smp_ready`` low. No decision word is lost or repeated.
 
-3.5 Resets
+3.5 Completion bits
+-------------------
+
+Each bit of ``IRQ_STATUS`` has its own set and clear. Where a completion
+sets a bit in the ``aclk`` cycle in which a write clears the same bit, the
+bit is 1 after that cycle, so no completion is lost. A write that clears
+one bit while another bit is set leaves the second bit at 1. Bursts of two
+carriers that end in one ``aclk`` cycle set both carriers' bits in that
+cycle, and ``BURST_DONE`` once. At the decision port the last words of two
+bursts lie at least four ``clk`` cycles, two ``aclk`` cycles, apart, since
+a burst has four words.
+
+A burst that ends while ``aresetn`` or ``rst_n`` is asserted sets no bit.
+``aresetn`` clears ``IRQ_STATUS`` and ``CTRL``, and ``irq`` is 0 from the
+first cycle of the reset. A reset of the core alone leaves ``IRQ_STATUS``
+and ``CTRL`` as they are.
+
+3.6 Resets
 ----------
 
 During ``rst_n`` no sample is accepted and no decision word is offered.
