@@ -362,14 +362,14 @@ schedule:
 ci:
 	scripts/ci.sh
 
-# The whole sign-off of a rebuilt layout, then the project's own checks.
-# Each check runs even when sign-off or an earlier check fails, and the
-# target fails at the end if any of them did.
+# The whole sign-off of one layout, then the project's own checks. Each
+# check runs even when sign-off or an earlier check fails, and the target
+# fails at the end if any of them did.
 PROJECT_CHECKS := check-flow check-floorplan check-routed placed-size clocks capture-timing equiv reset-sim scan-sim
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED := build/signoff_failed.txt
 
-signoff: finish
+signoff-level: finish
 	rm -f $(SIGNOFF_FAILED)
 	failed=; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=" signoff"; \
@@ -377,21 +377,29 @@ signoff: finish
 	echo "$$failed" > $(SIGNOFF_FAILED); \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# Both layouts: the frozen design of release 1.5, then ECO 1 on its routed
+# database. The ECO is built and judged even where the frozen level fails.
+signoff:
+	failed=; \
+	$(MAKE) signoff-level || failed=" frozen"; \
+	$(MAKE) eco-signoff-level || failed="$$failed eco1"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
 # A release is the whole rebuild and sign-off with the release bars, which
 # also plant the faults of the project's checks and hold the figures to
-# runs/signoff.csv, and then the hand-off folder. The figures are recorded
-# by an earlier run of their own (make signoff SIGNOFF_FLAGS=--record), and
-# the release run must be named:
+# runs/signoff.csv, and then the hand-off folder, for each layout. The
+# figures are recorded by an earlier run of their own (make signoff
+# SIGNOFF_FLAGS=--record), and the release run must be named:
 #   make release RELEASE_RUN=2026-12-23-release-1.0
 # Where only sign-off fails, the hand-off is still built from the same
 # rebuild with the pending list as its open items, and the target then
 # fails. A failing project check stops the release before the hand-off.
 RELEASE_RUN ?=
 
-release:
+release-level:
 	@test -n "$(RELEASE_RUN)" || { echo "release: name the run with RELEASE_RUN"; exit 1; }
 	rm -f $(SIGNOFF_FAILED)
-	-$(MAKE) signoff SIGNOFF_FLAGS=--release
+	-$(MAKE) signoff-level SIGNOFF_FLAGS=--release
 	@test -f $(SIGNOFF_FAILED) || { echo "release: sign-off did not finish"; exit 1; }
 	failed="$$(cat $(SIGNOFF_FAILED))"; \
 	case "$$failed" in \
@@ -402,5 +410,13 @@ release:
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN) LAYOUT_COMMIT=$$(git rev-parse --short=7 HEAD) HANDOFF_FLAGS="$$open" || exit 1; \
 	if [ -n "$$failed" ]; then echo "release: not signed off, built with the open items of signoff/pending"; exit 1; fi
 
-.PHONY: bench unit-tests model-tests schedule ci signoff release
+release:
+	@test -n "$(RELEASE_RUN)" || { echo "release: name the run with RELEASE_RUN"; exit 1; }
+	failed=; \
+	$(MAKE) release-level || failed=" frozen"; \
+	$(MAKE) eco-release-level || failed="$$failed eco1"; \
+	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi
+
+.PHONY: bench unit-tests model-tests schedule ci signoff signoff-level release release-level
 include tests/checks.mk
+include eco/eco.mk
