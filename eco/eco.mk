@@ -12,11 +12,11 @@ ECO_SOURCE  := $(ECO)/source
 ECO_FLOW    := $(ECO)/flow
 ECO_NAME    := damietta_eq-eco1
 ECO_CONFIG  := signoff/damietta_eq_eco1.toml
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch eco/checks.patch $(wildcard eco/bench.patch)
 ECO_RTL     := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 ECO_NETLIST := $(ECO_FLOW)/synth/$(TOP).v
 ECO_FINAL   := $(ECO_FLOW)/final/$(TOP)
-ECO_COPIED  := rtl tb tests/unit_periphery
+ECO_COPIED  := rtl tb tests/unit_periphery tests/reset_sim
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -38,11 +38,15 @@ eco-source: $(ECO_SOURCE)/applied
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# The second make of the checks names this netlist as its own, whose rules
+# then stand in the Makefile.
+ifneq ($(NETLIST),$(ECO_NETLIST))
 $(ECO_FLOW)/synth.sum: $(ECO_SOURCE)/applied FORCE
 	$(call stamp,$@,$(ECO_RTL) tools/synth.tcl $(FUNC_SDC))
 
 $(ECO_NETLIST): $(ECO_FLOW)/synth.sum
 	$(call run_synthesis,$(TOP),$(ECO_RTL),$(FUNC_SDC),$(ECO_FLOW)/synth,$(THREADS))
+endif
 
 # ----------------------------------------------------------------------------
 # Changed cones
@@ -82,7 +86,7 @@ $(ECO_FLOW)/1_eco.odb: $(ECO_FLOW)/1_eco.sum
 	ln -sfn 1_eco.odb $(ECO_FLOW)/9_place.odb
 	ln -sfn final/$(TOP).def $(ECO_FLOW)/9_place.def
 	cp $(FLOW)/1_floorplan.def $(FLOW)/4_scan.def $(ECO_FLOW)/
-	cp $(FLOW)/reports/register_columns.tsv $(ECO_FLOW)/reports/
+	cp $(FLOW)/reports/register_columns.tsv $(FLOW)/reports/register_columns.txt $(ECO_FLOW)/reports/
 
 eco-layout: $(ECO_FLOW)/1_eco.odb
 
@@ -94,7 +98,7 @@ eco-layout: $(ECO_FLOW)/1_eco.odb
 # the ECO stage wrote them and never remade from the frozen stages.
 ECO_MAKE = $(MAKE) FLOW=$(ECO_FLOW) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL)" \
 	SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=build/signoff/$(ECO_NAME) HANDOFF=build/handoff/$(ECO_NAME) \
-	CHECKS=$(ECO)/checks SIGNOFF_FAILED=$(ECO)/signoff_failed.txt \
+	CHECKS=$(ECO)/checks SIGNOFF_FAILED=$(ECO)/signoff_failed.txt RESET_SIM_TB=$(ECO_SOURCE)/tests/reset_sim/reset_sim_tb.sv \
 	-o $(ECO_FLOW)/13_eco.odb -o $(ECO_FLOW)/9_place.odb -o $(ECO_NETLIST) -o $(ECO_FLOW)/synth.sum
 
 eco-%: eco-layout

@@ -773,42 +773,48 @@ check_antennas -report_file $report_dir/eco_antennas.rpt
 # ----------------------------------------------------------------------------
 
 # Each chain is followed from its scan input through the scan data pins,
-# past buffers, and its length written in the stitching stage's table form.
-proc chain_length {port} {
+# past the buffers, inverters and delay cells on the way, and its
+# length written in the stitching stage's table form.
+proc scan_successor {net} {
     global scan_data_pin
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    set length 0
-    set clock ""
+    set found {}
+    set pending [list $net]
     set seen {}
-    while {$net ne "NULL" && [lsearch -exact $seen [$net getName]] < 0} {
-        lappend seen [$net getName]
-        set next "NULL"
-        foreach iterm [$net getITerms] {
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[lsearch -exact $seen $current] >= 0} continue
+        lappend seen $current
+        foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq $scan_data_pin} {
-                incr length
-                if {$clock eq ""} {
-                    set clock_net [[$inst findITerm CLK] getNet]
-                    set clock [expr {[string match *aclk* [$clock_net getName]] ? "aclk" : "clk"}]
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
                 }
-                set next [[$inst findITerm Q] getNet]
-                break
-            }
-            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-                set next [[lindex [lmap out [$inst getITerms] { expr {[$out isOutputSignal] ? $out : [continue]} }] 0] getNet]
             }
         }
-        set net $next
     }
-    list $clock $length
+    if {[llength $found] > 1} {
+        error "eco: scan path from [$net getName] reaches [llength $found] scan inputs"
+    }
+    lindex $found 0
 }
 
 set chain_report [open $report_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lassign [chain_length "scan_in\[$chain\]"] clock length
-    puts $chain_report [format "%2d %-6s %5d" $chain $clock $length]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {[set inst [scan_successor $net]] ne ""} {
+        incr length
+        set net [[$inst findITerm Q] getNet]
+    }
+    set clock [expr {$chain == $scan_aclk_chain ? "aclk" : "clk"}]
+    puts $chain_report [format "%2d %-5s %6d" $chain $clock $length]
 }
 close $chain_report
 

@@ -85,22 +85,23 @@ equiv: equiv-synth equiv-place
 # ----------------------------------------------------------------------------
 
 RESET_SIM       := $(CHECKS)/reset_sim
+RESET_SIM_TB    ?= tests/reset_sim/reset_sim_tb.sv
 RESET_SEED      ?= 1
 RESET_TIMEOUT_S ?= 600
 
 # $(call check_result,LOG,PASS_LINE)
 check_result = grep -q '^$(2)' $(1) || { grep -m 5 'FAIL\|ERROR\|Error' $(1); echo "no '$(2)' line in $(1)"; exit 1; }
 
-reset-sim-rtl: $(CHECK_RTL) tests/reset_sim/reset_sim_tb.sv
+reset-sim-rtl: $(CHECK_RTL) $(RESET_SIM_TB)
 	mkdir -p $(RESET_SIM)
-	printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_RTL) tests/reset_sim/reset_sim_tb.sv > $(RESET_SIM)/rtl.f
+	printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_RTL) $(RESET_SIM_TB) > $(RESET_SIM)/rtl.f
 	$(call run_simulation,$(RESET_SIM)/rtl.f,reset_sim_tb,$(RESET_SEED),$(RESET_SIM)/rtl.log,$(CHECK_THREADS),$(RESET_TIMEOUT_S))
 	$(call check_result,$(RESET_SIM)/rtl.log,RESET SIM PASS)
 	@grep '^RESET SIM' $(RESET_SIM)/rtl.log
 
-reset-sim-place: $(PLACED_NETLIST) tests/reset_sim/reset_sim_tb.sv
+reset-sim-place: $(PLACED_NETLIST) $(RESET_SIM_TB)
 	mkdir -p $(RESET_SIM)
-	printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(PLACED_NETLIST) tests/reset_sim/reset_sim_tb.sv > $(RESET_SIM)/place.f
+	printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(PLACED_NETLIST) $(RESET_SIM_TB) > $(RESET_SIM)/place.f
 	$(call run_netlist_simulation,$(RESET_SIM)/place.f,reset_sim_tb,$(RESET_SEED),$(RESET_SIM)/place.log,$(CHECK_THREADS),$(RESET_TIMEOUT_S))
 	$(call check_result,$(RESET_SIM)/place.log,RESET SIM PASS)
 	@grep '^RESET SIM' $(RESET_SIM)/place.log
