@@ -142,9 +142,22 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sum
 		VIEW_SPEF=$(call signoff_spef,$(stem_corner)) $(VIEW_ENV) && \
 		$(call run_layout,flow/views.tcl,$(VIEW_DIR)/logs/$*.log)
 
-$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
+# The hand-off SDC of a mode is its constraints with the reference pins of
+# sign-off's budget procedures written in, so that it needs no file outside
+# the folder. The constraints are read on the signed-off layout with every
+# corner of sign-off in one session, where the procedures pick the register
+# nearest the mean clock arrival at all of them. The sign-off timer runs
+# this session, because the layout tool's own copy of the procedures picked
+# other registers than sign-off at every corner.
+SIGNOFF_CORNERS := slow typ fast
+
+$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_DIR)/inputs.sum flow/handoff_sdc.tcl
+	@mkdir -p $(VIEW_DIR)/logs
+	export SDC_SOURCE=$< SDC_DEF=$(FINAL).def SDC_CORNERS="$(SIGNOFF_CORNERS)" SDC_OUTPUT=$(abspath $@) \
+		SDC_SPEF="$(foreach corner,$(SIGNOFF_CORNERS),$(wildcard $(SIGNOFF_DIR)/parasitics/$(corner)_*.spef))" \
+		FLOW_THREADS=$(VIEW_THREADS) && \
+		openroad -threads $(VIEW_THREADS) -exit flow/handoff_sdc.tcl > $(VIEW_DIR)/logs/sdc_$*.log 2>&1 \
+		|| { tail -20 $(VIEW_DIR)/logs/sdc_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # View read-back
@@ -252,12 +265,70 @@ HANDOFF_RUN   ?=
 LAYOUT_COMMIT ?=
 HANDOFF_FLAGS ?=
 
+# A folder whose sealed read-back fails is moved aside to $(HANDOFF).rejected,
+# so that it cannot be taken for a hand-off.
 handoff: $(VIEWS) $(VIEW_READBACK) $(VIEW_DIR)/signoff.sum scripts/handoff.py
 	python3 scripts/handoff.py --out $(HANDOFF) --run "$(HANDOFF_RUN)" --layout-commit "$(LAYOUT_COMMIT)" \
 		--signoff $(SIGNOFF_DIR)/report.json --def $(FINAL).def --gds $(FINAL).gds --lef $(VIEW_LEF) \
 		--liberty $(VIEW_LIBS) --netlist $(VIEW_NETLISTS) --sdc $(VIEW_SDCS) \
 		--spef $(call signoff_spef,slow) $(call signoff_spef,fast) \
 		--clock-report $(FLOW)/reports/clocks_final.txt --readback $(VIEW_READBACK) $(HANDOFF_FLAGS)
+	$(MAKE) handoff-readback || { rm -rf $(HANDOFF).rejected; mv $(HANDOFF) $(HANDOFF).rejected; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sealed read-back
+# ----------------------------------------------------------------------------
+
+# The folder is timed as the chip team receives it, in a namespace that
+# sees the folder, the installed tools, the kit and the flow platform, but
+# not the project, its builds or sign-off's procedures. The netlist is timed
+# with each corner's parasitics in the folder under each mode's SDC in the
+# folder. Worst slack is held to sign-off's, and so is the slack of every
+# output, for which sign-off picked a reference register at that corner
+# alone. Both pins lie within 1 ps of the mean arrival. OpenSTA, the
+# sign-off timer, times the folder, because the layout tool's timer put
+# output slack up to 0.12 ns below sign-off's under the same constraints.
+HANDOFF_READBACK       := $(HANDOFF)_readback
+HANDOFF_TIMINGS        := func_slow func_fast shift_slow shift_fast
+REFERENCE_TOLERANCE_PS := 1
+
+# $(call sealed_timings,FOLDER,REPORTS,TIMINGS), the folder seen at
+# /tmp/handoff and the reports at /tmp/readback
+define sealed_timings
+rm -rf $(2)
+mkdir -p $(2)/logs
+cp flow/check_handoff.tcl $(2)/
+for timing in $(3); do \
+	mode=$${timing%_*} corner=$${timing#*_}; \
+	libraries=$$(echo "source flow/settings.tcl; source flow/corners.tcl; puts [corner_libraries $$corner]" | tclsh) || exit 1; \
+	export READBACK_TOP=$(TOP) READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_LIBERTY="$$libraries" \
+		READBACK_FOLDER=/tmp/handoff READBACK_OUTPUT=/tmp/readback/netlist_$$timing.txt \
+		READBACK_PORTS=/tmp/readback/ports_$$timing.tsv && \
+	scripts/sealed_run.sh $(1) $(2) sta -no_init -no_splash -threads $(VIEW_THREADS) -exit /tmp/readback/check_handoff.tcl \
+		> $(2)/logs/$$timing.log 2>&1 || { tail -20 $(2)/logs/$$timing.log; exit 1; }; \
+done
+endef
+
+handoff-readback: flow/check_handoff.tcl scripts/sealed_run.sh scripts/compare_readback.py
+	$(call sealed_timings,$(HANDOFF),$(HANDOFF_READBACK),$(HANDOFF_TIMINGS))
+	python3 scripts/compare_readback.py --signoff $(SIGNOFF_DIR)/report.json --signoff-timing $(SIGNOFF_DIR)/timing \
+		--tolerance-ps $(SIGNOFF_TOLERANCE_PS) --port-tolerance-ps $(REFERENCE_TOLERANCE_PS) \
+		--out $(HANDOFF_READBACK)/readback.txt $(HANDOFF_TIMINGS:%=$(HANDOFF_READBACK)/netlist_%.txt)
+
+# Each mode's hand-off SDC alone, sealed with the netlist view and sign-off's
+# slow parasitics. It needs neither sign-off's report nor the folder, so the
+# planted fault of a copied SDC can run it while sign-off runs.
+SDC_READBACK := $(VIEW_CHECKS)/sealed
+
+sdc-readback: $(VIEW_DIR)/$(TOP).v $(VIEW_SDCS) flow/check_handoff.tcl scripts/sealed_run.sh scripts/compare_readback.py
+	rm -rf $(SDC_READBACK)
+	mkdir -p $(SDC_READBACK)/folder/netlist $(SDC_READBACK)/folder/spef $(SDC_READBACK)/folder/sdc
+	cp $(VIEW_DIR)/$(TOP).v $(SDC_READBACK)/folder/netlist/
+	cp $(VIEW_SDCS) $(SDC_READBACK)/folder/sdc/
+	cp $(call signoff_spef,slow) $(SDC_READBACK)/folder/spef/$(TOP)_$(notdir $(call signoff_spef,slow))
+	$(call sealed_timings,$(SDC_READBACK)/folder,$(SDC_READBACK)/reports,func_slow shift_slow)
+	python3 scripts/compare_readback.py --out $(SDC_READBACK)/reports/readback.txt \
+		$(SDC_READBACK)/reports/netlist_func_slow.txt $(SDC_READBACK)/reports/netlist_shift_slow.txt
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -338,7 +409,7 @@ ci-flow:     check-flow check-floorplan
 clean-flow:
 	rm -rf $(FLOW)
 
-.PHONY: synth floorplan place cts route eco gds finish views check-views capture-timing handoff clocks ci-flow check-flow check-floorplan congestion picture clean-flow
+.PHONY: synth floorplan place cts route eco gds finish views check-views capture-timing handoff handoff-readback sdc-readback clocks ci-flow check-flow check-floorplan congestion picture clean-flow
 
 # ----------------------------------------------------------------------------
 # Verification and sign-off

@@ -46,7 +46,8 @@ netlist  ``damietta_eq.v``                         Routed gate-level netlist wit
 netlist  ``damietta_eq_pg.v``                      The same netlist with supply pins
 spef     ``damietta_eq_slow_1p08V_125C.spef``      Parasitics that sign-off times at the slow and
          ``damietta_eq_fast_1p32V_m40C.spef``      fast corners
-sdc      ``damietta_eq_{func,shift}.sdc``          Constraints of the two modes
+sdc      ``damietta_eq_{func,shift}.sdc``          Constraints of the two modes, which need no
+                                                   other file (section 1.5)
 reports  ``timing.txt``, ``ir_drop.txt``,          Excerpts of sign-off's report, the clock report
          ``power.txt``, ``drc_lvs.txt``,           of the routed layout and the read-back results
          ``clocks.txt``, ``readback.txt``
@@ -95,12 +96,10 @@ was left off the clock pins while the models were written, since a model can
 count it into every arc from a clock pin and make hold at the chip look
 better.
 
-The SDC files are the constraints that sign-off reads. They source
-sign-off's port-budget procedures (``/opt/signoff/sdc.tcl``) and propagate
-the clocks when ``::clock_tree_built`` is 1, as it must be for the routed
-block. At the chip the port budgets give way to the chip's own paths, while
-the clocks, the case analysis of each mode and the reset exceptions carry
-over.
+The SDC files hold the constraints that sign-off reads, resolved on the
+signed-off layout so that they stand alone (section 1.5). At the chip the
+port budgets give way to the chip's own paths, while the clocks, the case
+analysis of each mode and the reset exceptions carry over.
 
 1.2 Building the folder
 -----------------------
@@ -112,7 +111,9 @@ Command                                           Result
 ================================================  ================================================
 ``make views``                                    Views in ``build/flow/views``
 ``make check-views``                              Read-back reports in ``build/flow/views/checks``
-``make handoff HANDOFF_RUN=run LAYOUT_COMMIT=c``  Folder ``build/handoff/damietta_eq``
+``make handoff HANDOFF_RUN=run LAYOUT_COMMIT=c``  Folder ``build/handoff/damietta_eq``, then its
+                                                  sealed read-back in
+                                                  ``build/handoff/damietta_eq_readback``
 ================================================  ================================================
 
 Make runs the sessions one at a time, each at four threads, unless it is
@@ -120,8 +121,11 @@ given ``-j``. Sign-off must have run on the layout first. The views read the rou
 in ``build/flow/final`` and the extraction in
 ``build/signoff/damietta_eq/parasitics``, and follow the checksums of both.
 The hand-off stops unless sign-off's report says PASS with no check left out,
-unless the DEF, the GDS and both SDC files are the ones whose checksums that
-report lists, and unless every read-back passed. A release with an item
+unless the DEF and the GDS are the ones whose checksums that report lists,
+unless both SDC files name in their headers the constraint files of those
+checksums and that DEF, and unless every read-back passed. A folder whose
+sealed read-back fails is moved to ``build/handoff/damietta_eq.rejected``
+and the target fails. A release with an item
 still open in the pending list is the one exception: given that list, the
 hand-off goes ahead when every failing check fails on an item that names
 an open row, and the manifest and every report excerpt then say that the
@@ -206,6 +210,103 @@ Liberty to its rebuild where another level of the project reads it, as a top
 reads a hardened block's views. This block is one flat level, sign-off times
 it flat, and no level of this project reads its views, so they are written
 from each signed-off layout and travel with its manifest.
+
+1.5 Hand-off constraints
+------------------------
+
+Sign-off reads ``constraints/func.sdc`` and ``constraints/shift.sdc``. Each
+sources sign-off's port-budget procedures by their absolute path and takes
+the reference pin of every port budget from them, so neither can be read
+where sign-off is not installed. The hand-off SDC of each mode is
+generated from its constraint file by ``make views``. One session of the
+sign-off timer reads the routed DEF, the Liberty of the slow, typical and
+fast corners and sign-off's extraction of each corner, evaluates the
+constraint file as sign-off does (``::clock_tree_built`` at 1) and writes
+its text again with the changes below. Comments, order and every other
+line are kept.
+
+=======================================  ===============================================
+Constraint file                          Hand-off SDC
+=======================================  ===============================================
+Banner                                   Banner with the file's own name, and a header
+                                         that names the script, the constraint file,
+                                         the DEF and the parasitics with their SHA-256
+                                         checksums and the reference pins
+``source /opt/signoff/sdc.tcl``          Left out
+``[at_mean_arrival clk]``,               ``[list -clock clk -reference_pin PIN]``,
+``[at_mean_arrival aclk]``               the same for ``aclk``, with ``PIN`` as
+                                         ``[get_pins {...}]``
+``set_propagated_clock [all_clocks]``    ``set_propagated_clock [all_clocks]`` without
+only when ``::clock_tree_built`` is 1    a condition, because the block is routed and a
+                                         timer that does not set the variable would
+                                         leave the clocks ideal
+=======================================  ===============================================
+
+Sign-off times one corner a session, and the procedures pick at each corner
+the register clock pin whose arrival lies nearest that corner's mean clock
+arrival. On the release 1.5 layout (routed DEF ``e9bcb026...``) they
+picked the pins below, which differ by corner.
+
+======  ==================================================  ========================================
+Corner  clk                                                 aclk
+======  ==================================================  ========================================
+slow    ``u_taps.tap_q[104]$_DFF_P_/CLK``                   ``u_axi_regs.tsc_q[48]$_DFFE_PN0P_/CLK``
+typ     ``u_sequencer.frame_sample_lag[49]$_DFFE_PP_/CLK``  ``u_axi_regs.rdata_q[26]$_DFFE_PP_/CLK``
+fast    ``u_acs.other_metric_q[0][0]$_DFFE_PP_/CLK``        ``u_axi_regs.rdata_q[26]$_DFFE_PP_/CLK``
+======  ==================================================  ========================================
+
+The hand-off SDC holds one pin per clock. Because the generating session
+holds all three corners, the procedures pick the register whose largest
+distance from the mean over the corners is least. The pins of both modes
+and their arrival less the mean of each corner are listed below.
+
+=====  ============================================  =========  ========  =========
+Clock  Reference pin                                 Slow (ps)  Typ (ps)  Fast (ps)
+=====  ============================================  =========  ========  =========
+clk    ``u_traceback.read_step_q[2]$_DFFE_PP_/CLK``  +0.30      -0.17     -0.31
+aclk   ``u_axi_regs.rdata_q[31]$_DFFE_PP_/CLK``      -0.07      +0.07     +0.09
+=====  ============================================  =========  ========  =========
+
+Sign-off's slow-corner pins lie 1.19 ps and 2.02 ps from the typical and
+fast means of ``clk``, and its fast-corner pin of ``clk`` 4.79 ps from the
+slow mean. Frozen into the file, the slow-corner pins moved the output
+slack at the fast corner by -2.17 to +1.97 ps against sign-off's.
+
+``make handoff`` then reads the folder back sealed
+(``make handoff-readback``). A mount namespace holds the folder read-only
+at ``/tmp/handoff``, the installed tools, the kit and the flow platform,
+and hides ``/opt/signoff``, ``/work``, ``/var/cache``, the home folder, the
+checkout and the rest of ``/tmp``. There OpenSTA reads the kit's Liberty,
+the folder's netlist and parasitics of each corner and the folder's SDC of
+each mode, with no variable of the flow set. The folder carries the
+parasitics of the slow and fast corners only, so the typical corner is not
+read back. Every loaded net must be annotated, the worst setup and hold
+slack must lie within 10 ps of sign-off's at the same mode and corner, and
+the slack of every output within 1 ps of sign-off's. The report is
+``build/handoff/damietta_eq_readback/readback.txt``. The layout tool's
+timer was not used for this, because under the same constraints it put the
+slack of some outputs up to 0.12 ns below sign-off's. ``make sdc-readback``
+runs the same sealed session on each mode's SDC of ``build/flow/views``
+with the slow parasitics, without sign-off's report.
+
+The sealed read-back of the release 1.5 layout and its sign-off is listed
+below. With the plain copies of the constraint files that earlier releases
+handed off, the session stopped at the first line that sources the
+procedures.
+
+============  ===================  ==================  =========================
+Mode, corner  Setup against        Hold against        Outputs against sign-off
+              sign-off (ps)        sign-off (ps)       (ps), setup and hold
+============  ===================  ==================  =========================
+func, slow    0.0                  -0.1                -0.34 to +0.37
+func, fast    +0.3                 +0.1                -0.38 to +0.35
+shift, slow   -0.3                 -0.1                -0.34 to +0.37
+shift, fast   +0.3                 +0.1                -0.38 to +0.34
+============  ===================  ==================  =========================
+
+The same session on sign-off's typical parasitics, outside the folder, gave
++0.2 ps setup and 0.0 ps hold in both modes and every output within
+-0.22 and +0.20 ps.
 
 2. Placement
 ============

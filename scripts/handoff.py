@@ -8,6 +8,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -40,6 +41,21 @@ def signed_off_input(report, path):
         if os.path.basename(name) == os.path.basename(path):
             return digest
     fail("sign-off's report lists no input %s" % os.path.basename(path))
+
+
+def generated_from(path):
+    """Files named in the header of a generated SDC: kind to path, and kind_sha256 to checksum."""
+    found = {}
+    for line in open(path):
+        if line.strip() and not line.startswith("#"):
+            break
+        match = re.match(r"#\s+(source|layout)\s+(\S+)\s+sha256\s+([0-9a-f]{64})\s*$", line)
+        if match:
+            found[match.group(1)] = match.group(2)
+            found[match.group(1) + "_sha256"] = match.group(3)
+    if "source" not in found or "layout" not in found:
+        fail("%s names no source and layout in its header, so it was not generated" % path)
+    return found
 
 
 def read_open_items(path):
@@ -161,9 +177,14 @@ def main():
         if sha256(path) != signed_off_input(report, path):
             fail("%s is not the file that sign-off read" % path)
     for path in arguments.sdc:
+        generated = generated_from(path)
         source = os.path.basename(path)[len(report["top"]) + 1:]
-        if sha256(path) != signed_off_input(report, source):
-            fail("%s is not the constraint file %s that sign-off read" % (path, source))
+        if os.path.basename(generated.get("source", "")) != source:
+            fail("%s was not generated from a constraint file %s" % (path, source))
+        if generated["source_sha256"] != signed_off_input(report, source):
+            fail("%s was generated from a %s other than the one sign-off read" % (path, source))
+        if generated.get("layout_sha256") != sha256(arguments.def_file):
+            fail("%s was generated on a layout other than %s" % (path, arguments.def_file))
     for path in arguments.readback:
         lines = open(path).read().splitlines()
         if "0 faults" not in lines:

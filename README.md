@@ -123,7 +123,9 @@ capture mode on them, `make mutant-proofs` proves the two surviving mutants
 of sign-off's mutant run equivalent on the RTL, and
 `make handoff HANDOFF_RUN=... LAYOUT_COMMIT=...` gathers them with the GDS,
 parasitics, constraints and report excerpts into `build/handoff/damietta_eq`
-(chip integration notes, section 1). `make release RELEASE_RUN=...` does all
+and times that folder in a namespace that sees nothing else of the project,
+reporting beside it in `build/handoff/damietta_eq_readback` (chip
+integration notes, sections 1.2 and 1.5). `make release RELEASE_RUN=...` does all
 of it from a fresh clone with the release bars, after a record run
 (`make signoff SIGNOFF_FLAGS=--record`).
 
@@ -131,7 +133,8 @@ The project needs the `signoff` command, which is the sign-off of this
 design: only a `SIGNOFF PASS` from it is signed off. Synthesis, layout,
 simulation and equivalence run through the tool layer in `tools/`, whose
 README gives the tools, their versions and the step each one runs. The
-open tools used beside them are Verilator, OpenROAD, KLayout and Python 3.
+open tools used beside them are Verilator, OpenROAD with OpenSTA, KLayout
+and Python 3.
 
 ## Documents
 
