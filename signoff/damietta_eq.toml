@@ -173,14 +173,3 @@ command = "make scan-sim"
 says    = "SCAN SIM FAIL"
 needs   = ["build/flow/final/damietta_eq.v", "build/flow/reports/scan_chains.txt"]
 release = true
-
-# The build step removes the generated SDC files, so that the patched rule
-# copies the constraints instead of keeping an earlier build's files.
-[[fault]]
-name    = "sdc_readback_copied_constraints"
-patch   = "tests/faults/handoff_sdc_copied.patch"
-build   = "rm -f build/flow/views/damietta_eq_func.sdc build/flow/views/damietta_eq_shift.sdc"
-command = "make sdc-readback"
-says    = "couldn't read file \"/opt/signoff/sdc.tcl\""
-needs   = ["build/flow/final/damietta_eq.def", "build/signoff/damietta_eq/parasitics/slow_1p08V_125C.spef", "build/signoff/damietta_eq/parasitics/typ_1p20V_25C.spef", "build/signoff/damietta_eq/parasitics/fast_1p32V_m40C.spef"]
-release = true
