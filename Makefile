@@ -43,6 +43,10 @@ FORCE:
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# A second make that judges a layout built elsewhere (LAYOUT_BUILT=yes, as
+# the ECO's checks run) takes the netlist and the stage databases as they
+# stand. Sub-makes inherit the variable, where they would not inherit -o.
+ifndef LAYOUT_BUILT
 $(FLOW)/synth.sum: FORCE
 	$(call stamp,$@,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC))
 
@@ -77,6 +81,7 @@ $(eval $(call layout_stage,10_cts,flow/cts.tcl,$(FLOW)/9_place.odb,flow/clock_re
 $(eval $(call layout_stage,11_global_route,flow/global_route.tcl,$(FLOW)/10_cts.odb,flow/clock_report.tcl flow/overflow.tcl))
 $(eval $(call layout_stage,12_route,flow/route.tcl,$(FLOW)/11_global_route.odb,flow/clock_report.tcl $(wildcard tools/hooks/*.tcl)))
 $(eval $(call layout_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,flow/clock_report.tcl flow/clock_skew.tcl flow/overflow.tcl $(wildcard tools/hooks/*.tcl)))
+endif
 
 # ----------------------------------------------------------------------------
 # Final views

@@ -159,15 +159,15 @@ by byte. Carrier ``c`` (0 to 3) has its own pair of registers at
 
 ``irq`` is 1 while any bit of ``IRQ_STATUS`` and its enable in ``CTRL`` are
 both 1, that is ``IRQ_STATUS[0]`` with ``CTRL[0]`` or ``IRQ_STATUS[8 + c]``
-with ``CTRL[8 + c]``. It follows the register values one ``aclk`` cycle
-after they change. Software written for revision 0x00 sets and clears bit 0
+with ``CTRL[8 + c]``. It changes on the ``aclk`` edge on which those
+register bits change. Software written for revision 0x00 sets and clears bit 0
 alone and sees the interrupt as before, since bits 11:8 of ``CTRL`` reset to
 0.
 
 The last word of a burst is the transfer with ``dec_half`` 1 and
 ``dec_word`` 1. ``BURST_DONE`` and the carrier's ``CARRIER_DONE`` bit are
-both 1 by the end of the second ``aclk`` cycle that follows the ``clk`` edge
-of that transfer. They need not rise in the same cycle. Bits 11:8 of
+both 1 at the latest from the third rising edge of ``aclk`` after the ``clk``
+edge of that transfer. They need not rise on the same edge. Bits 11:8 of
 ``IRQ_STATUS`` are cleared by a write with ``s_axi_wstrb[1]`` at 1 and a 1 in
 the bit, and bit 0 by a write with ``s_axi_wstrb[0]`` at 1 and a 1 in the
 bit. Other bits of such a write leave their bits as they are.
@@ -224,7 +224,7 @@ sets a bit in the ``aclk`` cycle in which a write clears the same bit, the
 bit is 1 after that cycle, so no completion is lost. A write that clears
 one bit while another bit is set leaves the second bit at 1. Bursts of two
 carriers that end in one ``aclk`` cycle set both carriers' bits in that
-cycle, and ``BURST_DONE`` once. At the decision port the last words of two
+cycle, and ``BURST_DONE``. At the decision port the last words of two
 bursts lie at least four ``clk`` cycles, two ``aclk`` cycles, apart, since
 a burst has four words.
 
