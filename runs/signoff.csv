@@ -14,3 +14,18 @@ damietta_eq,setup_slack_ns,0.71898
 damietta_eq,synth_cells,46106
 damietta_eq,timed_endpoints,33582
 damietta_eq,wire_length_um,4.04774e+06
+damietta_eq-eco1,bench_slot_cycles,32124
+damietta_eq-eco1,bench_step_cycles,64
+damietta_eq-eco1,cell_area_um2,932369
+damietta_eq-eco1,core_area_um2,2.37363e+06
+damietta_eq-eco1,die_area_um2,2.44498e+06
+damietta_eq-eco1,excepted_endpoints,822
+damietta_eq-eco1,exceptions,10
+damietta_eq-eco1,hold_slack_ns,0.096041
+damietta_eq-eco1,max_delays_ns,65.53
+damietta_eq-eco1,period_ns,8.51
+damietta_eq-eco1,power_mw,41.8174
+damietta_eq-eco1,setup_slack_ns,0.719059
+damietta_eq-eco1,synth_cells,46088
+damietta_eq-eco1,timed_endpoints,33670
+damietta_eq-eco1,wire_length_um,4.06301e+06
