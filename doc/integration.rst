@@ -18,12 +18,12 @@ edge.
 
 The figures of this document come from run 2026-12-24-release-1.4, the
 clean rebuild of commit ``59e1a2e`` that was released as 1.4 (release
-notes, section 4), from its whole sign-off with the release bars, from the
+notes, section 7), from its whole sign-off with the release bars, from the
 flow reports and the routed DEF of that layout, and from the read-back of
-the hand-off views that the same run built. Release 1.5, commit
-``a464c13`` (run 2026-12-24-release-1.5, release notes, section 1), builds
-the same routed DEF, and its sign-off figures and view read-back equal
-those of release 1.4.
+the hand-off views that the same run built. Releases 1.5 and 1.6 (release
+notes, sections 4 and 1) build the same routed DEF, and their sign-off
+figures equal those of release 1.4. Release 1.6 also hands off the ECO 1
+layout, which section 1.6 describes.
 
 1. Hand-off views
 =================
@@ -307,6 +307,29 @@ shift, fast   +0.3                 +0.1                -0.38 to +0.34
 The same session on sign-off's typical parasitics, outside the folder, gave
 +0.2 ps setup and 0.0 ps hold in both modes and every output within
 -0.22 and +0.20 ps.
+
+1.6 ECO 1 layout
+----------------
+
+Release 1.6 hands off two layouts of one outline. The ECO 1 layout adds a
+completion bit and an interrupt enable for each carrier and reads revision
+0x01 in its ID (interface specification, section 2). It is built by a
+scripted stage on the routed database of release 1.5, and ``make release``
+gathers it into ``build/handoff/damietta_eq-eco1`` by the rules above, with
+the ECO's folders (``build/eco1/flow`` and
+``build/signoff/damietta_eq-eco1``). The frozen layout, revision 0x00,
+goes on into ``build/handoff/damietta_eq``.
+
+Sign-off's frozen check holds the ECO layout to the ports, pin shapes, pin
+order, outline, every start cell's place and the clock tree of release
+1.5, so the two abstracts have the same pins and the same obstructions
+outside the core. The ECO adds 226 cells and removes 65 in the control
+registers and the traceback, and adds two leaf buffers to the ``aclk``
+tree and one to the ``clk`` tree. Its sign-off slack is that of release
+1.5 within 1 ps in functional mode, and its ``aclk`` tree arrives 18 ps
+before ``clk`` at the slow corner (27 ps in release 1.5). Each folder's
+views and constraints are written from its own layout and its own
+sign-off, so the two folders are not interchangeable.
 
 2. Placement
 ============
