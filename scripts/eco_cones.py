@@ -145,7 +145,9 @@ class Design:
 
     def leaf_key(self, net):
         """The name under which a cone input is paired between netlists."""
-        if net in self.ports:
+        # An output port's net is read at its driver, as the layout buffers
+        # the port
+        if self.ports.get(net) == 'input':
             return ('port', net)
         if net not in self.driver:
             if re.fullmatch(r"1'b[01]", net):
