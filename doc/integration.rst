@@ -323,11 +323,11 @@ goes on into ``build/handoff/damietta_eq``.
 Sign-off's frozen check holds the ECO layout to the ports, pin shapes, pin
 order, outline, every start cell's place and the clock tree of release
 1.5, so the two abstracts have the same pins and the same obstructions
-outside the core. The ECO adds 226 cells and removes 65 in the control
-registers and the traceback, and adds two leaf buffers to the ``aclk``
-tree and one to the ``clk`` tree. Its sign-off slack is that of release
-1.5 within 1 ps in functional mode, and its ``aclk`` tree arrives 18 ps
-before ``clk`` at the slow corner (27 ps in release 1.5). Each folder's
+outside the core. The ECO adds 227 cells and removes 65 in the control
+registers and the traceback, and adds one leaf buffer to the ``aclk``
+tree. Its sign-off slack is that of release 1.5 within 2 ps in functional
+mode, and its ``aclk`` tree arrives 20 ps before ``clk`` at the slow corner
+(27 ps in release 1.5). Each folder's
 views and constraints are written from its own layout and its own
 sign-off, so the two folders are not interchangeable.
 

@@ -8,7 +8,85 @@
 Damietta-EQ release notes
 ==============================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 of ``damietta_eq`` is commit ``ae11313``, built by run
+2026-12-24-release-1.6. The run cloned that commit afresh beside the locked
+limits, with ``build`` a link to an empty folder, and ran ``make release
+RELEASE_RUN=2026-12-24-release-1.6``. It rebuilt the frozen layout of
+release 1.5 and signed it off under ``signoff/damietta_eq.toml``, then
+applied ECO 1 to that layout's routed database and signed the result off
+under ``signoff/damietta_eq_eco1.toml``, each with the release bars and
+every project check, and built and read back a hand-off folder for each
+layout. The run took 29 minutes. An earlier run of that name, at commit
+``7e455d6``, stopped at the ECO layout's view read-back (run
+2026-12-24-eco1, section 5).
+
+The ECO 1 layout is the one for new designs. It reads revision 0x01 in its
+ID and has the completion bits and enables of each carrier (interface
+specification, section 2). The frozen layout reads revision 0x00. The
+results of the run are listed below.
+
+=====================================  ==========================  ==========================
+Item                                   ECO 1 layout                Frozen layout
+=====================================  ==========================  ==========================
+Sign-off with the release bars         SIGNOFF PASS, 31 checks      SIGNOFF PASS, 31 checks
+Frozen table and goals                 pass: no change of ports,   not applicable
+                                       pins, outline, placement
+                                       or clock tree beyond the
+                                       listed cells; 227 cells
+                                       added, 0 moved, 630 nets
+                                       rerouted
+Faults of the project's checks         not applicable (none        11 of 11 caught
+                                       listed)
+Figures against the record             17 of 17 within 2% of run   17 of 17 within 2% of run
+                                       2026-12-24-record-eco1      2026-12-24-record-eco1
+Project checks                         All 9 passed                All 9 passed
+Hand-off folder                        19 files in                 19 files in
+                                       ``damietta_eq-eco1``        ``damietta_eq``
+View read-back                         All 8 reports, 0 faults     All 8 reports, 0 faults
+Sealed read-back of the hand-off       0 faults, worst slack       0 faults, worst slack
+                                       within 0.4 ps of sign-off   within 0.3 ps of sign-off
+Setup slack, slow corner               +0.719 ns                   +0.719 ns
+Hold slack, fast and slow corners      +0.096 ns, +0.313 ns        +0.095 ns, +0.311 ns
+Pending list                           No row                      No row
+=====================================  ==========================  ==========================
+
+2. Changes in release 1.6
+=========================
+
+The changes are listed below. The frozen RTL, testbench, constraints and
+flow scripts are those of release 1.5.
+
+==================  ======================================================  ================================
+Area                Change                                                  Run
+==================  ======================================================  ================================
+Registers           ECO 1: ``IRQ_STATUS`` and ``CTRL`` bits 11:8, a          2026-12-24-eco1
+                    completion bit and an interrupt enable for each
+                    carrier, and ID revision 0x01, as patches in ``eco/``
+Layout              ECO 1 as a scripted stage on the signed-off routed      2026-12-24-eco1
+                    database, with its own sign-off configuration,
+                    frozen table and goals
+Hand-off            Each mode's SDC stands alone, with the port budgets'    2026-12-24-release-1.6
+                    reference pins written out, and is read back in a
+                    session that reaches no file outside the folder
+==================  ======================================================  ================================
+
+3. Open items in release 1.6
+============================
+
+The items below are open in release 1.6. None is a sign-off check or a row
+of the pending list.
+
+- The same-cycle completion of two carriers is reached only in the control
+  registers' unit bench, which sign-off does not run (run 2026-12-24-eco1,
+  section 6).
+- The reference model is at revision 0x00, and the testbench extends it
+  with the fields of revision 0x01.
+- The items of release 1.5 below stay open for both layouts.
+
+4. Release 1.5
 ==============
 
 Release 1.5 of ``damietta_eq`` is commit ``a464c13``, built by run
@@ -45,7 +123,7 @@ Global-route overflow                  1 gcell in the first route, none after
 Pending list                           No row
 =====================================  ===========================================
 
-2. Changes in release 1.5
+5. Changes in release 1.5
 =========================
 
 The RTL, the floorplan and the routed layout are those of release 1.4. The
@@ -66,7 +144,7 @@ Run records         Log lines of the layout tool are kept with the tool     2026
                     layer, and the records give their figures in prose
 ==================  ======================================================  ================================
 
-3. Open items in release 1.5
+6. Open items in release 1.5
 ============================
 
 The items below are open in release 1.5. None is a sign-off check or a row
@@ -82,7 +160,7 @@ of the pending list.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-4. Release 1.4
+7. Release 1.4
 ==============
 
 Release 1.4 of ``damietta_eq`` is commit ``59e1a2e``, built by run
@@ -127,7 +205,7 @@ and from the record run before it (run 2026-12-24-record-tie-sizing),
 whose routed DEF has the same checksum. This is the first release with no
 row in the pending list, so the block is signed off at this commit.
 
-5. Changes in release 1.4
+8. Changes in release 1.4
 =========================
 
 The RTL and the floorplan are those of release 1.3. The changes are
@@ -151,7 +229,7 @@ Specification       The planned size takes its clock tree, hold and tie     2026
                     routed
 ==================  ======================================================  ================================
 
-6. Open items in release 1.4
+9. Open items in release 1.4
 ============================
 
 The items below are open in release 1.4. None is a sign-off check or a row
@@ -168,8 +246,8 @@ of the pending list.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-7. Release 1.3
-==============
+10. Release 1.3
+===============
 
 Release 1.3 of ``damietta_eq`` is commit ``f3109a0``, built by run
 2026-12-24-release-1.3. The run cloned that commit afresh beside the locked
@@ -210,10 +288,10 @@ Global-route overflow                  1 track, 1 after the repair (open,
 The figures of the README and of the integration notes come from this run
 and from the record run before it (run 2026-12-24-record-spine-retake),
 whose routed DEF has the same checksum. The release number 1.2 was given to
-run 2026-12-24-release-1.2, which was not released (section 10).
+run 2026-12-24-release-1.2, which was not released (section 13).
 
-8. Changes in release 1.3
-=========================
+11. Changes in release 1.3
+==========================
 
 The RTL, the floorplan and the placement are those of release 1.1. The
 changes are listed below.
@@ -234,8 +312,8 @@ Clock report        The SRAM clock pins are reported apart, and each must   2026
                     lead the registers' mean by 0 to 1.2 ns
 ==================  ======================================================  ================================
 
-9. Open items in release 1.3
-============================
+12. Open items in release 1.3
+=============================
 
 The items below are open in release 1.3.
 
@@ -254,7 +332,7 @@ The items below are open in release 1.3.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-10. Release 1.1
+13. Release 1.1
 ===============
 
 Release 1.1 of ``damietta_eq`` is commit ``211fb51``, built by run
@@ -286,7 +364,7 @@ Capture mode, setup and hold           +24.703 ns, +0.090 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.6 mW
 Placed and routed cells                53,084 and 55,718
-Global-route overflow                  1 track (open, section 12)
+Global-route overflow                  1 track (open, section 15)
 =====================================  ===========================================
 
 The figures of release 1.1 came from this run and from the record run
@@ -298,9 +376,9 @@ A later release run, of commit ``131453d`` with the SRAM clock spine (run
 project check, but the read-back of its timing views failed, so it was not
 released and the spine was reverted (run 2026-12-24-sram-clock-spine). The
 spine returned in release 1.3, from a buffer beside the ``clk`` pin
-(section 7).
+(section 10).
 
-11. Changes in release 1.1
+14. Changes in release 1.1
 ==========================
 
 The RTL, the floorplan and the placement are those of release 1.0. The
@@ -319,7 +397,7 @@ Density             The kit's density rules run on the GDS of release       2026
                     1.0, fill left to the chip
 ==================  ======================================================  ================================
 
-12. Open items in release 1.1
+15. Open items in release 1.1
 =============================
 
 The items below were open in release 1.1.
@@ -339,7 +417,7 @@ The items below were open in release 1.1.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-13. Release 1.0
+16. Release 1.0
 ===============
 
 Release 1.0 of ``damietta_eq`` is commit ``58c65fa``, built by run
@@ -368,13 +446,13 @@ Hold slack, fast and slow corners      +0.095 ns, +0.280 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.5 mW
 Placed and routed cells                53,084 and 55,656
-Global-route overflow                  1 track (open, section 12)
+Global-route overflow                  1 track (open, section 15)
 =====================================  ===========================================
 
 The figures of release 1.0 came from this run and from the record run
 before it, whose routed DEF had the same checksum.
 
-14. Changes up to release 1.0
+17. Changes up to release 1.0
 =============================
 
 The RTL was frozen at commit ``c0461e4`` and the frozen layout first passed
@@ -410,7 +488,7 @@ Release                       Faults of the project's checks planted by the     
                               via fill apart from its straps
 ============================  ====================================================  ==================================
 
-15. Open items in release 1.0
+18. Open items in release 1.0
 =============================
 
 The items below were open in release 1.0.

@@ -70,3 +70,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-strap-gap,11_global_route,,,,"1 first route, 1 after repair (gcells); stage stopped",not routed,,"TopMetal1 strap beside the column's east edge left out by an obstruction during grid generation: the first route's gcell moved back to the corner of u_mmem0 and the repair left it; global routing stage stopped before detailed routing; not taken"
 2026-12-24-eco1,eco1,0.719,0,0.096,"0 gcells in the route of the change, repair route not needed",0 (drc pass),932369,"ECO 1 (completion bit per carrier) as a stage on the signed-off routed database: 7 changed register inputs and 16 new registers from the cone comparison, 226 cells added, 65 removed, 0 resized, 0 moved, 612 nets rerouted by sign-off (405 opened by the stage); SIGNOFF PASS under damietta_eq-eco1 with the frozen table and goals"
 2026-12-24-record-eco1,signoff,0.719,0,0.096,"0 gcells (ECO route); frozen layout 1 first route, 0 after repair",0 (drc pass),932369,"clean rebuild of 39e1020 in a fresh clone with --record: SIGNOFF PASS for damietta_eq (29 pass) and damietta_eq-eco1 (30 pass); frozen DEF as release 1.4; the ECO check loop rebuilt frozen stages in the ECO folder (no -o in sub-makes) and five ECO checks failed on it; fixed in 612b9ec and all 9 ECO checks rerun and passed on the ECO layout rebuilt with the signed-off DEF checksum; 49 min"
+2026-12-24-release-1.6-first,signoff,0.719,0,0.096,"0 gcells (ECO route)",0 (drc pass),932369,"first release run of 7e455d6 in a fresh clone: frozen level SIGNOFF PASS with --release (31 pass, 11 of 11 faults), all checks and hand-off with a sealed read-back of 0 faults; ECO level SIGNOFF PASS with --release (31 pass) and all 9 checks, then the view read-back failed on the Liberty arc of s_axi_rready (136 ps below flat timing): an ECO gate read the s_axi_rvalid output port net; fixed in ae11313; not released"
+2026-12-24-release-1.6,signoff,0.719,0,0.096,"0 gcells (ECO route); frozen layout 1 first route, 0 after repair",0 (drc pass),932369,"release run of ae11313 in a fresh clone: SIGNOFF PASS with --release for damietta_eq (31 pass, 11 of 11 faults, record 17 of 17) and damietta_eq-eco1 (31 pass, frozen and goals in, record 17 of 17); all 9 project checks on each layout; two hand-off folders of 19 files with view read-back and sealed SDC read-back at 0 faults; ECO 227 cells added, 65 removed, 0 moved, 630 nets rerouted; 29 min"

@@ -91,8 +91,8 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # The removed cells are the old cones of the changed register inputs, as the
 # ECO stage lists them (reports/eco_cells.txt). The added registers join the
-# aclk and clk trees, and since every leaf in reach is full at the fanout
-# limit of 8, three leaf buffers join the branch nets above those leaves.
+# aclk and clk trees, and where no leaf in reach has room under the fanout
+# limit of 8, leaf buffers join the branch nets above those leaves.
 except = [
     "u_axi_regs.carrier_enable_q*", "u_axi_regs.carrier_seen_q*", "u_axi_regs.carrier_status_q*",
     "u_traceback.carrier_done*", "eco1_clock_leaf_*",
