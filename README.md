@@ -19,7 +19,9 @@ the ECO 1 layout, released as release 1.6, and beside them those of the
 frozen layout of release 1.5, which is still built and signed off. The ECO
 figures come from release 1.6, commit `ae11313`, rebuilt from a fresh clone
 by `make release` (run 2026-12-24-release-1.6), and are held there to the
-record run 2026-12-24-record-eco1 (commit `39e1020`, `runs/signoff.csv`). The frozen figures come from
+record run 2026-12-24-record-eco1 (commit `39e1020`, `runs/signoff.csv`). Commits after
+`ae11313` add documents, records and one comment of the ECO's sign-off
+configuration. The frozen figures come from
 release 1.4, commit `59e1a2e` (run 2026-12-24-release-1.4), whose routed
 layout releases 1.5 and 1.6 build again with the same DEF checksum and the
 same sign-off figures.
