@@ -441,7 +441,8 @@ ci:
 # The whole sign-off of one layout, then the project's own checks. Each
 # check runs even when sign-off or an earlier check fails, and the target
 # fails at the end if any of them did.
-PROJECT_CHECKS := check-flow check-floorplan check-routed placed-size clocks capture-timing equiv reset-sim scan-sim
+PROJECT_CHECKS := check-flow check-floorplan check-routed placed-size clocks capture-timing scan-enable-timing equiv \
+	reset-sim scan-sim schedule-age-proof
 SIGNOFF_FLAGS  ?=
 SIGNOFF_FAILED := build/signoff_failed.txt
 

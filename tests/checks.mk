@@ -111,11 +111,14 @@ reset-sim: reset-sim-rtl $(if $(wildcard $(PLACED_DB)),reset-sim-place)
 	@$(if $(wildcard $(PLACED_DB)),true,echo "reset-sim: no $(PLACED_DB), placed netlist not simulated")
 
 # ----------------------------------------------------------------------------
-# Scan shift simulation
+# Scan shift and capture simulation
 # ----------------------------------------------------------------------------
 
 # Chain lengths come from tracing the simulated netlist, and are compared
-# with the table of the stitching stage where it exists.
+# with the table of the stitching stage where it exists. After the flush,
+# pseudo-random states are loaded and captured with scan enable low, and
+# every cell is compared with its functional input or, behind a closed gate,
+# its own value. The trace also writes the cells' pins for the testbench.
 SCAN_SIM        := $(CHECKS)/scan_sim
 SCAN_CHAINS     := 16
 # The routed netlist where the layout has one, else the placed one
@@ -129,11 +132,64 @@ SCAN_TIMEOUT_S  ?= 600
 scan-sim: $(SCAN_NETLIST) $(SCAN_TRACED) tests/scan_sim/scan_sim_tb.sv tests/scan_sim/trace_chains.py
 	mkdir -p $(SCAN_SIM)
 	python3 tests/scan_sim/trace_chains.py --chains $(SCAN_CHAINS) --plusargs $(SCAN_SIM)/chains.f \
-		--report $(SCAN_SIM)/chains.txt $(if $(SCAN_TABLE),--flow-report $(SCAN_TABLE)) $(SCAN_TRACED)
-	printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(SCAN_NETLIST) tests/scan_sim/scan_sim_tb.sv > $(SCAN_SIM)/files.f
+		--cells $(SCAN_SIM)/cells.sv --report $(SCAN_SIM)/chains.txt $(if $(SCAN_TABLE),--flow-report $(SCAN_TABLE)) \
+		$(SCAN_TRACED)
+	printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_SIM)/cells.sv tests/scan_sim/scan_sim_tb.sv \
+		> $(SCAN_SIM)/files.f
 	$(call run_netlist_simulation,$(SCAN_SIM)/files.f $(SCAN_SIM)/chains.f,scan_sim_tb,$(SCAN_SEED),$(SCAN_SIM)/scan.log,$(CHECK_THREADS),$(SCAN_TIMEOUT_S))
 	$(call check_result,$(SCAN_SIM)/scan.log,SCAN SIM PASS)
 	@grep '^SCAN SIM' $(SCAN_SIM)/scan.log
+
+# ----------------------------------------------------------------------------
+# Scan enable timing
+# ----------------------------------------------------------------------------
+
+# Every timing mode holds scan enable constant, so its fall from the last
+# shift edge to each scan cell and clock gate enable before the capture edge
+# is timed here on the routed netlist with sign-off's extraction. A corner
+# fails on an enable pin without a path from scan_en, on a negative or
+# missing slack, on a net left unannotated or on a missing report section.
+# Each report is kept only when its corner passes.
+SCAN_ENABLE         := $(CHECKS)/scan_enable
+SCAN_ENABLE_CORNERS := slow fast
+SCAN_ENABLE_SDC     := constraints/scan_enable.sdc
+SCAN_ENABLE_NETLIST ?= $(ROUTED_NETLIST)
+
+# $(call scan_enable_result,REPORT)
+define scan_enable_result
+awk '/^(setup|hold)_slack_ns / { seen++; if ($$2 !~ /^-?[0-9]+[.][0-9]+$$/ || $$2 < 0) bad = 1 } \
+	/^(partial_annotation|loaded_unannotated|unreached) / { seen++; if ($$2 != "0") bad = 1 } \
+	/^enable_pins / { seen++; pins = $$2 } \
+	/^(scan_cell|clock_gate)_enables / { seen++; parts += $$2 } \
+	/^reached_(setup|hold) / { seen++; reached[$$1] = $$2 } \
+	/^worst_(setup|hold)_paths$$/ { section = $$1; seen++ } \
+	/ slack \(/ && section { timed[section]++ } \
+	END { exit (seen != 12 || bad || pins < 1 || parts != pins || reached["reached_setup"] != pins || \
+		reached["reached_hold"] != pins || !timed["worst_setup_paths"] || !timed["worst_hold_paths"]) }' $(1)
+endef
+
+scan-enable-timing: $(SCAN_ENABLE_NETLIST) $(SCAN_ENABLE_SDC) $(SHIFT_SDC) flow/scan_enable.tcl
+	mkdir -p $(SCAN_ENABLE)/logs
+	@failed=; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+		report=$(SCAN_ENABLE)/$$corner.txt; \
+		rm -f $$report $$report.failed; \
+		spef=$$(ls $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef 2>/dev/null | head -1); \
+		if [ -z "$$spef" ]; then echo "scan-enable-timing: no $$corner parasitics in $(SIGNOFF_DIR)/parasitics"; failed=1; continue; fi; \
+		export CHECK_CORNER=$$corner CHECK_TOP=$(TOP) CHECK_NETLIST=$(abspath $(SCAN_ENABLE_NETLIST)) \
+			CHECK_SPEF=$$(realpath $$spef) CHECK_SDC=$(abspath $(SCAN_ENABLE_SDC)) CHECK_OUTPUT=$(abspath $(SCAN_ENABLE))/$$corner.txt.failed \
+			FLOW_THREADS=$(CHECK_THREADS) && \
+			$(LAYOUT_TOOL) -exit flow/scan_enable.tcl > $(SCAN_ENABLE)/logs/$$corner.log 2>&1 \
+			|| { tail -20 $(SCAN_ENABLE)/logs/$$corner.log; echo "scan-enable-timing: $$corner did not run"; failed=1; continue; }; \
+		if $(call scan_enable_result,$$report.failed); then \
+			mv $$report.failed $$report; \
+			echo "scan-enable-timing: $$corner passed"; sed -n '/^corner/,/^unreached/p' $$report; \
+		else \
+			echo "scan-enable-timing: $$corner failed, see $$report.failed"; sed -n '/^corner/,/^worst_setup_paths/p' $$report.failed | head -30; \
+			failed=1; \
+		fi; \
+	done; \
+	test -z "$$failed"
 
 # ----------------------------------------------------------------------------
 # Mutant proofs
@@ -162,5 +218,34 @@ $(FORMAL)/mutant_%.txt: tests/formal/mutant_%.sby tests/formal/cells.sv $(RTL_FI
 	grep 'summary\|DONE' $(FORMAL)/mutant_$*.log > $@
 	@echo "mutant $*: equivalent, proof passed"
 
+# ----------------------------------------------------------------------------
+# Schedule age proof
+# ----------------------------------------------------------------------------
+
+# The frame history of the RLS engine has three entries, and the proof shows
+# that no valid tap, read or write of the schedule carries age 3. It reads
+# the RTL from FORMAL_RTL, so that a patched copy of the design is checked
+# in the same way, and it passes only with a PASS status.
+FORMAL_RTL ?= rtl
+
+$(FORMAL)/schedule_age.sum: FORCE
+	$(call stamp,$@,$(wildcard $(FORMAL_RTL)/*.sv) tests/formal/schedule_age.sby tests/formal/schedule_age_check.sv tests/formal/cells.sv)
+
+$(FORMAL)/schedule_age.txt: $(FORMAL)/schedule_age.sum
+	mkdir -p $(FORMAL)
+	rm -f $@
+	test -d $(FORMAL_RTL) || { echo "schedule age: no RTL folder $(FORMAL_RTL)"; exit 1; }
+	cd tests/formal && FORMAL_RTL=$(abspath $(FORMAL_RTL)) timeout $(FORMAL_TIMEOUT_S) \
+		sby -f -d $(abspath $(FORMAL))/schedule_age schedule_age.sby > $(abspath $(FORMAL))/schedule_age.log 2>&1; \
+		status=$$?; result=$$(cat $(abspath $(FORMAL))/schedule_age/status 2>/dev/null); \
+		if [ $$status -ne 0 ] || [ "$${result%% *}" != PASS ]; then \
+			grep -m 5 'failed assertion\|ERROR' $(abspath $(FORMAL))/schedule_age.log; \
+			echo "schedule age: proof not passed (exit $$status, status '$$result'), see $(FORMAL)/schedule_age.log"; exit 1; fi
+	{ echo "RTL $(FORMAL_RTL)"; grep 'summary\|DONE' $(FORMAL)/schedule_age.log; } > $@
+	@echo "schedule age: no valid request carries age 3, proof passed"
+
+schedule-age-proof: $(FORMAL)/schedule_age.txt
+
 .NOTPARALLEL: equiv reset-sim
-.PHONY: placed-netlist equiv equiv-synth equiv-place reset-sim reset-sim-rtl reset-sim-place scan-sim mutant-proofs
+.PHONY: placed-netlist equiv equiv-synth equiv-place reset-sim reset-sim-rtl reset-sim-place scan-sim scan-enable-timing mutant-proofs \
+	schedule-age-proof

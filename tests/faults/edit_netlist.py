@@ -16,6 +16,7 @@ def main():
                         help="instance name without the escape, or a register's name without its mapping suffix")
     parser.add_argument("--master", help="new cell of the instance, with the same pins")
     parser.add_argument("--tie", nargs=2, metavar=("PIN", "VALUE"), help="connects a pin to 0 or 1")
+    parser.add_argument("--connect", nargs=2, metavar=("PIN", "NET"), help="moves a pin to another net")
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
@@ -35,6 +36,14 @@ def main():
     if arguments.tie:
         pin, value = arguments.tie
         body, count = re.subn(r"\.%s\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)" % re.escape(pin), ".%s(1'b%s)" % (pin, value), body)
+        if count != 1:
+            sys.exit("edit_netlist: %s has no pin %s" % (arguments.instance, pin))
+
+    if arguments.connect:
+        pin, net = arguments.connect
+        if not re.search(r"^\s*(input|output|wire)\s+(\[[^]]*\]\s*)?%s\s*;" % re.escape(net), text, re.M):
+            sys.exit("edit_netlist: no net %s in %s" % (net, arguments.netlist))
+        body, count = re.subn(r"\.%s\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)" % re.escape(pin), ".%s(%s)" % (pin, net), body)
         if count != 1:
             sys.exit("edit_netlist: %s has no pin %s" % (arguments.instance, pin))
 
