@@ -50,7 +50,7 @@
   "bench": {
     "top": "damietta_eq_tb",
     "files": [
-      "model/eq_model_pkg.sv",
+      "build/eco1/source/model/eq_model_pkg.sv",
       "build/eco1/source/tb/eq_channel_pkg.sv",
       "build/eco1/source/tb/eq_bench_pkg.sv",
       "build/eco1/source/tb/eq_scoreboard_pkg.sv",
@@ -80,7 +80,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/eq_model_pkg.sv",
+  "model": "build/eco1/source/model/eq_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
