@@ -22,6 +22,7 @@ export FLOW_DIR     = $(abspath $(FLOW))
 export FLOW_NETLIST = $(abspath $(NETLIST))
 export FLOW_SDC     = $(abspath $(FUNC_SDC))
 export FLOW_THREADS = $(THREADS)
+export FLOW_LAYOUT  ?= frozen
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -403,6 +404,7 @@ synth:       $(NETLIST)
 floorplan:   $(FLOW)/5_pdn.odb
 place:       $(FLOW)/9_place.odb
 cts:         $(FLOW)/10_cts.odb
+global-route: $(FLOW)/11_global_route.odb
 route:       $(FLOW)/12_route.odb
 eco:         $(FLOW)/13_eco.odb
 gds:         $(FINAL).gds
@@ -414,7 +416,7 @@ ci-flow:     check-flow check-floorplan
 clean-flow:
 	rm -rf $(FLOW)
 
-.PHONY: synth floorplan place cts route eco gds finish views check-views capture-timing handoff handoff-readback sdc-readback clocks ci-flow check-flow check-floorplan congestion picture clean-flow
+.PHONY: synth floorplan place cts global-route route eco gds finish views check-views capture-timing handoff handoff-readback sdc-readback clocks ci-flow check-flow check-floorplan congestion picture clean-flow
 
 # ----------------------------------------------------------------------------
 # Verification and sign-off
@@ -454,12 +456,14 @@ signoff-level: finish
 	echo "$$failed" > $(SIGNOFF_FAILED); \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Both layouts: the frozen design of release 1.5, then ECO 1 on its routed
-# database. The ECO is built and judged even where the frozen level fails.
+# Every layout: the frozen design of release 1.5, ECO 1 on its routed
+# database and revision 2 from its own synthesis. Each is built and judged
+# even where another fails.
 signoff:
 	failed=; \
 	$(MAKE) signoff-level || failed=" frozen"; \
 	$(MAKE) eco-signoff-level || failed="$$failed eco1"; \
+	$(MAKE) rev2-signoff-level || failed="$$failed rev2"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 # A release is the whole rebuild and sign-off with the release bars, which
@@ -492,8 +496,10 @@ release:
 	failed=; \
 	$(MAKE) release-level || failed=" frozen"; \
 	$(MAKE) eco-release-level || failed="$$failed eco1"; \
+	$(MAKE) rev2-release-level || failed="$$failed rev2"; \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi
 
 .PHONY: bench unit-tests model-tests schedule ci signoff signoff-level release release-level
 include tests/checks.mk
 include eco/eco.mk
+include rev2/rev2.mk

@@ -139,6 +139,29 @@ set halo_other       5.0
 # channel B the gutter holds no cells at all.
 set gutter_density  30
 
+# Layout served, frozen (the default) or rev2
+set layout_name [expr {[info exists ::env(FLOW_LAYOUT)] ? $::env(FLOW_LAYOUT) : "frozen"}]
+
+# Placement density caps in channels between the column's SRAMs, each the
+# macro south of the channel, the one north of it, the length from the
+# column's east edge (or full) and the highest density in percent.
+# Revision 2 placed the sample writer at channel A and filled channel B with
+# RLS logic, whose nets then ran out of the channel's mouth over 186 gcells.
+set channel_caps {}
+if {$layout_name eq "rev2"} {
+    set channel_caps {
+        u_smem3.u_macro  u_smem2.u_macro  full  20
+    }
+}
+
+# Cell keep-outs east of the column, 25 x 30 um at the named edge of a
+# macro, where the capture nets of a channel turn north or south along the
+# column. Revision 2's last gcells over capacity lay there.
+set corner_keepouts {}
+if {$layout_name eq "rev2"} {
+    set corner_keepouts {u_smem2.u_macro south u_mmem0.u_macro south}
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -257,6 +280,28 @@ set route_adjustments {
     Metal3  0.15
     Metal4  0.05
     Metal5  0.05
+}
+
+# Revision 2 holds back what detailed routing laid beyond the global plan
+# on the frozen layout (floorplan document, section 9) instead of twice it,
+# and nothing on Metal4 and Metal5, which carried less than planned. With
+# the frozen shares its global route ended 70 gcells over, in the mouths of
+# channels B and C.
+if {$layout_name eq "rev2"} {
+    set route_adjustments {
+        Metal2  0.15
+        Metal3  0.08
+        Metal4  0.00
+        Metal5  0.00
+    }
+}
+
+# Gcells over capacity that detailed routing may start from. Revision 2
+# leaves one, at the south-east corner of u_mmem0, one track over, with
+# free tracks on the layers.
+set route_overflow_limit 0
+if {$layout_name eq "rev2"} {
+    set route_overflow_limit 1
 }
 
 # ----------------------------------------------------------------------------

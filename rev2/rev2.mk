@@ -1,0 +1,93 @@
+# ============================================================================
+# rev2.mk
+# Revision 2: register clock gates, patched copy and layout
+# ============================================================================
+
+# The revision patches a copy of ECO 1's patched source and is laid out by
+# the main flow from synthesis on, in its own folders. Every check of a
+# layout then runs on it through a second make with those folders.
+REV2         := build/rev2
+REV2_SOURCE  := $(REV2)/source
+REV2_FLOW    := $(REV2)/flow
+REV2_NAME    := damietta_eq-rev2
+REV2_CONFIG  := signoff/damietta_eq_rev2.toml
+REV2_PATCHES := rev2/rtl.patch
+REV2_RTL     := $(patsubst rtl/%,$(REV2_SOURCE)/rtl/%,$(RTL_FILES))
+REV2_NETLIST := $(REV2_FLOW)/synth/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+$(REV2)/source.sum: $(ECO_SOURCE)/applied FORCE
+	$(call stamp,$@,$(REV2_PATCHES) $(ECO)/source.sum)
+
+$(REV2_SOURCE)/applied: $(REV2)/source.sum
+	rm -rf $(REV2_SOURCE)
+	mkdir -p $(REV2_SOURCE)
+	cp -r $(ECO_SOURCE)/. $(REV2_SOURCE)/
+	rm -f $(REV2_SOURCE)/applied
+	for patch in $(REV2_PATCHES); do patch -p1 -s -d $(REV2_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+rev2-source: $(REV2_SOURCE)/applied
+
+# ----------------------------------------------------------------------------
+# Layout and checks
+# ----------------------------------------------------------------------------
+
+# The frozen rules with the revision's folders. FLOW_LAYOUT tells the flow's
+# settings which layout they serve.
+REV2_MAKE = $(MAKE) FLOW=$(REV2_FLOW) NETLIST=$(REV2_NETLIST) RTL_FILES="$(REV2_RTL)" \
+	SIGNOFF_CONFIG=$(REV2_CONFIG) SIGNOFF_DIR=build/signoff/$(REV2_NAME) HANDOFF=build/handoff/$(REV2_NAME) \
+	CHECKS=$(REV2)/checks SIGNOFF_FAILED=$(REV2)/signoff_failed.txt \
+	RESET_SIM_TB=$(REV2_SOURCE)/tests/reset_sim/reset_sim_tb.sv FORMAL=$(REV2)/formal FORMAL_RTL=$(REV2_SOURCE)/rtl \
+	PROJECT_CHECKS="$(PROJECT_CHECKS) equiv-revision" FLOW_LAYOUT=rev2
+
+rev2-%: rev2-source
+	$(REV2_MAKE) $*
+
+.PHONY: rev2-source
+
+# ----------------------------------------------------------------------------
+# Equivalence with ECO 1
+# ----------------------------------------------------------------------------
+
+# The revision's netlist is proved equal to ECO 1's register by register,
+# each clock gate of the revision taken as the load enable of its registers.
+# With each netlist proved equal to its own RTL, the revision's RTL equals
+# ECO 1's.
+REV2_EQUIV := $(REV2)/equiv
+
+equiv-revision: $(ECO_NETLIST) $(REV2_NETLIST) tests/equiv/drop_ports.py
+	rm -rf $(REV2_EQUIV)
+	mkdir -p $(REV2_EQUIV)/in
+	python3 tests/equiv/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQUIV_REMOVED)) $(ECO_NETLIST) $(REV2_EQUIV)/in/golden.v
+	python3 tests/equiv/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQUIV_REMOVED)) $(REV2_NETLIST) $(REV2_EQUIV)/in/netlist.v
+	$(call write_equivalence_job,equiv_revision.yaml,$(REV2_EQUIV)/job.yaml,$(TOP),$(CHECK_LIBS),$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS),$(CHECK_THREADS),$(EQUIV_BUDGET_S))
+	$(call run_equivalence,$(REV2_EQUIV),$(EQUIV_BUDGET_S))
+
+.PHONY: equiv-revision
+
+# ----------------------------------------------------------------------------
+# Power estimate
+# ----------------------------------------------------------------------------
+
+# Load rates of the register groups over the workload, and the saving that a
+# clock gate on each would give, from a sign-off run's power of each
+# instance. The ECO 1 layout's run gives the estimate before the change, the
+# revision's own run the figures after it.
+POWER_DIR     := build/power
+POWER_LAYOUT  ?= eco1
+POWER_NETLIST  = $(if $(filter rev2,$(POWER_LAYOUT)),$(REV2_FLOW),$(ECO_FLOW))/final/$(TOP).v
+POWER_SIGNOFF  = build/signoff/$(if $(filter rev2,$(POWER_LAYOUT)),$(REV2_NAME),$(ECO_NAME))
+
+$(POWER_DIR)/load_rates.tsv: scripts/load_rates.py tests/power/register_groups.txt $(ECO_SOURCE)/applied
+	python3 scripts/load_rates.py --groups tests/power/register_groups.txt --design eco/design.json --out $(POWER_DIR)
+
+power-breakdown: $(POWER_DIR)/load_rates.tsv scripts/power_breakdown.py tests/power/gate_groups.txt
+	python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) --instances $(POWER_SIGNOFF)/power/instances.tsv \
+		--activity $(POWER_SIGNOFF)/activity/activity.tcl --groups tests/power/gate_groups.txt \
+		--rates $(POWER_DIR)/load_rates.tsv --out $(POWER_DIR)/breakdown_$(POWER_LAYOUT).txt
+
+.PHONY: power-breakdown
