@@ -23,6 +23,7 @@ export FLOW_NETLIST = $(abspath $(NETLIST))
 export FLOW_SDC     = $(abspath $(FUNC_SDC))
 export FLOW_THREADS = $(THREADS)
 export FLOW_LAYOUT  ?= frozen
+export FLOW_PIN_SOURCE ?=
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -372,21 +373,27 @@ $(FINAL).png: $(FLOW)/13_eco.odb flow/picture.tcl
 clocks: $(FLOW)/13_eco.odb
 	$(call run_layout,flow/report_clocks.tcl,$(FLOW)/logs/clocks.log)
 
+# The starting utilization is measured on the layout that fixed the outline
+# at RTL freeze, which a revision keeps.
+UTILIZATION_FLOW ?= $(FLOW)
+
 check-floorplan: $(FLOW)/9_place.odb
-	python3 scripts/check_floorplan.py --flow $(FLOW) --settings flow/settings.tcl --def $(FLOW)/9_place.def
+	python3 scripts/check_floorplan.py --flow $(FLOW) --settings flow/settings.tcl --def $(FLOW)/9_place.def \
+		--utilization-flow $(UTILIZATION_FLOW)
 
 check-routed: $(FLOW)/13_eco.odb
 	python3 scripts/check_floorplan.py --flow $(FLOW) --settings flow/settings.tcl --def $(FLOW)/9_place.def \
-		--routed $(FINAL).def
+		--utilization-flow $(UTILIZATION_FLOW) --routed $(FINAL).def
 
 # The planned size is the table of the specification's size section. The
 # placed and the routed cell count must each lie within the tolerance of it.
-SIZE_PLAN      := doc/specification.rst
-SIZE_TOLERANCE := 10
+SIZE_PLAN       := doc/specification.rst
+SIZE_PLAN_TITLE ?= Planned size
+SIZE_TOLERANCE  := 10
 
 placed-size: $(FLOW)/13_eco.odb $(NETLIST) $(SIZE_PLAN)
 	python3 scripts/check_size.py --settings flow/settings.tcl --synth $(NETLIST) --plan $(SIZE_PLAN) \
-		--tolerance $(SIZE_TOLERANCE) --report $(FLOW)/reports/placed_size.txt \
+		--plan-title "$(SIZE_PLAN_TITLE)" --tolerance $(SIZE_TOLERANCE) --report $(FLOW)/reports/placed_size.txt \
 		--placed $(FLOW)/9_place.def --routed $(FINAL).def
 
 # Synthesized cells by unit, cell type and the registers they feed

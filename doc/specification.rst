@@ -758,3 +758,256 @@ Tie cells                         1,150     1,150  2026-12-24-record-tie-sizing
 Unclassified                          0         0  2026-12-23-rtl-freeze
 Total                            52,270    54,755
 =============================  ========  ========  ============================
+
+12.6 Planned size of ECO 1
+--------------------------
+
+The ECO 1 layout is held to the planned size listed below, in the same
+rows and within the same 10% as section 12.5. Its placed and routed
+databases are one and the same. The unit rows count the cells of the
+patched copy's synthesized netlist that the layout holds under their
+names, so the cells that the ECO stage kept from the frozen layout under
+other names are counted as unclassified.
+
+=============================  ========  ========  ============================
+Row                              Placed    Routed  Run
+=============================  ========  ========  ============================
+u_rls                            16,933    16,933  2026-12-24-release-1.6
+u_acs                             7,140     7,140  2026-12-24-release-1.6
+u_correlator                      5,133     5,133  2026-12-24-release-1.6
+u_branch_metric                   4,656     4,656  2026-12-24-release-1.6
+u_sequencer                       2,501     2,501  2026-12-24-release-1.6
+u_sample_writer                   1,807     1,807  2026-12-24-release-1.6
+u_taps                            1,658     1,658  2026-12-24-release-1.6
+u_axi_regs                        1,072     1,072  2026-12-24-release-1.6
+u_traceback                         868       868  2026-12-24-release-1.6
+u_rst_*                              10        10  2026-12-24-release-1.6
+top level                            63        63  2026-12-24-release-1.6
+Clock tree buffers                1,801     1,801  2026-12-24-release-1.6
+aclk delay cells                      4         4  2026-12-24-release-1.6
+Hold repair cells                   638       638  2026-12-24-release-1.6
+Setup repair cells                3,798     3,798  2026-12-24-release-1.6
+Slew, load and fanout buffers     2,186     2,186  2026-12-24-release-1.6
+Wire-length repeaters               436       436  2026-12-24-release-1.6
+Port buffers                        243       243  2026-12-24-release-1.6
+scan_en and test_mode trees       1,081     1,081  2026-12-24-release-1.6
+Tie cells                         1,158     1,158  2026-12-24-release-1.6
+Unclassified                        704       704  2026-12-24-release-1.6
+Total                            53,890    53,890
+=============================  ========  ========  ============================
+
+12.7 Planned size of revision 2
+-------------------------------
+
+Revision 2 is laid out anew from its own synthesis, and is held to the
+planned size listed below in the same rows and within the same 10%. Its
+clock gates count with their units. The enable multiplexers that the gates
+replace are gone from the units' logic, so the add-compare-select, the
+correlator and the sequencer are smaller than in section 12.5, and the
+tree under the gates adds clock buffers.
+
+=============================  ========  ========  ============================
+Row                              Placed    Routed  Run
+=============================  ========  ========  ============================
+u_rls                            17,419    16,973  2026-12-24-record-2.0
+u_acs                             6,076     5,998  2026-12-24-record-2.0
+u_correlator                      4,711     4,612  2026-12-24-record-2.0
+u_branch_metric                   4,926     4,868  2026-12-24-record-2.0
+u_sequencer                       2,121     2,114  2026-12-24-record-2.0
+u_sample_writer                   1,871     1,844  2026-12-24-record-2.0
+u_taps                            1,673     1,656  2026-12-24-record-2.0
+u_axi_regs                        1,248     1,221  2026-12-24-record-2.0
+u_traceback                         835       823  2026-12-24-record-2.0
+u_rst_*                              10        10  2026-12-24-record-2.0
+top level                            48        42  2026-12-24-record-2.0
+Clock tree buffers                    0     1,931  2026-12-24-record-2.0
+aclk delay cells                      0         2  2026-12-24-record-2.0
+Hold repair cells                    10       606  2026-12-24-record-2.0
+Setup repair cells                2,467     3,333  2026-12-24-record-2.0
+Slew, load and fanout buffers     2,281     2,052  2026-12-24-record-2.0
+Wire-length repeaters               669       396  2026-12-24-record-2.0
+Port buffers                        243       243  2026-12-24-record-2.0
+scan_en and test_mode trees         949       949  2026-12-24-record-2.0
+Tie cells                         1,152     1,152  2026-12-24-record-2.0
+Unclassified                          0         0  2026-12-24-record-2.0
+Total                            48,709    50,825
+=============================  ========  ========  ============================
+
+13. Revision 2
+==============
+
+Revision 2 lowers the power of the ECO 1 design by gating the clocks of 21
+register groups that load in few cycles, and changes nothing else. Each gate
+is the ``clock_gate`` wrapper of the kit's ``sg13g2_slgcp_1``, with its test
+enable driven from ``scan_en`` like the gates before it (section 11.3). The
+enable of each gate is the load condition that its registers already had.
+The registers keep their names and take the same values in the same cycles,
+so sections 3 to 11 hold unchanged and the ID register still reads revision
+0x01 (interface specification, section 2).
+
+The groups were chosen from the load rates of the workload on ECO 1 (run
+2026-12-24-rev2-estimate). A group is gated when one gate holds at least 16
+bits and its condition is true in at most 25% of the cycles of its clock.
+Registers at ports stay on the ungated tree, because the port budgets count
+from the tree's mean arrival. The estimate still held the sample writer's
+input and skid registers and the AXI write data, whose gated branches put
+the sample port registers 0.39 to 0.60 ns off the ``clk`` mean in the
+layout, against the 0.30 ns that the clock report allows, so they were left
+ungated.
+
+13.1 Clock gates
+----------------
+
+The gates are listed below in the order of the data flow. Each gate's
+instance lies in its unit (``u_acs.u_path_metric_gate``, for example), and
+the bits are those of the synthesized netlist. Where the RTL names a term of
+a load condition, the enable is given by that name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 34 26 6
+
+   * - Unit
+     - Gate
+     - Registers
+     - Enable
+     - Bits
+   * - u_sample_writer
+     - u_write_gate
+     - ``write_data_q``, ``write_address_q``, ``write_carrier_q``,
+       ``write_last_q``
+     - ``advance``
+     - 76
+   * - u_correlator
+     - u_operand_a_gate
+     - ``mult_a_q``
+     - ``mult_start``
+     - 24
+   * - u_correlator
+     - u_operand_b_gate
+     - ``mult_b_q``
+     - ``mult_start || mult_run_q``
+     - 24
+   * - u_correlator
+     - u_energy_gate
+     - ``energy_q``
+     - ``energy_clear || (partial_valid_q && !partial_target_q)``
+     - 48
+   * - u_correlator
+     - u_signal_energy_gate
+     - ``signal_energy_q``
+     - ``train_take || (partial_valid_q && partial_target_q)``
+     - 48
+   * - u_correlator
+     - u_sample_gate
+     - ``sample_i_q``, ``sample_q_q``
+     - ``(state_q == READ) && (count_q == 4'd2)``
+     - 32
+   * - u_correlator
+     - u_residual_gate
+     - ``residual_i_q``, ``residual_q_q``
+     - ``(state_q == RESID) && (count_q <= 4'd4)``
+     - 44
+   * - u_correlator
+     - u_newton_x_gate
+     - ``newton_x_q``
+     - ``seed_load || (newton_step && recip_step_q[0])``
+     - 24
+   * - u_correlator
+     - u_newton_f_gate
+     - ``newton_f_q``
+     - ``newton_step && !recip_step_q[0]``
+     - 24
+   * - u_correlator
+     - u_linv_gate
+     - ``linv_q``
+     - ``newton_step && (recip_step_q == 2'd3)``
+     - 24
+   * - u_correlator
+     - u_init_gate
+     - ``init_antenna``, ``init_address``, ``init_data``
+     - ``init_load``
+     - 73
+   * - u_sequencer
+     - u_queue_gate
+     - ``queue_q``
+     - ``burst_complete``
+     - 24
+   * - u_sequencer
+     - u_lag_gate
+     - ``lag_stage_q``
+     - ``cycle_q == 6'd62``
+     - 64
+   * - u_sequencer
+     - u_frame_gate
+     - ``frame_half``, ``frame_step``, ``frame_carrier``, ``frame_slot``,
+       ``frame_sample``, ``frame_sample_lag``, ``frame_known``
+     - ``frame_load_q``
+     - 144
+   * - u_sequencer
+     - u_burst_gate
+     - ``frame_shift``, ``frame_lambda``, ``frame_linv``, ``known_a_q``,
+       ``known_b_q``
+     - ``frame_load_q && new_burst_q``
+     - 56
+   * - u_acs
+     - u_path_metric_gate
+     - ``path_metric_q``
+     - ``frame_start || metric_valid``
+     - 320
+   * - u_acs
+     - u_other_metric_gate
+     - ``other_metric_q``
+     - ``frame_start``
+     - 320
+   * - u_acs
+     - u_survivor_gate
+     - ``survivor_q``
+     - ``metric_valid``
+     - 16
+   * - u_traceback
+     - u_decisions_gate
+     - ``decisions_q``
+     - ``flight_q[1] && !trace_restart``
+     - 61
+   * - u_traceback
+     - u_skid_gate
+     - ``skid_data_q``, ``skid_carrier_q``, ``skid_half_q``,
+       ``skid_word_q``, ``skid_last_q``
+     - ``!output_free && push``
+     - 38
+   * - u_axi_regs
+     - u_config_gate
+     - ``lambda_q``, ``tsc_q``
+     - ``write_go``
+     - 168
+
+The gates hold 1,652 register bits, 168 of them on ``aclk`` behind the gate
+of ``u_axi_regs`` and the rest on ``clk``. With the 85 gates of ECO 1 the
+design has 106 clock gates.
+
+13.2 Timing
+-----------
+
+A gated register loads in exactly the cycles in which it loaded before, and
+its clock is held in the cycles in which it held its value through a select.
+The add-compare-select still updates all 16 states in one cycle (section
+6.1). The path-metric registers take the same candidates, and only their
+clock changes, gated on ``frame_start || metric_valid``.
+
+The revision gates no RLS register, and the RTL of the RLS engine is
+unchanged. The schedule, the closing cycles of section 9.1 and the tap loop
+bound of 128 cycles therefore stay as they are.
+
+In shift mode ``scan_en`` opens every gate, so the chains shift as before.
+In a capture cycle each gate follows its enable, and a register behind a
+closed gate keeps its value.
+
+13.3 Equivalence with ECO 1
+---------------------------
+
+The equivalence checker proves the synthesized netlist of the revision equal
+to that of ECO 1 register by register in functional mode, with each clock
+gate of the revision taken as the load enable of the registers behind it.
+Each netlist is also proved equal to its own RTL, so the RTL of the revision
+equals that of ECO 1.

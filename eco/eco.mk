@@ -99,7 +99,7 @@ eco-layout: $(ECO_FLOW)/1_eco.odb
 ECO_MAKE = $(MAKE) FLOW=$(ECO_FLOW) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL)" \
 	SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=build/signoff/$(ECO_NAME) HANDOFF=build/handoff/$(ECO_NAME) \
 	CHECKS=$(ECO)/checks SIGNOFF_FAILED=$(ECO)/signoff_failed.txt RESET_SIM_TB=$(ECO_SOURCE)/tests/reset_sim/reset_sim_tb.sv \
-	FORMAL=$(ECO)/formal FORMAL_RTL=$(ECO_SOURCE)/rtl LAYOUT_BUILT=yes
+	FORMAL=$(ECO)/formal FORMAL_RTL=$(ECO_SOURCE)/rtl SIZE_PLAN_TITLE="Planned size of ECO 1" LAYOUT_BUILT=yes
 
 eco-%: eco-layout
 	$(ECO_MAKE) $*

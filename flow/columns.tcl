@@ -253,34 +253,4 @@ puts $capture_report [format "%-22s %4d capture registers %4d placed" total $cap
 close $capture_report
 puts "capture registers: $capture_placed of $capture_found placed at their read pins"
 
-# ----------------------------------------------------------------------------
-# Channel density caps
-# ----------------------------------------------------------------------------
-
-# A cap covers a channel between the capture registers in front of each pin
-# edge, over its east end or its whole length. The caps come after the
-# columns and capture registers, which avoid every blockage, so that they
-# bind the placer alone. The capture registers' two rows lie within four
-# rows of the halo, since the rows do not start at the halo's edge.
-set capture_band [expr {$pin_halo + 4 * $row_step}]
-foreach {south north length density} $channel_caps {
-    set south_box [[$block findInst $south] getBBox]
-    set north_box [[$block findInst $north] getBBox]
-    set west [expr {$length eq "full" ? [$south_box xMin] : [$south_box xMax] - round($length * $dbu)}]
-    set cap [odb::dbBlockage_create $block $west [expr {[$south_box yMax] + $capture_band}] \
-        [$south_box xMax] [expr {[$north_box yMin] - $capture_band}]]
-    $cap setMaxDensity $density
-}
-
-# ----------------------------------------------------------------------------
-# Corner keep-outs
-# ----------------------------------------------------------------------------
-
-foreach {macro side} $corner_keepouts {
-    set box [[$block findInst $macro] getBBox]
-    set edge [expr {$side eq "south" ? [$box yMin] : [$box yMax]}]
-    odb::dbBlockage_create $block [$box xMax] [expr {$edge - round(15 * $dbu)}] \
-        [expr {[$box xMax] + round(25 * $dbu)}] [expr {$edge + round(15 * $dbu)}]
-}
-
 source [file join [file dirname [info script]] save.tcl]

@@ -39,14 +39,13 @@ detailed_placement
 clear_overflow
 global_route -end_incremental
 
-# Detailed routing starts only from routes with no edge over its capacity,
-# or within the layout's stated limit.
+# Detailed routing starts only from routes with no edge over its capacity.
 set repaired_overflow [overflow_gcells]
 set overflow_report [open $report_dir/global_route_overflow.txt w]
 puts $overflow_report [format "first route      %4d gcells over capacity" $first_overflow]
 puts $overflow_report [format "after the repair %4d gcells over capacity" $repaired_overflow]
 close $overflow_report
-if {$repaired_overflow > $route_overflow_limit} {
+if {$repaired_overflow > 0} {
     error "global routing ends with $repaired_overflow gcells over capacity"
 }
 

@@ -72,6 +72,32 @@ set south_start [expr {$high + $halo_pin_edge + $pin_corner_keepout}]
 set south_end   [expr {$die_width - $pin_corner_keepout}]
 set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:[format %.2f-%.2f $south_start $south_end]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_keepout
+# A layout that keeps another's pins takes each signal port's shape and
+# place from that layout's DEF instead. The supply pins come later, with
+# the grid.
+if {$pin_source eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_keepout
+} else {
+    set tech   [ord::get_db_tech]
+    set source [open $pin_source]
+    set text   [read $source]
+    close $source
+    set pins_text [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    set copied 0
+    foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
+            {- (\S+) \+ NET \S+ \+ DIRECTION [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $pins_text] {
+        set bterm [$block findBTerm [string map {\\ {}} $name]]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $pin_source is no port of this design"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus PLACED
+        incr copied
+    }
+    if {$copied != [llength [$block getBTerms]]} {
+        error "$copied pins copied from $pin_source for [llength [$block getBTerms]] ports"
+    }
+}
 
 source [file join [file dirname [info script]] save.tcl]

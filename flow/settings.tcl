@@ -15,6 +15,7 @@ set report_dir    $flow_dir/reports
 set netlist       $::env(FLOW_NETLIST)
 set sdc_file      $::env(FLOW_SDC)
 set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+set layout_name   [expr {[info exists ::env(FLOW_LAYOUT)] ? $::env(FLOW_LAYOUT) : "frozen"}]
 
 # Views of the flow's platform, which sign-off reads too. Its technology LEF
 # names the vias and pitches that the layout must use. SRAMs that the
@@ -139,29 +140,6 @@ set halo_other       5.0
 # channel B the gutter holds no cells at all.
 set gutter_density  30
 
-# Layout served, frozen (the default) or rev2
-set layout_name [expr {[info exists ::env(FLOW_LAYOUT)] ? $::env(FLOW_LAYOUT) : "frozen"}]
-
-# Placement density caps in channels between the column's SRAMs, each the
-# macro south of the channel, the one north of it, the length from the
-# column's east edge (or full) and the highest density in percent.
-# Revision 2 placed the sample writer at channel A and filled channel B with
-# RLS logic, whose nets then ran out of the channel's mouth over 186 gcells.
-set channel_caps {}
-if {$layout_name eq "rev2"} {
-    set channel_caps {
-        u_smem3.u_macro  u_smem2.u_macro  full  20
-    }
-}
-
-# Cell keep-outs east of the column, 25 x 30 um at the named edge of a
-# macro, where the capture nets of a channel turn north or south along the
-# column. Revision 2's last gcells over capacity lay there.
-set corner_keepouts {}
-if {$layout_name eq "rev2"} {
-    set corner_keepouts {u_smem2.u_macro south u_mmem0.u_macro south}
-}
-
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -169,6 +147,9 @@ if {$layout_name eq "rev2"} {
 set pin_layer_horizontal  Metal3
 set pin_layer_vertical    Metal4
 set pin_corner_keepout    20.0
+
+# DEF of a layout whose pins this one keeps, none in the frozen flow
+set pin_source [expr {[info exists ::env(FLOW_PIN_SOURCE)] ? $::env(FLOW_PIN_SOURCE) : ""}]
 
 set west_pins   {smp_*}
 set east_pins   {dec_*}
@@ -282,26 +263,17 @@ set route_adjustments {
     Metal5  0.05
 }
 
-# Revision 2 holds back what detailed routing laid beyond the global plan
-# on the frozen layout (floorplan document, section 9) instead of twice it,
-# and nothing on Metal4 and Metal5, which carried less than planned. With
-# the frozen shares its global route ended 70 gcells over, in the mouths of
-# channels B and C.
+# Revision 2 is routed globally against the layers' full tracks, and its
+# detailed routing judges pin access. With the frozen shares its global
+# route ended five gcells over, one track each, at the mouths of channels B
+# and C, and with half of each share one to three.
 if {$layout_name eq "rev2"} {
     set route_adjustments {
-        Metal2  0.15
-        Metal3  0.08
+        Metal2  0.00
+        Metal3  0.00
         Metal4  0.00
         Metal5  0.00
     }
-}
-
-# Gcells over capacity that detailed routing may start from. Revision 2
-# leaves one, at the south-east corner of u_mmem0, one track over, with
-# free tracks on the layers.
-set route_overflow_limit 0
-if {$layout_name eq "rev2"} {
-    set route_overflow_limit 1
 }
 
 # ----------------------------------------------------------------------------

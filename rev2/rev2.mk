@@ -42,9 +42,11 @@ REV2_MAKE = $(MAKE) FLOW=$(REV2_FLOW) NETLIST=$(REV2_NETLIST) RTL_FILES="$(REV2_
 	SIGNOFF_CONFIG=$(REV2_CONFIG) SIGNOFF_DIR=build/signoff/$(REV2_NAME) HANDOFF=build/handoff/$(REV2_NAME) \
 	CHECKS=$(REV2)/checks SIGNOFF_FAILED=$(REV2)/signoff_failed.txt \
 	RESET_SIM_TB=$(REV2_SOURCE)/tests/reset_sim/reset_sim_tb.sv FORMAL=$(REV2)/formal FORMAL_RTL=$(REV2_SOURCE)/rtl \
-	PROJECT_CHECKS="$(PROJECT_CHECKS) equiv-revision" FLOW_LAYOUT=rev2
+	SIZE_PLAN_TITLE="Planned size of revision 2" PROJECT_CHECKS="$(PROJECT_CHECKS) equiv-revision" FLOW_LAYOUT=rev2 \
+	FLOW_PIN_SOURCE=$(abspath $(ECO_FINAL).def) UTILIZATION_FLOW=$(FLOW)
 
-rev2-%: rev2-source
+# The pins are those of ECO 1's routed layout, which is built first.
+rev2-%: rev2-source $(ECO_FLOW)/1_eco.odb
 	$(REV2_MAKE) $*
 
 .PHONY: rev2-source

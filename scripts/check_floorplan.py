@@ -381,6 +381,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--routed", help="routed DEF whose register columns are checked too")
+    parser.add_argument("--utilization-flow", help="flow folder of the layout that fixed the outline, by default --flow")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -390,8 +391,9 @@ def main():
 
     result = Result()
     check_outline(result, design, settings)
-    check_utilization(result, os.path.join(arguments.flow, "1_floorplan.def"),
-                      os.path.join(arguments.flow, "4_scan.def"), sizes, settings)
+    utilization_flow = arguments.utilization_flow or arguments.flow
+    check_utilization(result, os.path.join(utilization_flow, "1_floorplan.def"),
+                      os.path.join(utilization_flow, "4_scan.def"), sizes, settings)
     check_macros(result, design, sizes, settings)
     check_pins(result, design, settings)
     check_layers(result, design, settings)
