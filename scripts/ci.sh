@@ -34,11 +34,12 @@ step() {
   fi
 }
 
-# A sign-off run passes only when its verdict line says so and it exits 0
+# A sign-off run passes only when its verdict line says so and it exits 0.
+# SIGNOFF_CONFIG names another configuration than the frozen layout's.
 signoff_step() {
   local log=$1
   shift
-  signoff run "$config" "$@" > "$log.out" 2>&1
+  signoff run "${SIGNOFF_CONFIG:-$config}" "$@" > "$log.out" 2>&1
   local status=$?
   cat "$log.out"
   [[ $status -eq 0 ]] || return 1
@@ -68,6 +69,23 @@ step flow make ci-flow THREADS=8
 step equivalence make equiv
 step signoff_early signoff_step "$out/signoff_early" \
   --early build/flow/9_place.def --out "$out/signoff_early"
+
+# ----------------------------------------------------------------------------
+# Revision 2: bench, flow through placement, equivalence and early sign-off
+# ----------------------------------------------------------------------------
+
+# The revision takes ECO 1's pins, so the ECO layout is built first.
+rev2_signoff_step() {
+  SIGNOFF_CONFIG=signoff/damietta_eq_rev2.toml signoff_step "$@"
+}
+
+step rev2_source make rev2-source eco-layout THREADS=8
+step rev2_function rev2_signoff_step "$out/rev2_function" \
+  --only design,bench -j 8 --out "$out/rev2_function"
+step rev2_flow make rev2-ci-flow THREADS=8
+step rev2_equivalence make rev2-equiv rev2-equiv-revision
+step rev2_early rev2_signoff_step "$out/rev2_early" \
+  --early build/rev2/flow/9_place.def --out "$out/rev2_early"
 
 # ----------------------------------------------------------------------------
 # Summary
