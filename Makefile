@@ -11,6 +11,8 @@ TOP        := damietta_eq
 THREADS    ?= 8
 FLOW       ?= build/flow
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
+# The frozen RTL, from which the patched copies are named in every make
+DESIGN_RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC   := constraints/func.sdc
 SHIFT_SDC  := constraints/shift.sdc
 CAPTURE_SDC := constraints/capture.sdc

@@ -13,7 +13,7 @@ ECO_FLOW    := $(ECO)/flow
 ECO_NAME    := damietta_eq-eco1
 ECO_CONFIG  := signoff/damietta_eq_eco1.toml
 ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch eco/bench_spec.patch
-ECO_RTL     := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_RTL     := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(DESIGN_RTL))
 ECO_NETLIST := $(ECO_FLOW)/synth/$(TOP).v
 ECO_FINAL   := $(ECO_FLOW)/final/$(TOP)
 ECO_COPIED  := rtl tb model tests/unit_periphery tests/reset_sim

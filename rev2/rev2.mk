@@ -12,7 +12,7 @@ REV2_FLOW    := $(REV2)/flow
 REV2_NAME    := damietta_eq-rev2
 REV2_CONFIG  := signoff/damietta_eq_rev2.toml
 REV2_PATCHES := rev2/rtl.patch
-REV2_RTL     := $(patsubst rtl/%,$(REV2_SOURCE)/rtl/%,$(RTL_FILES))
+REV2_RTL     := $(patsubst rtl/%,$(REV2_SOURCE)/rtl/%,$(DESIGN_RTL))
 REV2_NETLIST := $(REV2_FLOW)/synth/$(TOP).v
 
 # ----------------------------------------------------------------------------
