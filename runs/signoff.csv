@@ -21,11 +21,26 @@ damietta_eq-eco1,core_area_um2,2.37363e+06
 damietta_eq-eco1,die_area_um2,2.44498e+06
 damietta_eq-eco1,excepted_endpoints,822
 damietta_eq-eco1,exceptions,10
-damietta_eq-eco1,hold_slack_ns,0.096041
+damietta_eq-eco1,hold_slack_ns,0.096414
 damietta_eq-eco1,max_delays_ns,65.53
 damietta_eq-eco1,period_ns,8.51
-damietta_eq-eco1,power_mw,41.8174
+damietta_eq-eco1,power_mw,41.8138
 damietta_eq-eco1,setup_slack_ns,0.719059
 damietta_eq-eco1,synth_cells,46088
 damietta_eq-eco1,timed_endpoints,33670
-damietta_eq-eco1,wire_length_um,4.06301e+06
+damietta_eq-eco1,wire_length_um,4.0622e+06
+damietta_eq-rev2,bench_slot_cycles,32124
+damietta_eq-rev2,bench_step_cycles,64
+damietta_eq-rev2,cell_area_um2,898959
+damietta_eq-rev2,core_area_um2,2.37363e+06
+damietta_eq-rev2,die_area_um2,2.44498e+06
+damietta_eq-rev2,excepted_endpoints,822
+damietta_eq-rev2,exceptions,10
+damietta_eq-rev2,hold_slack_ns,0.102538
+damietta_eq-rev2,max_delays_ns,65.53
+damietta_eq-rev2,period_ns,8.51
+damietta_eq-rev2,power_mw,33.1864
+damietta_eq-rev2,setup_slack_ns,0.572647
+damietta_eq-rev2,synth_cells,43276
+damietta_eq-rev2,timed_endpoints,33688
+damietta_eq-rev2,wire_length_um,3.99676e+06
