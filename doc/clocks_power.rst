@@ -181,3 +181,32 @@ VSS      58                9                 522
 ``scripts/power_sources.py`` reads the TopMetal1 straps from the routed DEF
 and writes the ``[power]`` entries of the sign-off configuration to
 ``build/flow/final/power_sources.toml`` (``make finish``).
+
+5. Clock gating in revision 2
+=============================
+
+Revision 2 adds 21 clock gates to the 85 of ECO 1, on register groups that
+load in few cycles (specification, section 13). Each is an
+``sg13g2_slgcp_1`` between the ``clk`` or ``aclk`` tree and its registers,
+and the tree builder builds a subtree of its own under each gate. A gated
+register's clock therefore passes the gate and the subtree's levels below
+it, as the registers of the tap file already do (section 1). The test enable
+of every gate is ``scan_en``, which holds the gates open during shift, so
+the ``scan_en`` tree of section 2 takes the 21 gates as further loads.
+Registers at ports stay on the ungated tree, so that the port budgets keep
+counting from the tree's mean arrival.
+
+The groups were chosen from the power of the ECO 1 layout by unit and
+register group and from the load rate of each group (run
+2026-12-24-rev2-estimate). The 24 gates of the estimate were to save
+8.72 mW and take the power at the workload from 41.81 mW to 33.10 mW, and
+the power goal of the revision's sign-off is 33.1 mW. Three of them, on the
+sample writer's input and skid registers and the AXI write data, held port
+registers and were left out in the layout, which the estimate credited with
+0.81 mW. The estimate counts the clock
+pins of the gated registers and their leaf buffers, less the gates' own
+power. It leaves out the subtrees below the gates and the logic of the
+enables.
+
+The clock trees, power by unit and group, and hold of the revision's layout
+are given in the run record of the revision.

@@ -23,7 +23,8 @@ flow reports and the routed DEF of that layout, and from the read-back of
 the hand-off views that the same run built. Releases 1.5 and 1.6 (release
 notes, sections 4 and 1) build the same routed DEF, and their sign-off
 figures equal those of release 1.4. Release 1.6 also hands off the ECO 1
-layout, which section 1.6 describes.
+layout, which section 1.6 describes, and release 2.0 the revision 2 layout
+of section 1.7.
 
 1. Hand-off views
 =================
@@ -330,6 +331,40 @@ mode, and its ``aclk`` tree arrives 20 ps before ``clk`` at the slow corner
 (27 ps in release 1.5). Each folder's
 views and constraints are written from its own layout and its own
 sign-off, so the two folders are not interchangeable.
+
+1.7 Revision 2 layout
+---------------------
+
+Release 2.0 adds a third layout, revision 2, which gates the clocks of 21
+register groups of the ECO 1 design that load in few cycles (specification,
+section 13). Its function, ID (revision 0x01), pins, pin order and outline
+are those of ECO 1, which sign-off's frozen check holds, so its abstract
+has the same pins, and software sees no change. It is laid out anew from
+its own synthesis, and ``make release`` gathers it into
+``build/handoff/damietta_eq-rev2`` from ``build/rev2/flow`` and
+``build/signoff/damietta_eq-rev2``.
+
+What the chip sees change is listed below, from run 2026-12-24-record-2.0
+and ECO 1's run 2026-12-24-release-1.6.
+
+=================================  ==========  ==========
+Figure                             ECO 1       Revision 2
+=================================  ==========  ==========
+Power at the workload (mW)         41.81       33.19
+Clock network (mW)                 8.17        5.94
+``clk`` latency, slow corner (ns)  1.619       1.500
+``aclk`` against ``clk`` (ps)      20 before   48 before
+``clk`` skew (ns)                  0.135       0.133
+Setup slack, slow corner (ns)      +0.719      +0.573
+Hold slack, fast corner (ns)       +0.096      +0.103
+Static IR drop (%)                 0.053       0.059
+=================================  ==========  ==========
+
+The port budgets count from each tree's mean arrival, so the Liberty views
+of the revision carry its own insertion delay in every arc, and the chip
+must time against the folder of the layout that it places. The revision's
+port registers stay on the ungated tree, 57 ps from the mean at most. Its
+power goal is open (release notes, section 1).
 
 2. Placement
 ============
