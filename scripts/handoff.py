@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import hashlib
 import json
 import os
@@ -68,6 +69,14 @@ def read_open_items(path):
     return rows
 
 
+def row_names(key, check, item):
+    """Whether a pending key, NAME:CHECK or NAME:CHECK:ITEM, names this item."""
+    parts = key.split(":")
+    if len(parts) < 2 or not fnmatch.fnmatchcase(check, parts[1]):
+        return False
+    return len(parts) == 2 or fnmatch.fnmatchcase(item["name"], parts[2])
+
+
 def unexplained_failures(report, open_rows):
     """Checks that fail on an item that names no open row."""
     keys = [key for key, _ in open_rows]
@@ -76,7 +85,7 @@ def unexplained_failures(report, open_rows):
         if check["status"] in ("pass", "n/a"):
             continue
         failing = [item for item in check["items"] if item["status"] not in ("pass", "n/a")]
-        if not failing or any(not any(key in item["name"] or key in item["text"] for key in keys) for item in failing):
+        if not failing or any(not any(row_names(key, name, item) for key in keys) for item in failing):
             unexplained.append(name)
     return unexplained
 
