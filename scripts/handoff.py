@@ -37,11 +37,16 @@ def project_commit():
 
 
 def signed_off_input(report, path):
-    """Checksum that sign-off recorded for a file it read, found by its path's tail."""
+    """Checksum that sign-off recorded for a file it read, found by its path,
+    else by its path's tail where only one input has it. A layout with a
+    [frozen] table also lists its start DEF, under the same file name."""
     for name, digest in report["inputs"].items():
-        if os.path.basename(name) == os.path.basename(path):
+        if os.path.normpath(name) == os.path.normpath(path):
             return digest
-    fail("sign-off's report lists no input %s" % os.path.basename(path))
+    tails = [digest for name, digest in report["inputs"].items() if os.path.basename(name) == os.path.basename(path)]
+    if len(tails) == 1:
+        return tails[0]
+    fail("sign-off's report lists %d inputs named %s" % (len(tails), os.path.basename(path)))
 
 
 def generated_from(path):
