@@ -18,10 +18,10 @@ edge.
 
 The figures of this document come from run 2026-12-24-release-1.4, the
 clean rebuild of commit ``59e1a2e`` that was released as 1.4 (release
-notes, section 7), from its whole sign-off with the release bars, from the
+notes, section 10), from its whole sign-off with the release bars, from the
 flow reports and the routed DEF of that layout, and from the read-back of
 the hand-off views that the same run built. Releases 1.5 and 1.6 (release
-notes, sections 4 and 1) build the same routed DEF, and their sign-off
+notes, sections 7 and 4) build the same routed DEF, and their sign-off
 figures equal those of release 1.4. Release 1.6 also hands off the ECO 1
 layout, which section 1.6 describes, and release 2.0 the revision 2 layout
 of section 1.7.
@@ -364,7 +364,8 @@ The port budgets count from each tree's mean arrival, so the Liberty views
 of the revision carry its own insertion delay in every arc, and the chip
 must time against the folder of the layout that it places. The revision's
 port registers stay on the ungated tree, 57 ps from the mean at most. Its
-power goal is open (release notes, section 1).
+power goal is open, and its hand-off folder was rejected by its sealed
+read-back (release notes, section 1).
 
 2. Placement
 ============

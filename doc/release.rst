@@ -8,7 +8,97 @@
 Damietta-EQ release notes
 ==============================
 
-1. Release 1.6
+1. Release 2.0
+==============
+
+Release 2.0 of ``damietta_eq`` is commit ``141bbc8``, built by run
+2026-12-24-release-2.0. The run cloned that commit afresh beside the locked
+limits, with ``build`` a link to an empty folder, and ran ``make release
+RELEASE_RUN=2026-12-24-release-2.0``. It rebuilt the frozen layout of
+release 1.5 and the ECO 1 layout of release 1.6, and laid out revision 2
+from its own synthesis, signed each off under its own configuration with
+the release bars and every project check, and built and read back a
+hand-off folder for each. The run took 47 minutes.
+
+Revision 2 gates the clocks of 21 register groups of the ECO 1 design and
+changes nothing that software or the chip's pins see (specification,
+section 13). It is not signed off, and it has no hand-off folder. Its power
+goal, the estimate made before the change, stays open in the pending list,
+which the release bars do not accept. Its folder was built with that item
+open, after two faults of the hand-off script that the run met were fixed
+(commits ``dc0754d`` and ``aad3933``, from the same run's sign-off), and
+its sealed read-back then found the output slack of four AXI4-Lite ports
+at the fast corner 1.29 to 1.41 ps off sign-off's, against 1 ps, so the
+folder was moved to ``damietta_eq-rev2.rejected``. Its Liberty views read
+back with no fault. The results of the run are listed below.
+
+=====================================  ============================  ==========================  ==========================
+Item                                   Revision 2                    ECO 1 layout                Frozen layout
+=====================================  ============================  ==========================  ==========================
+Sign-off with the release bars         SIGNOFF FAIL, 30 of 31 pass,  SIGNOFF PASS, 31 checks     SIGNOFF PASS, 31 checks
+                                       goals fail on power
+Frozen table and goals                 ports, pins, pin order and    as release 1.6              not applicable
+                                       outline kept; cell area
+                                       898,959 um2 (at most
+                                       951,016); power 33.186 mW
+                                       (at most 33.1)
+Faults of the project's checks         not applicable (none listed)  not applicable (none        11 of 11 caught
+                                                                     listed)
+Figures against the record             17 of 17 within 2% of run     17 of 17 within 2% of run   17 of 17 within 2% of run
+                                       2026-12-24-record-2.0         2026-12-24-record-2.0       2026-12-24-record-2.0
+Project checks                         All 12 passed                 All 11 passed               All 11 passed
+Hand-off folder                        21 files, moved to the        20 files in                 20 files in
+                                       rejected folder               ``damietta_eq-eco1``        ``damietta_eq``
+View read-back                         All 8 reports, 0 faults       All 8 reports, 0 faults     All 8 reports, 0 faults
+Sealed read-back of the hand-off       4 faults, 1.29 to 1.41 ps     0 faults                    0 faults
+                                       off sign-off (at most 1)
+Setup slack, slow corner               +0.573 ns                     +0.719 ns                   +0.719 ns
+Hold slack, fast and slow corners      +0.103 ns, +0.298 ns          +0.096 ns, +0.313 ns        +0.095 ns, +0.311 ns
+Power at the workload                  33.19 mW                      41.81 mW                    41.8 mW
+Pending list                           Power goal of revision 2      No row                      No row
+=====================================  ============================  ==========================  ==========================
+
+2. Changes in release 2.0
+=========================
+
+The changes are listed below. The frozen RTL, testbench, constraints and
+flow results of releases 1.5 and 1.6 are unchanged, and the two layouts
+rebuild with their routed DEF checksums.
+
+==================  ======================================================  ================================
+Area                Change                                                  Run
+==================  ======================================================  ================================
+Registers           Revision 2: 21 clock gates on register groups that      2026-12-24-rev2-estimate,
+                    load seldom, chosen from the measured load rates        2026-12-24-rev2
+Layout              Revision 2 laid out by the main flow with ECO 1's       2026-12-24-rev2
+                    pins, routed globally against the layers' full tracks
+Checks              Capture cycles in the scan simulation, ``scan_en``      2026-12-24-record-2.0
+                    timing to every enable, the schedule age proof, and
+                    the revision's equivalence with ECO 1
+Testbench           The locked testbench of release 1.6, with the model     2026-12-24-record-2.0
+                    at revision 0x01 and ``irq`` bounded as specified,
+                    as patches after the locked one
+==================  ======================================================  ================================
+
+3. Open items in release 2.0
+============================
+
+The items below are open in release 2.0.
+
+- The power goal of revision 2: 33.186 mW against 33.1 mW, after one
+  attempt (run 2026-12-24-rev2, section 4). It is the only row of the
+  pending list.
+- The same-cycle completion of two carriers is reached only in the control
+  registers' unit bench, which sign-off does not run.
+- Revision 2's hand-off: its sealed read-back puts the output slack of
+  ``s_axi_rdata`` and ``s_axi_rvalid`` at the fast corner 1.29 to 1.41 ps
+  off sign-off's, over the 1 ps allowed for the reference pins that the
+  hand-off SDC writes out, so the revision has no accepted folder.
+- The faults of the new checks were run by hand and are not planted faults
+  of the release.
+- The items of release 1.5 below stay open for every layout.
+
+4. Release 1.6
 ==============
 
 Release 1.6 of ``damietta_eq`` is commit ``ae11313``, built by run
@@ -53,7 +143,7 @@ Hold slack, fast and slow corners      +0.096 ns, +0.313 ns        +0.095 ns, +0
 Pending list                           No row                      No row
 =====================================  ==========================  ==========================
 
-2. Changes in release 1.6
+5. Changes in release 1.6
 =========================
 
 The changes are listed below. The frozen RTL, testbench, constraints and
@@ -73,7 +163,7 @@ Hand-off            Each mode's SDC stands alone, with the port budgets'    2026
                     session that reaches no file outside the folder
 ==================  ======================================================  ================================
 
-3. Open items in release 1.6
+6. Open items in release 1.6
 ============================
 
 The items below are open in release 1.6. None is a sign-off check or a row
@@ -86,7 +176,7 @@ of the pending list.
   with the fields of revision 0x01.
 - The items of release 1.5 below stay open for both layouts.
 
-4. Release 1.5
+7. Release 1.5
 ==============
 
 Release 1.5 of ``damietta_eq`` is commit ``a464c13``, built by run
@@ -123,7 +213,7 @@ Global-route overflow                  1 gcell in the first route, none after
 Pending list                           No row
 =====================================  ===========================================
 
-5. Changes in release 1.5
+8. Changes in release 1.5
 =========================
 
 The RTL, the floorplan and the routed layout are those of release 1.4. The
@@ -144,7 +234,7 @@ Run records         Log lines of the layout tool are kept with the tool     2026
                     layer, and the records give their figures in prose
 ==================  ======================================================  ================================
 
-6. Open items in release 1.5
+9. Open items in release 1.5
 ============================
 
 The items below are open in release 1.5. None is a sign-off check or a row
@@ -160,8 +250,8 @@ of the pending list.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-7. Release 1.4
-==============
+10. Release 1.4
+===============
 
 Release 1.4 of ``damietta_eq`` is commit ``59e1a2e``, built by run
 2026-12-24-release-1.4. The run cloned that commit afresh beside the locked
@@ -205,8 +295,8 @@ and from the record run before it (run 2026-12-24-record-tie-sizing),
 whose routed DEF has the same checksum. This is the first release with no
 row in the pending list, so the block is signed off at this commit.
 
-8. Changes in release 1.4
-=========================
+11. Changes in release 1.4
+==========================
 
 The RTL and the floorplan are those of release 1.3. The changes are
 listed below.
@@ -229,8 +319,8 @@ Specification       The planned size takes its clock tree, hold and tie     2026
                     routed
 ==================  ======================================================  ================================
 
-9. Open items in release 1.4
-============================
+12. Open items in release 1.4
+=============================
 
 The items below are open in release 1.4. None is a sign-off check or a row
 of the pending list.
@@ -246,7 +336,7 @@ of the pending list.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-10. Release 1.3
+13. Release 1.3
 ===============
 
 Release 1.3 of ``damietta_eq`` is commit ``f3109a0``, built by run
@@ -288,9 +378,9 @@ Global-route overflow                  1 track, 1 after the repair (open,
 The figures of the README and of the integration notes come from this run
 and from the record run before it (run 2026-12-24-record-spine-retake),
 whose routed DEF has the same checksum. The release number 1.2 was given to
-run 2026-12-24-release-1.2, which was not released (section 13).
+run 2026-12-24-release-1.2, which was not released (section 16).
 
-11. Changes in release 1.3
+14. Changes in release 1.3
 ==========================
 
 The RTL, the floorplan and the placement are those of release 1.1. The
@@ -312,7 +402,7 @@ Clock report        The SRAM clock pins are reported apart, and each must   2026
                     lead the registers' mean by 0 to 1.2 ns
 ==================  ======================================================  ================================
 
-12. Open items in release 1.3
+15. Open items in release 1.3
 =============================
 
 The items below are open in release 1.3.
@@ -332,7 +422,7 @@ The items below are open in release 1.3.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-13. Release 1.1
+16. Release 1.1
 ===============
 
 Release 1.1 of ``damietta_eq`` is commit ``211fb51``, built by run
@@ -364,7 +454,7 @@ Capture mode, setup and hold           +24.703 ns, +0.090 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.6 mW
 Placed and routed cells                53,084 and 55,718
-Global-route overflow                  1 track (open, section 15)
+Global-route overflow                  1 track (open, section 18)
 =====================================  ===========================================
 
 The figures of release 1.1 came from this run and from the record run
@@ -376,9 +466,9 @@ A later release run, of commit ``131453d`` with the SRAM clock spine (run
 project check, but the read-back of its timing views failed, so it was not
 released and the spine was reverted (run 2026-12-24-sram-clock-spine). The
 spine returned in release 1.3, from a buffer beside the ``clk`` pin
-(section 10).
+(section 13).
 
-14. Changes in release 1.1
+17. Changes in release 1.1
 ==========================
 
 The RTL, the floorplan and the placement are those of release 1.0. The
@@ -397,7 +487,7 @@ Density             The kit's density rules run on the GDS of release       2026
                     1.0, fill left to the chip
 ==================  ======================================================  ================================
 
-15. Open items in release 1.1
+18. Open items in release 1.1
 =============================
 
 The items below were open in release 1.1.
@@ -417,7 +507,7 @@ The items below were open in release 1.1.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-16. Release 1.0
+19. Release 1.0
 ===============
 
 Release 1.0 of ``damietta_eq`` is commit ``58c65fa``, built by run
@@ -446,13 +536,13 @@ Hold slack, fast and slow corners      +0.095 ns, +0.280 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.5 mW
 Placed and routed cells                53,084 and 55,656
-Global-route overflow                  1 track (open, section 15)
+Global-route overflow                  1 track (open, section 18)
 =====================================  ===========================================
 
 The figures of release 1.0 came from this run and from the record run
 before it, whose routed DEF had the same checksum.
 
-17. Changes up to release 1.0
+20. Changes up to release 1.0
 =============================
 
 The RTL was frozen at commit ``c0461e4`` and the frozen layout first passed
@@ -488,7 +578,7 @@ Release                       Faults of the project's checks planted by the     
                               via fill apart from its straps
 ============================  ====================================================  ==================================
 
-18. Open items in release 1.0
+21. Open items in release 1.0
 =============================
 
 The items below were open in release 1.0.

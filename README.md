@@ -94,9 +94,19 @@ behind `FLOW_LAYOUT=rev2` (floorplan document, section 9; run
 are unchanged, and `make` still rebuilds the release 1.5 and 1.6 layouts
 with the same routed DEFs.
 
+Release 2.0 (run 2026-12-24-release-2.0, commit `141bbc8`) gave SIGNOFF
+PASS with the release bars for the frozen and ECO 1 layouts, whose hand-off
+folders read back with no fault, and SIGNOFF FAIL for revision 2 on its
+power goal alone, since the release bars accept no open item (release
+notes, section 1). Commits after `141bbc8` fix the hand-off script and add
+documents and records.
+
 The items still open:
 
 - The power goal of revision 2 (above), after one attempt.
+- Revision 2 has no accepted hand-off folder: its sealed read-back puts the
+  fast-corner output slack of four AXI4-Lite ports 1.29 to 1.41 ps off
+  sign-off's, over the 1 ps allowed for the hand-off SDC's reference pins.
 - The exact same-cycle completion of two carriers is reached only in the
   control registers' unit bench, which sign-off does not run, since at the
   ports the last words of two bursts came no closer than 69 `clk` cycles
