@@ -116,11 +116,13 @@ VIEW_THREADS  := 4
 FUNC_CORNERS  := slow typ fast
 SHIFT_CORNERS := slow fast
 VIEW_TIMINGS  := $(FUNC_CORNERS:%=func_%) $(SHIFT_CORNERS:%=shift_%)
+SDC_CORNERS   := slow typ fast
+SDC_TIMINGS   := $(SDC_CORNERS:%=func_%) $(SDC_CORNERS:%=shift_%)
 
 VIEW_LEF      := $(VIEW_DIR)/$(TOP).lef
 VIEW_NETLISTS := $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v
 VIEW_LIBS     := $(VIEW_TIMINGS:%=$(VIEW_DIR)/$(TOP)_%.lib)
-VIEW_SDCS     := $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
+VIEW_SDCS     := $(SDC_TIMINGS:%=$(VIEW_DIR)/$(TOP)_%.sdc)
 VIEWS         := $(VIEW_LEF) $(VIEW_NETLISTS) $(VIEW_LIBS) $(VIEW_SDCS)
 
 VIEW_ENV = VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_DEF=$(abspath $(FINAL).def) FLOW_THREADS=$(VIEW_THREADS)
@@ -151,19 +153,18 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sum
 		VIEW_SPEF=$(call signoff_spef,$(stem_corner)) $(VIEW_ENV) && \
 		$(call run_layout,flow/views.tcl,$(VIEW_DIR)/logs/$*.log)
 
-# The hand-off SDC of a mode is its constraints with the reference pins of
-# sign-off's budget procedures written in, so that it needs no file outside
-# the folder. The constraints are read on the signed-off layout with every
-# corner of sign-off in one session, where the procedures pick the register
-# nearest the mean clock arrival at all of them. The sign-off timer runs
-# this session, because the layout tool's own copy of the procedures picked
-# other registers than sign-off at every corner.
-SIGNOFF_CORNERS := slow typ fast
-
-$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEW_DIR)/inputs.sum flow/handoff_sdc.tcl
+# The hand-off SDC of a mode and corner is the mode's constraints with the
+# reference pins of sign-off's budget procedures written in, so that it
+# needs no file outside the folder. Each is written in a session of its own
+# with only that corner's Liberty and sign-off's extraction of it, where the
+# procedures pick the register that sign-off picks at that corner. One file
+# for all corners cannot hold sign-off's pins, which differ by corner. The
+# sign-off timer runs these sessions, because the layout tool's own copy of
+# the procedures picked other registers than sign-off at every corner.
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/inputs.sum flow/handoff_sdc.tcl
 	@mkdir -p $(VIEW_DIR)/logs
-	export SDC_SOURCE=$< SDC_DEF=$(FINAL).def SDC_CORNERS="$(SIGNOFF_CORNERS)" SDC_OUTPUT=$(abspath $@) \
-		SDC_SPEF="$(foreach corner,$(SIGNOFF_CORNERS),$(wildcard $(SIGNOFF_DIR)/parasitics/$(corner)_*.spef))" \
+	export SDC_SOURCE=constraints/$(stem_mode).sdc SDC_DEF=$(FINAL).def SDC_CORNER=$(stem_corner) \
+		SDC_SPEF=$(firstword $(wildcard $(SIGNOFF_DIR)/parasitics/$(stem_corner)_*.spef)) SDC_OUTPUT=$(abspath $@) \
 		FLOW_THREADS=$(VIEW_THREADS) && \
 		openroad -threads $(VIEW_THREADS) -exit flow/handoff_sdc.tcl > $(VIEW_DIR)/logs/sdc_$*.log 2>&1 \
 		|| { tail -20 $(VIEW_DIR)/logs/sdc_$*.log; exit 1; }
@@ -291,12 +292,12 @@ handoff: $(VIEWS) $(VIEW_READBACK) $(VIEW_DIR)/signoff.sum scripts/handoff.py
 # The folder is timed as the chip team receives it, in a namespace that
 # sees the folder, the installed tools, the kit and the flow platform, but
 # not the project, its builds or sign-off's procedures. The netlist is timed
-# with each corner's parasitics in the folder under each mode's SDC in the
-# folder. Worst slack is held to sign-off's, and so is the slack of every
-# output, for which sign-off picked a reference register at that corner
-# alone. Both pins lie within 1 ps of the mean arrival. OpenSTA, the
-# sign-off timer, times the folder, because the layout tool's timer put
-# output slack up to 0.12 ns below sign-off's under the same constraints.
+# with each corner's parasitics in the folder under the folder's SDC of the
+# same mode and corner. Worst slack is held to sign-off's, and so is the
+# slack of every output, whose budget counts from the register that sign-off
+# picked at that corner. OpenSTA, the sign-off timer, times the folder,
+# because the layout tool's timer put output slack up to 0.12 ns below
+# sign-off's under the same constraints.
 HANDOFF_READBACK       := $(HANDOFF)_readback
 HANDOFF_TIMINGS        := func_slow func_fast shift_slow shift_fast
 REFERENCE_TOLERANCE_PS := 1
@@ -324,9 +325,10 @@ handoff-readback: flow/check_handoff.tcl scripts/sealed_run.sh scripts/compare_r
 		--tolerance-ps $(SIGNOFF_TOLERANCE_PS) --port-tolerance-ps $(REFERENCE_TOLERANCE_PS) \
 		--out $(HANDOFF_READBACK)/readback.txt $(HANDOFF_TIMINGS:%=$(HANDOFF_READBACK)/netlist_%.txt)
 
-# Each mode's hand-off SDC alone, sealed with the netlist view and sign-off's
-# slow parasitics. It needs neither sign-off's report nor the folder, so the
-# planted fault of a copied SDC can run it while sign-off runs.
+# Every hand-off SDC alone, sealed with the netlist view and sign-off's
+# parasitics of its corner, the typical corner included. It needs neither
+# sign-off's report nor the folder, so the planted fault of a copied SDC can
+# run it while sign-off runs.
 SDC_READBACK := $(VIEW_CHECKS)/sealed
 
 sdc-readback: $(VIEW_DIR)/$(TOP).v $(VIEW_SDCS) flow/check_handoff.tcl scripts/sealed_run.sh scripts/compare_readback.py
@@ -334,10 +336,13 @@ sdc-readback: $(VIEW_DIR)/$(TOP).v $(VIEW_SDCS) flow/check_handoff.tcl scripts/s
 	mkdir -p $(SDC_READBACK)/folder/netlist $(SDC_READBACK)/folder/spef $(SDC_READBACK)/folder/sdc
 	cp $(VIEW_DIR)/$(TOP).v $(SDC_READBACK)/folder/netlist/
 	cp $(VIEW_SDCS) $(SDC_READBACK)/folder/sdc/
-	cp $(call signoff_spef,slow) $(SDC_READBACK)/folder/spef/$(TOP)_$(notdir $(call signoff_spef,slow))
-	$(call sealed_timings,$(SDC_READBACK)/folder,$(SDC_READBACK)/reports,func_slow shift_slow)
+	for corner in $(SDC_CORNERS); do \
+		spef=$$(ls $(SIGNOFF_DIR)/parasitics/$${corner}_*.spef) || exit 1; \
+		cp $$spef $(SDC_READBACK)/folder/spef/$(TOP)_$$(basename $$spef) || exit 1; \
+	done
+	$(call sealed_timings,$(SDC_READBACK)/folder,$(SDC_READBACK)/reports,$(SDC_TIMINGS))
 	python3 scripts/compare_readback.py --out $(SDC_READBACK)/reports/readback.txt \
-		$(SDC_READBACK)/reports/netlist_func_slow.txt $(SDC_READBACK)/reports/netlist_shift_slow.txt
+		$(SDC_TIMINGS:%=$(SDC_READBACK)/reports/netlist_%.txt)
 
 # ----------------------------------------------------------------------------
 # Checks

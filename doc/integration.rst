@@ -35,26 +35,28 @@ of section 1.7.
 ``make handoff`` gathers the views below into ``build/handoff/damietta_eq``.
 Every view describes the routed layout that sign-off judged.
 
-=======  ========================================  ===============================================
-Folder   File                                      Contents
-=======  ========================================  ===============================================
-gds      ``damietta_eq.gds``                       Layout with the cell and SRAM layouts merged,
-                                                   the file that sign-off's DRC and LVS read
-lef      ``damietta_eq.lef``                       Abstract for the chip's floorplan and routing
-lib      ``damietta_eq_func_{slow,typ,fast}.lib``  Timing models of the functional mode
-lib      ``damietta_eq_shift_{slow,fast}.lib``     Timing models of the scan shift mode
-netlist  ``damietta_eq.v``                         Routed gate-level netlist with scan
-netlist  ``damietta_eq_pg.v``                      The same netlist with supply pins
-spef     ``damietta_eq_slow_1p08V_125C.spef``      Parasitics that sign-off times at the slow and
-         ``damietta_eq_fast_1p32V_m40C.spef``      fast corners
-sdc      ``damietta_eq_{func,shift}.sdc``          Constraints of the two modes, which need no
-                                                   other file (section 1.5)
-reports  ``timing.txt``, ``ir_drop.txt``,          Excerpts of sign-off's report, the clock report
-         ``power.txt``, ``drc_lvs.txt``,           of the routed layout and the read-back results
+=======  =========================================  ===============================================
+Folder   File                                       Contents
+=======  =========================================  ===============================================
+gds      ``damietta_eq.gds``                        Layout with the cell and SRAM layouts merged,
+                                                    the file that sign-off's DRC and LVS read
+lef      ``damietta_eq.lef``                        Abstract for the chip's floorplan and routing
+lib      ``damietta_eq_func_{slow,typ,fast}.lib``   Timing models of the functional mode
+lib      ``damietta_eq_shift_{slow,fast}.lib``      Timing models of the scan shift mode
+netlist  ``damietta_eq.v``                          Routed gate-level netlist with scan
+netlist  ``damietta_eq_pg.v``                       The same netlist with supply pins
+spef     ``damietta_eq_slow_1p08V_125C.spef``       Parasitics that sign-off times at the slow and
+         ``damietta_eq_fast_1p32V_m40C.spef``       fast corners
+sdc      ``damietta_eq_func_{slow,typ,fast}.sdc``   Constraints of the functional mode at each
+                                                    corner, which need no other file (section 1.5)
+sdc      ``damietta_eq_shift_{slow,typ,fast}.sdc``  Constraints of the scan shift mode at each
+                                                    corner
+reports  ``timing.txt``, ``ir_drop.txt``,           Excerpts of sign-off's report, the clock report
+         ``power.txt``, ``drc_lvs.txt``,            of the routed layout and the read-back results
          ``clocks.txt``, ``readback.txt``
-(top)    ``MANIFEST.tsv``                          Size, SHA-256 checksum, commit and run of every
-                                                   file
-=======  ========================================  ===============================================
+(top)    ``MANIFEST.tsv``                           Size, SHA-256 checksum, commit and run of every
+                                                    file
+=======  =========================================  ===============================================
 
 The manifest gives two commits. The GDS, the parasitics and the sign-off
 excerpts carry the commit of the layout and its sign-off, and the views
@@ -123,8 +125,9 @@ in ``build/flow/final`` and the extraction in
 ``build/signoff/damietta_eq/parasitics``, and follow the checksums of both.
 The hand-off stops unless sign-off's report says PASS with no check left out,
 unless the DEF and the GDS are the ones whose checksums that report lists,
-unless both SDC files name in their headers the constraint files of those
-checksums and that DEF, and unless every read-back passed. A folder whose
+unless every SDC file names in its header the constraint file of those
+checksums, that DEF and the corner of its own name, and unless every
+read-back passed. A folder whose
 sealed read-back fails is moved to ``build/handoff/damietta_eq.rejected``
 and the target fails. A release with an item
 still open in the pending list is the one exception: given that list, the
@@ -218,21 +221,23 @@ from each signed-off layout and travel with its manifest.
 Sign-off reads ``constraints/func.sdc`` and ``constraints/shift.sdc``. Each
 sources sign-off's port-budget procedures by their absolute path and takes
 the reference pin of every port budget from them, so neither can be read
-where sign-off is not installed. The hand-off SDC of each mode is
-generated from its constraint file by ``make views``. One session of the
-sign-off timer reads the routed DEF, the Liberty of the slow, typical and
-fast corners and sign-off's extraction of each corner, evaluates the
-constraint file as sign-off does (``::clock_tree_built`` at 1) and writes
-its text again with the changes below. Comments, order and every other
-line are kept.
+where sign-off is not installed. The folder therefore holds one SDC for
+each mode and corner that sign-off times, ``damietta_eq_func_slow.sdc`` to
+``damietta_eq_shift_fast.sdc``, six in all. Each is generated from its
+mode's constraint file by ``make views`` in a session of the sign-off timer
+of its own, which reads the routed DEF, the Liberty of that corner alone
+and sign-off's extraction of that corner, evaluates the constraint file as
+sign-off does (``::clock_tree_built`` at 1) and writes its text again with
+the changes below. Comments, order and every other line are kept.
 
 =======================================  ===============================================
 Constraint file                          Hand-off SDC
 =======================================  ===============================================
-Banner                                   Banner with the file's own name, and a header
-                                         that names the script, the constraint file,
-                                         the DEF and the parasitics with their SHA-256
-                                         checksums and the reference pins
+Banner                                   Banner with the file's own name and corner, and
+                                         a header that names the script, the constraint
+                                         file, the DEF and the parasitics with their
+                                         SHA-256 checksums, the corner and the
+                                         reference pins
 ``source /opt/signoff/sdc.tcl``          Left out
 ``[at_mean_arrival clk]``,               ``[list -clock clk -reference_pin PIN]``,
 ``[at_mean_arrival aclk]``               the same for ``aclk``, with ``PIN`` as
@@ -245,69 +250,98 @@ only when ``::clock_tree_built`` is 1    a condition, because the block is route
 
 Sign-off times one corner a session, and the procedures pick at each corner
 the register clock pin whose arrival lies nearest that corner's mean clock
-arrival. On the release 1.5 layout (routed DEF ``e9bcb026...``) they
-picked the pins below, which differ by corner.
+arrival. The generating session holds the same single corner, so each file
+carries the pins that sign-off took at its corner. The pins of the three
+layouts of run 2026-12-24-release-2.0 are listed below. Both modes take the
+same pins, every pin is the one that sign-off's timing of the same mode and
+corner names, and none lies more than 0.09 ps from its corner's mean.
 
-======  ==================================================  ========================================
-Corner  clk                                                 aclk
-======  ==================================================  ========================================
-slow    ``u_taps.tap_q[104]$_DFF_P_/CLK``                   ``u_axi_regs.tsc_q[48]$_DFFE_PN0P_/CLK``
-typ     ``u_sequencer.frame_sample_lag[49]$_DFFE_PP_/CLK``  ``u_axi_regs.rdata_q[26]$_DFFE_PP_/CLK``
-fast    ``u_acs.other_metric_q[0][0]$_DFFE_PP_/CLK``        ``u_axi_regs.rdata_q[26]$_DFFE_PP_/CLK``
-======  ==================================================  ========================================
+==========  ======  ==================================================  ===========================================
+Layout      Corner  clk                                                 aclk
+==========  ======  ==================================================  ===========================================
+Frozen      slow    ``u_taps.tap_q[104]$_DFF_P_/CLK``                   ``u_axi_regs.tsc_q[48]$_DFFE_PN0P_/CLK``
+            typ     ``u_sequencer.frame_sample_lag[49]$_DFFE_PP_/CLK``  ``u_axi_regs.rdata_q[26]$_DFFE_PP_/CLK``
+            fast    ``u_acs.other_metric_q[0][0]$_DFFE_PP_/CLK``        ``u_axi_regs.rdata_q[26]$_DFFE_PP_/CLK``
+ECO 1       slow    ``u_rls.capture_q[77]$_DFF_P_/CLK``                 ``u_axi_regs.rdata_q[15]$_DFFE_PP_/CLK``
+            typ     ``u_sample_writer.sample_data[183]$_DFF_P_/CLK``    ``u_axi_regs.w_data_q[12]$_DFFE_PP_/CLK``
+            fast    ``u_acs.other_metric_q[11][14]$_DFFE_PP_/CLK``      ``u_axi_regs.tsc_q[17]$_DFFE_PN0P_/CLK``
+Revision 2  slow    ``u_acs.other_metric_q[0][19]$_DFF_P_/CLK``         ``u_axi_regs.lambda_q[53]$_DFFE_PN0P_/CLK``
+            typ     ``u_rls.capture_q[71]$_DFF_P_/CLK``                 ``u_axi_regs.tsc_q[99]$_DFFE_PN0P_/CLK``
+            fast    ``u_taps.tap_q[602]$_DFF_P_/CLK``                   ``u_axi_regs.lambda_q[3]$_DFFE_PN0P_/CLK``
+==========  ======  ==================================================  ===========================================
 
-The hand-off SDC holds one pin per clock. Because the generating session
-holds all three corners, the procedures pick the register whose largest
-distance from the mean over the corners is least. The pins of both modes
-and their arrival less the mean of each corner are listed below.
+Releases 1.6 and 2.0 handed off one SDC per mode, generated with all three
+corners in one session, where the procedures pick the one register whose
+largest distance from the mean over the corners is least. In run
+2026-12-24-release-2.0 that register lay within 0.31 ps of every mean on
+the frozen and ECO 1 layouts. On revision 2 the ``aclk`` register lay
+1.29 ps from the fast mean and 1.40 ps from the typical mean, so the
+folder's outputs at the fast corner came up to 1.41 ps off sign-off's and
+its sealed read-back rejected it.
 
-=====  ============================================  =========  ========  =========
-Clock  Reference pin                                 Slow (ps)  Typ (ps)  Fast (ps)
-=====  ============================================  =========  ========  =========
-clk    ``u_traceback.read_step_q[2]$_DFFE_PP_/CLK``  +0.30      -0.17     -0.31
-aclk   ``u_axi_regs.rdata_q[31]$_DFFE_PP_/CLK``      -0.07      +0.07     +0.09
-=====  ============================================  =========  ========  =========
-
-Sign-off's slow-corner pins lie 1.19 ps and 2.02 ps from the typical and
-fast means of ``clk``, and its fast-corner pin of ``clk`` 4.79 ps from the
-slow mean. Frozen into the file, the slow-corner pins moved the output
-slack at the fast corner by -2.17 to +1.97 ps against sign-off's.
+The Liberty views read the constraint files themselves, not the hand-off
+SDC. Each view is written with its own corner alone loaded, and its arcs
+count from the clock pins (section 1.1), so it needs no reference pin of
+the folder.
 
 ``make handoff`` then reads the folder back sealed
 (``make handoff-readback``). A mount namespace holds the folder read-only
 at ``/tmp/handoff``, the installed tools, the kit and the flow platform,
 and hides ``/opt/signoff``, ``/work``, ``/var/cache``, the home folder, the
 checkout and the rest of ``/tmp``. There OpenSTA reads the kit's Liberty,
-the folder's netlist and parasitics of each corner and the folder's SDC of
-each mode, with no variable of the flow set. The folder carries the
-parasitics of the slow and fast corners only, so the typical corner is not
-read back. Every loaded net must be annotated, the worst setup and hold
-slack must lie within 10 ps of sign-off's at the same mode and corner, and
-the slack of every output within 1 ps of sign-off's. The report is
-``build/handoff/damietta_eq_readback/readback.txt``. The layout tool's
-timer was not used for this, because under the same constraints it put the
-slack of some outputs up to 0.12 ns below sign-off's. ``make sdc-readback``
-runs the same sealed session on each mode's SDC of ``build/flow/views``
-with the slow parasitics, without sign-off's report.
+the folder's netlist, its parasitics of one corner and its SDC of one mode
+at the same corner, with no variable of the flow set. The folder carries
+the parasitics of the slow and fast corners only, so the typical files are
+not read back from the folder. Every loaded net must be annotated, the worst
+setup and hold slack must lie within 10 ps of sign-off's at the same mode
+and corner, and the slack of every output within 1 ps of sign-off's. The
+report is ``build/handoff/damietta_eq_readback/readback.txt``. The layout
+tool's timer was not used for this, because under the same constraints it
+put the slack of some outputs up to 0.12 ns below sign-off's.
+``make sdc-readback`` runs the same sealed session on every SDC of
+``build/flow/views`` with sign-off's extraction of its corner, the typical
+corner included, without sign-off's report. With plain copies of the
+constraint files in place of the generated SDC, this session stops at the
+first line that sources the procedures.
 
-The sealed read-back of the release 1.5 layout and its sign-off is listed
-below. With the plain copies of the constraint files that earlier releases
-handed off, the session stopped at the first line that sources the
-procedures.
+The sealed read-back of the three layouts of run 2026-12-24-release-2.0,
+with their folders built again from that run's layouts and sign-off by the
+rules above, is listed below. The typical rows come from the sessions of
+``make sdc-readback``, compared with sign-off's report by the same script
+outside the target. Every session had every loaded net annotated, and
+every read-back had 0 faults.
 
-============  ===================  ==================  =========================
-Mode, corner  Setup against        Hold against        Outputs against sign-off
-              sign-off (ps)        sign-off (ps)       (ps), setup and hold
-============  ===================  ==================  =========================
-func, slow    0.0                  -0.1                -0.34 to +0.37
-func, fast    +0.3                 +0.1                -0.38 to +0.35
-shift, slow   -0.3                 -0.1                -0.34 to +0.37
-shift, fast   +0.3                 +0.1                -0.38 to +0.34
-============  ===================  ==================  =========================
+==========  ======  ==================  ==================  ========================
+Layout      Corner  Setup against       Hold against        Outputs against sign-off
+                    sign-off (ps)       sign-off (ps)       (ps), setup and hold
+==========  ======  ==================  ==================  ========================
+Frozen      slow    0.0                 0.0                 -0.05 to +0.05
+            typ     0.0                 0.0                 -0.05 to +0.05
+            fast    0.0                 0.0                 -0.05 to +0.05
+ECO 1       slow    0.0                 0.0                 -0.05 to +0.05
+            typ     0.0                 0.0                 -0.05 to +0.05
+            fast    0.0                 0.0                 -0.05 to +0.05
+Revision 2  slow    0.0                 0.0                 -0.05 to +0.05
+            typ     0.0                 0.0                 -0.05 to +0.05
+            fast    0.0 func, +0.1      0.0                 -0.05 to +0.05
+                    shift
+==========  ======  ==================  ==================  ========================
 
-The same session on sign-off's typical parasitics, outside the folder, gave
-+0.2 ps setup and 0.0 ps hold in both modes and every output within
--0.22 and +0.20 ps.
+Each row holds both modes and 93 outputs of each. The read-back writes port
+slack to 0.1 ps, so the output ranges are its rounding. The output slack
+of revision 2 against sign-off's is listed below, with one SDC per mode as
+run 2026-12-24-release-2.0 handed it off and with one SDC per mode and
+corner.
+
+============  ================  ==========================
+Mode, corner  One SDC per mode  One SDC per mode and
+              (ps)              corner (ps)
+============  ================  ==========================
+func, slow    -0.87 to +0.80    -0.05 to +0.05
+func, fast    -1.29 to +1.41    -0.05 to +0.05
+shift, slow   -0.87 to +0.80    -0.05 to +0.05
+shift, fast   -1.29 to +1.41    -0.05 to +0.05
+============  ================  ==========================
 
 1.6 ECO 1 layout
 ----------------

@@ -22,7 +22,13 @@ if {[llength $spef] != 1} {
     exit 1
 }
 set spef [lindex $spef 0]
-set sdc  $folder/sdc/${top}_$mode.sdc
+
+# Constraints of this mode and corner
+set sdc $folder/sdc/${top}_${mode}_$corner.sdc
+if {![file isfile $sdc]} {
+    puts stderr "check_handoff: the folder holds no constraints of mode $mode at corner $corner"
+    exit 1
+}
 
 # ----------------------------------------------------------------------------
 # Netlist and parasitics
@@ -65,6 +71,7 @@ read_sdc $sdc
 set handle [open $output w]
 puts $handle "mode                 $mode"
 puts $handle "corner               [string range [file rootname [file tail $spef]] [string length $top]+1 end]"
+puts $handle "constraints          [file tail $sdc]"
 puts $handle "setup_slack_ns       [format %.4f [worst_slack -max]]"
 puts $handle "hold_slack_ns        [format %.4f [worst_slack -min]]"
 puts $handle "partial_annotation   $partial"

@@ -50,7 +50,8 @@ def signed_off_input(report, path):
 
 
 def generated_from(path):
-    """Files named in the header of a generated SDC: kind to path, and kind_sha256 to checksum."""
+    """Header of a generated SDC: kind to path and kind_sha256 to checksum of
+    each file it names, and its corner."""
     found = {}
     for line in open(path):
         if line.strip() and not line.startswith("#"):
@@ -59,8 +60,11 @@ def generated_from(path):
         if match:
             found[match.group(1)] = match.group(2)
             found[match.group(1) + "_sha256"] = match.group(3)
-    if "source" not in found or "layout" not in found:
-        fail("%s names no source and layout in its header, so it was not generated" % path)
+        match = re.match(r"#\s+corner\s+(\w+)\s*$", line)
+        if match:
+            found["corner"] = match.group(1)
+    if "source" not in found or "layout" not in found or "corner" not in found:
+        fail("%s names no source, layout and corner in its header, so it was not generated" % path)
     return found
 
 
@@ -190,9 +194,15 @@ def main():
     for path in [arguments.def_file, arguments.gds]:
         if sha256(path) != signed_off_input(report, path):
             fail("%s is not the file that sign-off read" % path)
+
+    # Each SDC is named TOP_MODE_CORNER.sdc and generated from MODE.sdc at
+    # CORNER alone.
     for path in arguments.sdc:
         generated = generated_from(path)
-        source = os.path.basename(path)[len(report["top"]) + 1:]
+        mode, _, corner = os.path.basename(path)[len(report["top"]) + 1:-len(".sdc")].rpartition("_")
+        source = mode + ".sdc"
+        if generated["corner"] != corner:
+            fail("%s was generated at the %s corner" % (path, generated["corner"]))
         if os.path.basename(generated.get("source", "")) != source:
             fail("%s was not generated from a constraint file %s" % (path, source))
         if generated["source_sha256"] != signed_off_input(report, source):
