@@ -173,3 +173,31 @@ command = "make scan-sim"
 says    = "SCAN SIM FAIL"
 needs   = ["build/flow/final/damietta_eq.v", "build/flow/reports/scan_chains.txt"]
 release = true
+
+[[fault]]
+name    = "schedule_age_read_age_three"
+patch   = "tests/faults/schedule_age_three.patch"
+command = "make schedule-age-proof"
+says    = "schedule age: proof not passed"
+release = true
+
+# test_mode is high in shift and in capture alike, so a scan enable moved to
+# it still shifts the chains, and the fault shows only in capture.
+
+[[fault]]
+name    = "scan_sim_capture_enable_on_test_mode"
+build   = "python3 tests/faults/edit_netlist.py build/flow/final/damietta_eq.v --instance 'u_traceback.dec_valid' --connect SCE test_mode"
+command = "make scan-sim"
+says    = "dec_valid$_DFFE_PN0P_): captured"
+needs   = ["build/flow/final/damietta_eq.v", "build/flow/reports/scan_chains.txt"]
+release = true
+
+# A fault's copy of the checkout carries no parasitics of sign-off, so the
+# check reads the router's extraction of the same layout there.
+[[fault]]
+name    = "scan_enable_timing_enable_on_test_mode"
+build   = "python3 tests/faults/edit_netlist.py build/flow/final/damietta_eq.v --instance 'u_traceback.dec_valid' --connect SCE test_mode"
+command = "mkdir -p build/checks/scan_enable/router/parasitics && ln -sfn ../../../../flow/final/damietta_eq_slow.spef build/checks/scan_enable/router/parasitics/slow_router.spef && ln -sfn ../../../../flow/final/damietta_eq_fast.spef build/checks/scan_enable/router/parasitics/fast_router.spef && make scan-enable-timing SIGNOFF_DIR=build/checks/scan_enable/router"
+says    = "dec_valid$_DFFE_PN0P_/SCE"
+needs   = ["build/flow/final/damietta_eq.v", "build/flow/final/damietta_eq_slow.spef", "build/flow/final/damietta_eq_fast.spef"]
+release = true

@@ -138,3 +138,17 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 1100
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# The patch is written against the ECO copy of the RTL, so the build remakes
+# the copy and applies it there. Sign-off's bench check then runs the ECO
+# testbench on it.
+
+[[fault]]
+name    = "bench_control_irq_one_cycle_late"
+build   = "make eco-source && patch -p1 -s --forward -d build/eco1/source < tests/faults/irq_one_cycle_late.patch"
+fails   = "bench:run/test=control"
+release = true
