@@ -81,7 +81,7 @@ $(eval $(call layout_stage,6_columns,flow/columns.tcl,$(FLOW)/5_pdn.odb,flow/reg
 $(eval $(call layout_stage,7_global_place,flow/global_place.tcl,$(FLOW)/6_columns.odb))
 $(eval $(call layout_stage,8_scan_chains,flow/scan_chains.tcl,$(FLOW)/7_global_place.odb))
 $(eval $(call layout_stage,9_place,flow/place.tcl,$(FLOW)/8_scan_chains.odb,flow/buffer_trees.tcl flow/tie_cells.tcl))
-$(eval $(call layout_stage,10_cts,flow/cts.tcl,$(FLOW)/9_place.odb,flow/clock_report.tcl flow/sram_clock.tcl $(wildcard tools/hooks/*.tcl)))
+$(eval $(call layout_stage,10_cts,flow/cts.tcl,$(FLOW)/9_place.odb,flow/clock_report.tcl flow/sram_clock.tcl flow/gate_copies.tcl $(wildcard tools/hooks/*.tcl)))
 $(eval $(call layout_stage,11_global_route,flow/global_route.tcl,$(FLOW)/10_cts.odb,flow/clock_report.tcl flow/overflow.tcl))
 $(eval $(call layout_stage,12_route,flow/route.tcl,$(FLOW)/11_global_route.odb,flow/clock_report.tcl $(wildcard tools/hooks/*.tcl)))
 $(eval $(call layout_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,flow/clock_report.tcl flow/clock_skew.tcl flow/overflow.tcl $(wildcard tools/hooks/*.tcl)))

@@ -24,6 +24,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+if {$gate_copies} {
+    source [file join [file dirname [info script]] gate_copies.tcl]
+}
+
 set cts_tool_options {}
 set cts_hook [flow_hook cts_options.tcl]
 if {$cts_hook ne ""} {

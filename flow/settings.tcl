@@ -222,6 +222,13 @@ set cts_cluster_diameter 100.0
 set cts_leaf_slew         0.15
 set cts_max_skew          0.15
 set aclk_balance_limit    0.10
+
+# Revision 2 copies a register clock gate for each group of its registers
+# that lies 200 um or more from the rest, two leaf spans, so that no branch
+# below a gate crosses the die.
+set gate_copy_cell sg13g2_slgcp_1
+set gate_copy_gap  200.0
+set gate_copies    [expr {$layout_name eq "rev2"}]
 set hold_margin           0.10
 
 # Hold uncertainty on the SRAM clock pins during hold repair only, the
