@@ -185,28 +185,40 @@ and writes the ``[power]`` entries of the sign-off configuration to
 5. Clock gating in revision 2
 =============================
 
-Revision 2 adds 21 clock gates to the 85 of ECO 1, on register groups that
+Revision 2 adds 29 clock gates to the 85 of ECO 1, on register groups that
 load in few cycles (specification, section 13). Each is an
 ``sg13g2_slgcp_1`` between the ``clk`` or ``aclk`` tree and its registers,
 and the tree builder builds a subtree of its own under each gate. A gated
 register's clock therefore passes the gate and the subtree's levels below
 it, as the registers of the tap file already do (section 1). The test enable
 of every gate is ``scan_en``, which holds the gates open during shift, so
-the ``scan_en`` tree of section 2 takes the 21 gates as further loads.
-Registers at ports stay on the ungated tree, so that the port budgets keep
-counting from the tree's mean arrival.
+the ``scan_en`` tree of section 2 takes the gates as further loads.
+
+Before the tree is built, a gate whose registers lie in groups 200 um or
+more apart, two leaf spans, gets a copy for each further group, placed at
+the group's centre and fed from the same clock, enable and test enable
+(``flow/gate_copies.tcl``). The sample writer's registers sit beside both
+pairs of sample SRAMs, 450 um apart. With one gate, its subtree ran from one
+group to the other, the far registers came 0.33 to 0.50 ns after the mean
+once routed, and the port budgets, which count from the mean, would not
+have held. With the copies the sample port registers lie within 0.05 ns of
+the mean, and the gates of the sample port registers stay in the revision
+(run 2026-12-25-rev2-attempt2). The revision's tree is built from inverters
+as well as buffers. Its tree builder kept it to buffers unasked, which cost
+0.38 mW, while the frozen and ECO 1 trees stay as released.
 
 The groups were chosen from the power of the ECO 1 layout by unit and
 register group and from the load rate of each group (run
 2026-12-24-rev2-estimate). The 24 gates of the estimate were to save
 8.72 mW and take the power at the workload from 41.81 mW to 33.10 mW, and
-the power goal of the revision's sign-off is 33.1 mW. Three of them, on the
-sample writer's input and skid registers and the AXI write data, held port
-registers and were left out in the layout, which the estimate credited with
-0.81 mW. The estimate counts the clock
+the power goal of the revision's sign-off is 33.1 mW. The first layout left
+out the three gates on port registers and drew 33.186 mW (run
+2026-12-24-record-2.0). The second selection adds them again with the gate
+copies, and five narrower groups under shared enables, for an estimated
+1.19 mW more (run 2026-12-25-rev2-attempt2). The estimate counts the clock
 pins of the gated registers and their leaf buffers, less the gates' own
-power. It leaves out the subtrees below the gates and the logic of the
-enables.
+power. It leaves out the subtrees below the gates, the copies and the
+logic of the enables.
 
 The clock trees, power by unit and group, and hold of the revision's layout
-are given in the run record of the revision.
+are given in the run records of the revision.

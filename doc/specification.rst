@@ -836,24 +836,29 @@ Total                            48,709    50,825
 13. Revision 2
 ==============
 
-Revision 2 lowers the power of the ECO 1 design by gating the clocks of 21
+Revision 2 lowers the power of the ECO 1 design by gating the clocks of 29
 register groups that load in few cycles, and changes nothing else. Each gate
 is the ``clock_gate`` wrapper of the kit's ``sg13g2_slgcp_1``, with its test
 enable driven from ``scan_en`` like the gates before it (section 11.3). The
-enable of each gate is the load condition that its registers already had.
-The registers keep their names and take the same values in the same cycles,
+enable of each gate is the load condition that its registers already had,
+or for registers of one block with several conditions, their union. The
+registers keep their names and take the same values in the same cycles,
 so sections 3 to 11 hold unchanged and the ID register still reads revision
 0x01 (interface specification, section 2).
 
 The groups were chosen from the load rates of the workload on ECO 1 (run
 2026-12-24-rev2-estimate). A group is gated when one gate holds at least 16
 bits and its condition is true in at most 25% of the cycles of its clock.
-Registers at ports stay on the ungated tree, because the port budgets count
-from the tree's mean arrival. The estimate still held the sample writer's
-input and skid registers and the AXI write data, whose gated branches put
-the sample port registers 0.39 to 0.60 ns off the ``clk`` mean in the
-layout, against the 0.30 ns that the clock report allows, so they were left
-ungated.
+The second selection (run 2026-12-25-rev2-attempt2) adds the groups of 8
+bits or more that share one enable within a block. The RLS engine's
+regressor and history meet that rule and are left ungated.
+
+The layout copies a gate for each group of its registers that lies 200 um
+or more from the rest, so that the sample writer's input, skid and write
+registers, which sit beside both pairs of sample SRAMs, each have a gate at
+hand (clock document, section 5). Without the copies the sample port
+registers came 0.39 to 0.60 ns off the ``clk`` mean, against the 0.30 ns
+that the clock report allows.
 
 13.1 Clock gates
 ----------------
@@ -873,11 +878,31 @@ a load condition, the enable is given by that name.
      - Enable
      - Bits
    * - u_sample_writer
+     - u_input_gate
+     - ``input_data_q``, ``input_carrier_q``, ``input_symbol_q``
+     - ``input_free && (skid_valid_q || accept)``
+     - 74
+   * - u_sample_writer
+     - u_skid_gate
+     - ``skid_data_q``, ``skid_carrier_q``, ``skid_symbol_q``
+     - ``!input_free && accept``
+     - 74
+   * - u_sample_writer
      - u_write_gate
      - ``write_data_q``, ``write_address_q``, ``write_carrier_q``,
        ``write_last_q``
      - ``advance``
      - 76
+   * - u_sample_writer
+     - u_slot_gate
+     - ``slot_busy_q``, ``write_slot_q``
+     - ``(advance && input_last) || release_valid``
+     - 12
+   * - u_correlator
+     - u_read_gate
+     - ``corr_read_carrier``, ``corr_read_address``
+     - ``enter_read``
+     - 11
    * - u_correlator
      - u_operand_a_gate
      - ``mult_a_q``
@@ -934,6 +959,19 @@ a load condition, the enable is given by that name.
      - ``burst_complete``
      - 24
    * - u_sequencer
+     - u_schedule_gate
+     - ``load_carrier``, ``load_slot``, ``next_carrier_q``,
+       ``next_slot_q``, ``seq_read_carrier``, ``seq_read_address``,
+       ``release_carrier``, ``release_slot``
+     - ``launch || (cycle_q == 6'd59) || (cycle_q == 6'd60) ||
+       (cycle_q == 6'd61)``
+     - 20
+   * - u_sequencer
+     - u_count_gate
+     - ``queued_q``, ``done_count_q``
+     - ``burst_complete || launch || burst_done``
+     - 16
+   * - u_sequencer
      - u_lag_gate
      - ``lag_stage_q``
      - ``cycle_q == 6'd62``
@@ -971,6 +1009,11 @@ a load condition, the enable is given by that name.
      - ``flight_q[1] && !trace_restart``
      - 61
    * - u_traceback
+     - u_read_gate
+     - ``read_address_q``, ``read_step_q``
+     - ``trace_restart || (trace_state_q == TRACE_READ)``
+     - 14
+   * - u_traceback
      - u_skid_gate
      - ``skid_data_q``, ``skid_carrier_q``, ``skid_half_q``,
        ``skid_word_q``, ``skid_last_q``
@@ -981,10 +1024,16 @@ a load condition, the enable is given by that name.
      - ``lambda_q``, ``tsc_q``
      - ``write_go``
      - 168
+   * - u_axi_regs
+     - u_write_data_gate
+     - ``w_data_q``, ``w_strobe_q``
+     - ``w_accept``
+     - 30
 
-The gates hold 1,652 register bits, 168 of them on ``aclk`` behind the gate
-of ``u_axi_regs`` and the rest on ``clk``. With the 85 gates of ECO 1 the
-design has 106 clock gates.
+The gates hold 1,903 register bits, 198 of them on ``aclk`` behind the two
+gates of ``u_axi_regs`` and the rest on ``clk``. With the 85 gates of ECO 1
+the RTL has 114 clock gates, and the layout adds the copies that its report
+lists.
 
 13.2 Timing
 -----------
@@ -995,9 +1044,14 @@ The add-compare-select still updates all 16 states in one cycle (section
 6.1). The path-metric registers take the same candidates, and only their
 clock changes, gated on ``frame_start || metric_valid``.
 
-The revision gates no RLS register, and the RTL of the RLS engine is
-unchanged. The schedule, the closing cycles of section 9.1 and the tap loop
-bound of 128 cycles therefore stay as they are.
+The revision gates no RLS register. The RTL of the RLS engine changes in
+one place: the half bit of a tap request, read from ``half_q`` (three
+entries) by the schedule word's two-bit age, takes ``half_q[2]`` at age 3,
+where the RTL left it undefined. The schedule never issues a tap request
+of that age (``make schedule-age-proof``), and ``half_q[2]`` is the value
+that ECO 1's synthesized netlist gives there. The schedule, the closing
+cycles of section 9.1 and the tap loop bound of 128 cycles therefore stay
+as they are.
 
 In shift mode ``scan_en`` opens every gate, so the chains shift as before.
 In a capture cycle each gate follows its enable, and a register behind a
@@ -1010,4 +1064,7 @@ The equivalence checker proves the synthesized netlist of the revision equal
 to that of ECO 1 register by register in functional mode, with each clock
 gate of the revision taken as the load enable of the registers behind it.
 Each netlist is also proved equal to its own RTL, so the RTL of the revision
-equals that of ECO 1.
+equals that of ECO 1 wherever ECO 1's RTL defines a value. Without the value
+given to the half bit at age 3, the second selection's synthesis chose
+another one there, and the netlists differed at ``u_taps.request_half_q``
+in states that never issue a tap request.
