@@ -369,7 +369,7 @@ sign-off, so the two folders are not interchangeable.
 1.7 Revision 2 layout
 ---------------------
 
-Release 2.0 adds a third layout, revision 2, which gates the clocks of 21
+Release 2.1 holds a third layout, revision 2, which gates the clocks of 29
 register groups of the ECO 1 design that load in few cycles (specification,
 section 13). Its function, ID (revision 0x01), pins, pin order and outline
 are those of ECO 1, which sign-off's frozen check holds, so its abstract
@@ -378,28 +378,31 @@ its own synthesis, and ``make release`` gathers it into
 ``build/handoff/damietta_eq-rev2`` from ``build/rev2/flow`` and
 ``build/signoff/damietta_eq-rev2``.
 
-What the chip sees change is listed below, from run 2026-12-24-record-2.0
+What the chip sees change is listed below, from run 2026-12-25-record-2.1
 and ECO 1's run 2026-12-24-release-1.6.
 
 =================================  ==========  ==========
 Figure                             ECO 1       Revision 2
 =================================  ==========  ==========
-Power at the workload (mW)         41.81       33.19
-Clock network (mW)                 8.17        5.94
-``clk`` latency, slow corner (ns)  1.619       1.500
-``aclk`` against ``clk`` (ps)      20 before   48 before
-``clk`` skew (ns)                  0.135       0.133
-Setup slack, slow corner (ns)      +0.719      +0.573
-Hold slack, fast corner (ns)       +0.096      +0.103
-Static IR drop (%)                 0.053       0.059
+Power at the workload (mW)         41.81       32.76
+Clock network (mW)                 8.17        6.18
+``clk`` latency, slow corner (ns)  1.619       1.632
+``clk`` latency, typ corner (ns)   1.032       1.014
+``clk`` latency, fast corner (ns)  0.698       0.662
+``aclk`` against ``clk`` (ps)      20 before   15 after
+``clk`` skew (ns)                  0.135       0.155
+Setup slack, slow corner (ns)      +0.719      +0.317
+Hold slack, fast corner (ns)       +0.096      +0.089
+Static IR drop (%)                 0.053       0.056
 =================================  ==========  ==========
 
-The port budgets count from each tree's mean arrival, so the Liberty views
-of the revision carry its own insertion delay in every arc, and the chip
-must time against the folder of the layout that it places. The revision's
-port registers stay on the ungated tree, 57 ps from the mean at most. Its
-power goal is open, and its hand-off folder was rejected by its sealed
-read-back (release notes, section 1).
+The latencies are sign-off's mean clock arrival at the registers. The port
+budgets count from each tree's mean arrival, so the Liberty views of the
+revision carry its own insertion delay in every arc, and the chip must time
+against the folder of the layout that it places. The sample writer's port
+registers and the AXI write data are gated, each group with a gate copy
+beside its registers, and the port registers lie within 65 ps of the mean
+at every corner.
 
 2. Placement
 ============

@@ -119,10 +119,66 @@ With buffers alone run K's clock cells drew 5.84 mW, and with inverters
 run L's drew 5.60 mW, against 5.28 mW in the first attempt, whose tree had
 taken inverters unasked. Run O is the second attempt.
 
-5. Not checked
+5. Sign-off of run O
+====================
+
+A whole sign-off of run O under ``damietta_eq-rev2`` passed 28 checks. Its
+goals failed only on the pending row of the power goal, which nothing
+failed under any more and which was then removed, and its record on the
+figures that the first attempt had recorded. The record run
+2026-12-25-record-2.1 then rebuilt the three layouts from a fresh clone of
+commit ``700f563`` and gave SIGNOFF PASS for each, with the same figures as
+run O: 32.761 mW, 898,362 um2 of cells and 42,823 synthesized cells. The
+layout holds 136 clock gates, the 114 of the RTL and 22 copies, and every
+project check passed. Sign-off's timing of the revision is listed below,
+in ns.
+
+=====  ======  =======  ======
+Mode   Corner  Setup    Hold
+=====  ======  =======  ======
+func   slow    +0.317   +0.277
+func   typ     +2.939   +0.156
+func   fast    +3.539   +0.089
+shift  slow    +22.228  +0.277
+shift  typ     +25.227  +0.156
+shift  fast    +26.947  +0.089
+=====  ======  =======  ======
+
+Capture-mode timing gives +22.228 ns setup and +0.275 ns hold at the slow
+corner and +26.947 ns and +0.089 ns at the fast one, and ``scan_en``
+reaches all 8,022 enables with +24.532 ns of setup and at least +0.103 ns
+of hold. Sign-off gives the ``clk`` tree a skew of 0.155 ns and a mean
+latency of 1.632 ns at the slow corner, with ``aclk`` 15 ps later, and
+port registers within 65 ps of the mean. The static IR drop is 0.056%.
+Mutants on the revision's RTL gave 30 of 30 and 18 of 20 in control logic.
+The two survivors are the traceback's unreset write buffer and the
+correlator's inverted FINISH compare, as on ECO 1, and neither lies on a
+gate's enable.
+
+The gating checks were timed by hand in an OpenSTA session on run O's
+signed-off database, slow parasitics and functional constraints, at the
+``GATE`` pin of every gate. The worst are listed below in ns. The sample
+writer's input gate takes ``accept``, which follows ``smp_valid`` from its
+port and its 3.8 ns input budget, so its enable arrives latest.
+
+=====================================================  =======
+Gate                                                   Slack
+=====================================================  =======
+``u_sample_writer.u_input_gate``                       +0.721
+``u_sample_writer.u_input_gate``, copy                 +0.815
+``u_sample_writer.u_skid_gate``, copy                  +1.133
+``u_sample_writer.u_skid_gate``                        +1.183
+``u_sample_writer.u_slot_gate``                        +1.486
+``u_correlator.u_read_gate``, copy                     +1.824
+=====================================================  =======
+
+No enable therefore needs to be registered a cycle earlier.
+
+6. Not checked
 ==============
 
 The estimate covers the new groups' registers and leaf cells, not the
 gate copies, the enable logic or the data-pin power of the gated
-registers. The RLS regressor and history (18 bits under one enable) were
+registers. The gating slack is from a session run by hand, not from a
+project check. The RLS regressor and history (18 bits under one enable) were
 gated only in run I and not tried again once the half bit was pinned.
