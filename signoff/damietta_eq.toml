@@ -174,11 +174,13 @@ says    = "SCAN SIM FAIL"
 needs   = ["build/flow/final/damietta_eq.v", "build/flow/reports/scan_chains.txt"]
 release = true
 
+# make echoes the check's own failure message with its recipe, so the
+# fault is told by the status of the proof.
 [[fault]]
 name    = "schedule_age_read_age_three"
 patch   = "tests/faults/schedule_age_three.patch"
 command = "make schedule-age-proof"
-says    = "schedule age: proof not passed"
+says    = "status 'FAIL"
 release = true
 
 # test_mode is high in shift and in capture alike, so a scan enable moved to
