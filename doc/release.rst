@@ -8,7 +8,95 @@
 Damietta-EQ release notes
 ==============================
 
-1. Release 2.0
+1. Release 2.1
+==============
+
+Release 2.1 of ``damietta_eq`` is commit ``b8096ec``, built by run
+2026-12-25-release-2.1. The run cloned that commit afresh beside the locked
+limits, with ``build`` a link to an empty folder, and ran ``make release
+RELEASE_RUN=2026-12-25-release-2.1``. It rebuilt the frozen layout of
+release 1.5 and the ECO 1 layout of release 1.6, laid out revision 2 from
+its own synthesis, signed each off under its own configuration with the
+release bars and every project check, and built and read back a hand-off
+folder for each. The run took 53 minutes.
+
+Revision 2 is signed off in this release. Its second layout gates 29
+register groups of the ECO 1 design, copies a gate beside each far group
+of its registers and draws 32.76 mW at the workload against the goal of
+33.1 mW (run 2026-12-25-rev2-attempt2). Its function, pins, pin order and
+outline are those of ECO 1 (specification, section 13). Each hand-off
+folder now holds one SDC for each mode and corner (integration notes,
+section 1.5). An earlier run of the release, of commit ``4619afd``, was
+stopped after the frozen layout's sign-off failed on one planted fault,
+whose expected text the clean check printed too, since make echoes the
+check's failure message with its recipe. Commit ``b8096ec`` tells that
+fault by the proof's status. The results of the run are listed below.
+
+=====================================  ============================  ==========================  ==========================
+Item                                   Revision 2                    ECO 1 layout                Frozen layout
+=====================================  ============================  ==========================  ==========================
+Sign-off with the release bars         SIGNOFF PASS, 31 checks       SIGNOFF PASS, 32 checks     SIGNOFF PASS, 31 checks
+Frozen table and goals                 ports, pins, pin order and    as release 1.6              not applicable
+                                       outline kept; cell area
+                                       898,362 um2 (at most
+                                       951,016); power 32.761 mW
+                                       (at most 33.1)
+Faults of the project's checks         not applicable (none listed)  1 of 1 caught               14 of 14 caught
+Figures against the record             17 of 17 within 2% of run     17 of 17 within 2% of run   17 of 17 within 2% of run
+                                       2026-12-25-record-2.1         2026-12-25-record-2.1       2026-12-25-record-2.1
+Project checks                         All 12 passed                 All 11 passed               All 11 passed
+Routed DEF                             ``e3ee319a...``               ``e106eaf8...``             ``e9bcb026...``
+Hand-off folder                        23 files in                   23 files in                 23 files in
+                                       ``damietta_eq-rev2``          ``damietta_eq-eco1``        ``damietta_eq``
+Sealed read-back of the hand-off       0 faults, outputs within      0 faults                    0 faults
+                                       0.05 ps of sign-off
+Setup slack, slow corner               +0.317 ns                     +0.719 ns                   +0.719 ns
+Hold slack, fast and slow corners      +0.089 ns, +0.277 ns          +0.096 ns, +0.313 ns        +0.095 ns, +0.311 ns
+Power at the workload                  32.76 mW                      41.81 mW                    41.76 mW
+Pending list                           No row                        No row                      No row
+=====================================  ============================  ==========================  ==========================
+
+2. Changes in release 2.1
+=========================
+
+The changes are listed below. The frozen RTL, testbench, constraints and
+flow results of releases 1.5 and 1.6 are unchanged, and the two layouts
+rebuild with their routed DEF checksums.
+
+==================  ======================================================  ================================
+Area                Change                                                  Run
+==================  ======================================================  ================================
+Registers           Revision 2: the sample writer's input and skid          2026-12-25-rev2-attempt2
+                    registers and the AXI write data gated again, and
+                    five shared-enable groups gated, 29 gates in all
+RTL                 Revision 2: the tap half bit at schedule age 3,         2026-12-25-rev2-attempt2
+                    which never issues, takes ECO 1's netlist value
+Layout              Revision 2: a gate copy for each group of a gate's      2026-12-25-rev2-attempt2
+                    registers 200 um or more from the rest; inverters
+                    in its clock tree
+Hand-off            One SDC for each mode and corner, each with             2026-12-25-release-2.1
+                    sign-off's reference pins of that corner
+Checks              Planted faults of the schedule age proof, the           2026-12-25-release-2.1
+                    capture cycles, ``scan_en`` timing and the tightened
+                    ``irq`` bound
+==================  ======================================================  ================================
+
+3. Open items in release 2.1
+============================
+
+The items below are open in release 2.1. The pending list is empty.
+
+- The same-cycle completion of two carriers is reached only in the control
+  registers' unit bench, which sign-off does not run.
+- The gating slack of revision 2 (+0.721 ns at worst) is from a session run
+  by hand, not from a project check.
+- The fault of ``scan_en`` timing reads the router's extraction, since a
+  fault's copy of the checkout holds no parasitics of sign-off.
+- The RLS engine's regressor and history stay ungated (run
+  2026-12-25-rev2-attempt2, section 2).
+- The items of release 1.5 below stay open for every layout.
+
+4. Release 2.0
 ==============
 
 Release 2.0 of ``damietta_eq`` is commit ``141bbc8``, built by run
@@ -58,7 +146,7 @@ Power at the workload                  33.19 mW                      41.81 mW   
 Pending list                           Power goal of revision 2      No row                      No row
 =====================================  ============================  ==========================  ==========================
 
-2. Changes in release 2.0
+5. Changes in release 2.0
 =========================
 
 The changes are listed below. The frozen RTL, testbench, constraints and
@@ -80,7 +168,7 @@ Testbench           The locked testbench of release 1.6, with the model     2026
                     as patches after the locked one
 ==================  ======================================================  ================================
 
-3. Open items in release 2.0
+6. Open items in release 2.0
 ============================
 
 The items below are open in release 2.0.
@@ -98,7 +186,7 @@ The items below are open in release 2.0.
   of the release.
 - The items of release 1.5 below stay open for every layout.
 
-4. Release 1.6
+7. Release 1.6
 ==============
 
 Release 1.6 of ``damietta_eq`` is commit ``ae11313``, built by run
@@ -143,7 +231,7 @@ Hold slack, fast and slow corners      +0.096 ns, +0.313 ns        +0.095 ns, +0
 Pending list                           No row                      No row
 =====================================  ==========================  ==========================
 
-5. Changes in release 1.6
+8. Changes in release 1.6
 =========================
 
 The changes are listed below. The frozen RTL, testbench, constraints and
@@ -163,7 +251,7 @@ Hand-off            Each mode's SDC stands alone, with the port budgets'    2026
                     session that reaches no file outside the folder
 ==================  ======================================================  ================================
 
-6. Open items in release 1.6
+9. Open items in release 1.6
 ============================
 
 The items below are open in release 1.6. None is a sign-off check or a row
@@ -176,8 +264,8 @@ of the pending list.
   with the fields of revision 0x01.
 - The items of release 1.5 below stay open for both layouts.
 
-7. Release 1.5
-==============
+10. Release 1.5
+===============
 
 Release 1.5 of ``damietta_eq`` is commit ``a464c13``, built by run
 2026-12-24-release-1.5. The run cloned that commit afresh beside the locked
@@ -213,8 +301,8 @@ Global-route overflow                  1 gcell in the first route, none after
 Pending list                           No row
 =====================================  ===========================================
 
-8. Changes in release 1.5
-=========================
+11. Changes in release 1.5
+==========================
 
 The RTL, the floorplan and the routed layout are those of release 1.4. The
 changes are listed below.
@@ -234,8 +322,8 @@ Run records         Log lines of the layout tool are kept with the tool     2026
                     layer, and the records give their figures in prose
 ==================  ======================================================  ================================
 
-9. Open items in release 1.5
-============================
+12. Open items in release 1.5
+=============================
 
 The items below are open in release 1.5. None is a sign-off check or a row
 of the pending list.
@@ -250,7 +338,7 @@ of the pending list.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-10. Release 1.4
+13. Release 1.4
 ===============
 
 Release 1.4 of ``damietta_eq`` is commit ``59e1a2e``, built by run
@@ -295,7 +383,7 @@ and from the record run before it (run 2026-12-24-record-tie-sizing),
 whose routed DEF has the same checksum. This is the first release with no
 row in the pending list, so the block is signed off at this commit.
 
-11. Changes in release 1.4
+14. Changes in release 1.4
 ==========================
 
 The RTL and the floorplan are those of release 1.3. The changes are
@@ -319,7 +407,7 @@ Specification       The planned size takes its clock tree, hold and tie     2026
                     routed
 ==================  ======================================================  ================================
 
-12. Open items in release 1.4
+15. Open items in release 1.4
 =============================
 
 The items below are open in release 1.4. None is a sign-off check or a row
@@ -336,7 +424,7 @@ of the pending list.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-13. Release 1.3
+16. Release 1.3
 ===============
 
 Release 1.3 of ``damietta_eq`` is commit ``f3109a0``, built by run
@@ -372,7 +460,7 @@ Power at the workload                  41.5 mW
 Placed and routed cells                53,084 and 55,055
 Hold cells                             444
 Global-route overflow                  1 track, 1 after the repair (open,
-                                       section 9)
+                                       section 12)
 =====================================  ===========================================
 
 The figures of the README and of the integration notes come from this run
@@ -380,7 +468,7 @@ and from the record run before it (run 2026-12-24-record-spine-retake),
 whose routed DEF has the same checksum. The release number 1.2 was given to
 run 2026-12-24-release-1.2, which was not released (section 16).
 
-14. Changes in release 1.3
+17. Changes in release 1.3
 ==========================
 
 The RTL, the floorplan and the placement are those of release 1.1. The
@@ -402,7 +490,7 @@ Clock report        The SRAM clock pins are reported apart, and each must   2026
                     lead the registers' mean by 0 to 1.2 ns
 ==================  ======================================================  ================================
 
-15. Open items in release 1.3
+18. Open items in release 1.3
 =============================
 
 The items below are open in release 1.3.
@@ -422,7 +510,7 @@ The items below are open in release 1.3.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-16. Release 1.1
+19. Release 1.1
 ===============
 
 Release 1.1 of ``damietta_eq`` is commit ``211fb51``, built by run
@@ -454,7 +542,7 @@ Capture mode, setup and hold           +24.703 ns, +0.090 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.6 mW
 Placed and routed cells                53,084 and 55,718
-Global-route overflow                  1 track (open, section 18)
+Global-route overflow                  1 track (open, section 21)
 =====================================  ===========================================
 
 The figures of release 1.1 came from this run and from the record run
@@ -466,9 +554,9 @@ A later release run, of commit ``131453d`` with the SRAM clock spine (run
 project check, but the read-back of its timing views failed, so it was not
 released and the spine was reverted (run 2026-12-24-sram-clock-spine). The
 spine returned in release 1.3, from a buffer beside the ``clk`` pin
-(section 13).
+(section 16).
 
-17. Changes in release 1.1
+20. Changes in release 1.1
 ==========================
 
 The RTL, the floorplan and the placement are those of release 1.0. The
@@ -487,7 +575,7 @@ Density             The kit's density rules run on the GDS of release       2026
                     1.0, fill left to the chip
 ==================  ======================================================  ================================
 
-18. Open items in release 1.1
+21. Open items in release 1.1
 =============================
 
 The items below were open in release 1.1.
@@ -507,7 +595,7 @@ The items below were open in release 1.1.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-19. Release 1.0
+22. Release 1.0
 ===============
 
 Release 1.0 of ``damietta_eq`` is commit ``58c65fa``, built by run
@@ -536,13 +624,13 @@ Hold slack, fast and slow corners      +0.095 ns, +0.280 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.5 mW
 Placed and routed cells                53,084 and 55,656
-Global-route overflow                  1 track (open, section 18)
+Global-route overflow                  1 track (open, section 21)
 =====================================  ===========================================
 
 The figures of release 1.0 came from this run and from the record run
 before it, whose routed DEF had the same checksum.
 
-20. Changes up to release 1.0
+23. Changes up to release 1.0
 =============================
 
 The RTL was frozen at commit ``c0461e4`` and the frozen layout first passed
@@ -578,7 +666,7 @@ Release                       Faults of the project's checks planted by the     
                               via fill apart from its straps
 ============================  ====================================================  ==================================
 
-21. Open items in release 1.0
+24. Open items in release 1.0
 =============================
 
 The items below were open in release 1.0.

@@ -77,3 +77,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24-release-2.0,signoff,0.573,0,0.103,"0 gcells (revision); frozen layout 1 first route, 0 after repair",0 (drc pass),898959,"release run of 141bbc8 in a fresh clone: SIGNOFF PASS with --release for damietta_eq (31 pass, 11 of 11 faults, record 17 of 17) and damietta_eq-eco1 (31 pass, record 17 of 17), with their hand-off folders read back at 0 faults; SIGNOFF FAIL for damietta_eq-rev2 on its power goal (30 of 31, record 17 of 17), all 12 checks passed; its hand-off stopped on two faults of the hand-off script (fixed in dc0754d and aad3933), was built again from the same sign-off and rejected by its sealed read-back (4 output slacks 1.29 to 1.41 ps off sign-off, at most 1); 47 min"
 2026-12-25-rev2-attempt2,rev2,0.317,0,0.089,"0 gcells first and after the repair",0 (drc pass),898362,"revision 2, second attempt at the power goal: 29 register clock gates (the three port-register groups again and five shared-enable groups), a gate copy for each group of a gate's registers 200 um or more from the rest, inverters in the revision's clock tree, tap half bit at schedule age 3 pinned to ECO 1's value; runs G to O, run O 32.761 mW against the 33.1 goal"
 2026-12-25-record-2.1,signoff,0.317,0,0.089,"0 gcells (revision); frozen layout 1 first route, 0 after repair",0 (drc pass),898362,"clean rebuild of 700f563 in a fresh clone with --record: SIGNOFF PASS for damietta_eq (29 pass), damietta_eq-eco1 (30 pass) with the release 1.6 DEF checksums and damietta_eq-rev2 (30 pass, power_mw 32.761 against 33.1); all project checks on each layout and the equivalence with ECO 1 on the revision; 76 min"
+2026-12-25-release-2.1,signoff,0.317,0,0.089,"0 gcells (revision); frozen layout 1 first route, 0 after repair",0 (drc pass),898362,"release run of b8096ec in a fresh clone: SIGNOFF PASS with --release for damietta_eq (31 pass, 14 of 14 faults), damietta_eq-eco1 (32 pass, 1 of 1 fault) and damietta_eq-rev2 (31 pass), record 17 of 17 on each, DEFs e9bcb026, e106eaf8 and e3ee319a; all project checks passed; three hand-off folders of 23 files read back at 0 faults, outputs within 0.05 ps of sign-off; an earlier run of 4619afd was stopped after the frozen faults check found the schedule-age fault's text without the fault; 53 min"

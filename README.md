@@ -9,7 +9,7 @@ burst by a decision-directed RLS update. It is one flat IHP SG13G2 block,
 checkout: the frozen layout of release 1.5; ECO 1 on its routed database
 (release 1.6), which adds a completion bit and an interrupt enable for each
 carrier and reads revision 0x01 in its ID; and revision 2 (release 2.0),
-which gates the clocks of 21 register groups of the ECO 1 design that load
+which gates the clocks of 29 register groups of the ECO 1 design that load
 seldom, laid out anew with ECO 1's pins and outline. The picture shows
 revision 2.
 
@@ -19,7 +19,7 @@ revision 2.
 
 The table gives each target of the specification against the figures of
 the three layouts. The revision 2 figures come from the record run
-2026-12-24-record-2.0 (commit `b1b7ef5`, `runs/signoff.csv`), the ECO 1
+2026-12-25-record-2.1 (commit `700f563`, `runs/signoff.csv`), the ECO 1
 figures from release 1.6, commit `ae11313` (run 2026-12-24-release-1.6),
 and the frozen figures from release 1.4, commit `59e1a2e` (run
 2026-12-24-release-1.4), whose routed layout every later release builds
@@ -28,29 +28,29 @@ ECO 1 layouts with the routed DEF checksums of release 1.6.
 
 | Target | Limit | Revision 2 (release 2.0) | ECO 1 layout (release 1.6) | Frozen layout (release 1.5) | Run |
 |---|---|---|---|---|---|
-| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.573 ns | +0.719 ns | +0.719 ns | sign-off, slack |
+| Core clock `clk`, slow corner | 8.51 ns, setup slack >= 0 | +0.317 ns | +0.719 ns | +0.719 ns | sign-off, slack |
 | Control clock `aclk` | 17.02 ns | met | met | met | sign-off, slack |
-| Hold, slow and fast corners | >= 0 | +0.298 ns slow, +0.103 ns fast | +0.313 ns slow, +0.096 ns fast | +0.311 ns slow, +0.095 ns fast | sign-off, slack |
-| Scan shift mode, 40 ns | setup, recovery and hold >= 0 | +22.192 ns, +0.103 ns hold | +23.790 ns, +0.096 ns hold | +23.821 ns, +0.095 ns hold | sign-off, slack |
-| Scan capture mode, 40 ns | setup and hold >= 0 | +22.192 ns setup, +0.102 ns hold | +23.791 ns setup, +0.095 ns hold | +23.822 ns setup, +0.094 ns hold | `make capture-timing` |
-| `scan_en` to every enable, 40 ns | setup and hold >= 0 | 7,992 of 7,992, +24.919 ns, +0.190 ns hold | 7,971 of 7,971, +24.964 ns, +0.198 ns hold | 7,955 of 7,955, +24.964 ns, +0.197 ns hold | `make scan-enable-timing`, run 2026-12-24-record-2.0 |
+| Hold, slow and fast corners | >= 0 | +0.277 ns slow, +0.089 ns fast | +0.313 ns slow, +0.096 ns fast | +0.311 ns slow, +0.095 ns fast | sign-off, slack |
+| Scan shift mode, 40 ns | setup, recovery and hold >= 0 | +22.228 ns, +0.089 ns hold | +23.790 ns, +0.096 ns hold | +23.821 ns, +0.095 ns hold | sign-off, slack |
+| Scan capture mode, 40 ns | setup and hold >= 0 | +22.228 ns setup, +0.089 ns hold | +23.791 ns setup, +0.095 ns hold | +23.822 ns setup, +0.094 ns hold | `make capture-timing` |
+| `scan_en` to every enable, 40 ns | setup and hold >= 0 | 8,022 of 8,022, +24.532 ns, +0.103 ns hold | 7,971 of 7,971, +24.964 ns, +0.198 ns hold | 7,955 of 7,955, +24.964 ns, +0.197 ns hold | `make scan-enable-timing`, runs 2026-12-24-record-2.0 and 2026-12-25-record-2.1 |
 | Uncertainty, derates, port budgets | as specified | sdc, constrained and exceptions pass | the same | the same | sign-off |
-| Clock trees | `aclk` within 100 ps of `clk` | 48 ps before `clk`; `clk` skew 0.133 ns, latency 1.500 ns | 20 ps before `clk`; `clk` skew 0.135 ns | 27 ps before `clk`; `clk` skew 0.135 ns; SRAM clock pins 0.41 to 1.07 ns ahead on their own spine | sign-off, clocks; `make clocks` |
+| Clock trees | `aclk` within 100 ps of `clk` | 15 ps after `clk`; `clk` skew 0.155 ns, latency 1.632 ns; 136 clock gates, 22 of them copies | 20 ps before `clk`; `clk` skew 0.135 ns | 27 ps before `clk`; `clk` skew 0.135 ns; SRAM clock pins 0.41 to 1.07 ns ahead on their own spine | sign-off, clocks; `make clocks` |
 | Step time | <= 64 cycles | 64 cycles | 64 cycles | 64 cycles | bench, workload |
 | Timeslot | <= 47,000 cycles (400 us) | 32,124 cycles | 32,124 cycles | 32,124 cycles | bench, workload |
-| Static IR drop | <= 3% per rail | 0.059% | 0.053% on VDD, 0.051% on VSS | 0.053%, 0.051% | sign-off, ir |
+| Static IR drop | <= 3% per rail | 0.056% | 0.053% on VDD, 0.051% on VSS | 0.053%, 0.051% | sign-off, ir |
 | Signal layers | Metal1 to Metal5 | routing passes | routing passes | routing passes | sign-off, routing |
 | Outline | 1.25:1 at 56% starting utilization, fixed at RTL freeze | unchanged, pins and pin order of ECO 1 (frozen check) | unchanged (frozen check) | 1,748.16 x 1,398.60 um die (1.2499), 56.1% | sign-off, frozen; floorplan stage |
 | Scripted register placement | >= 98% at their sites | 1,876 of 1,876 | 1,876 of 1,876 | 1,876 of 1,876 | `make check-routed` |
 | No path from an input to an output | none | none | none | none | `make check-flow` |
 | DRC and LVS | no marker | both pass | both pass | both pass | sign-off |
-| Size | each layout's own planned size, within 10% | 48,709 placed, 50,825 routed, 43,276 synthesized | 53,890, 46,088 synthesized | 51,887 placed, 53,728 routed, 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
-| Power at the workload | revision 2: at most 33.1 mW, the estimate before the change | 33.186 mW, open | 41.8 mW | 41.8 mW | sign-off, power and goals |
-| Cell area | revision 2: at most 2% over ECO 1's 932,369 um2 | 898,959 um2 | 932,369 um2 | | sign-off, goals |
+| Size | each layout's own planned size, within 10% | 48,347 placed, 51,062 routed, 42,823 synthesized | 53,890, 46,088 synthesized | 51,887 placed, 53,728 routed, 46,106 synthesized, `RLS_MULTS` = 4 | `make placed-size` |
+| Power at the workload | revision 2: at most 33.1 mW, the estimate before the change | 32.761 mW | 41.8 mW | 41.8 mW | sign-off, power and goals |
+| Cell area | revision 2: at most 2% over ECO 1's 932,369 um2 | 898,362 um2 | 932,369 um2 | | sign-off, goals |
 | ECO goals | about twice the run record's estimates | | 227 cells added (at most 460), 0 moved, 630 nets rerouted (at most 1,100) | | sign-off, frozen and goals |
 | Global routing | no overflow before detailed routing | none, against the layers' full tracks | 0 gcells in the ECO's incremental route | none after the repair; the first route leaves 1 | flow, 11_global_route |
 | Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20; both survivors proved equivalent | sign-off, mutants; `make mutant-proofs` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN under `damietta_eq-rev2`, 29 pass, power goal open | SIGNOFF PASS under `damietta_eq-eco1` with the release bars | SIGNOFF PASS under `damietta_eq` with the release bars, 11 of 11 faults | `make signoff`, `make release` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under `damietta_eq-rev2` with its `[frozen]` table and goals, with the release bars (release 2.1) | SIGNOFF PASS under `damietta_eq-eco1` with the release bars, 1 of 1 fault | SIGNOFF PASS under `damietta_eq` with the release bars, 14 of 14 faults | `make signoff`, `make release` |
 
 The requirement's 31,000 cells is an estimate. The specification's size
 section accounts for every cell by unit and by layout class and gives each
@@ -60,17 +60,20 @@ the block.
 
 ## Status
 
-Releases 1.5 and 1.6 stay signed off: the record run gave SIGNOFF PASS for
-the frozen layout under `signoff/damietta_eq.toml` and for the ECO 1
-layout under `signoff/damietta_eq_eco1.toml`, with the routed DEF checksums
-of release 1.6. Revision 2 is not signed off. Under
-`signoff/damietta_eq_rev2.toml` (`damietta_eq-rev2`, with a `[frozen]`
-table that holds ECO 1's ports, pins, pin order and outline) every check
-passes but its power goal: 33.186 mW against 33.1 mW, the estimate that
-the record made before the RTL change (run 2026-12-24-rev2-estimate), which
-`signoff/pending` lists. That estimate counted three groups of port
-registers that the layout left ungated, since gated they put the sample
-port registers 0.39 to 0.60 ns off the clock mean (run 2026-12-24-rev2).
+All three layouts are signed off. The record run 2026-12-25-record-2.1
+rebuilt them from a fresh clone and gave SIGNOFF PASS for the frozen layout
+under `signoff/damietta_eq.toml`, for the ECO 1 layout under
+`signoff/damietta_eq_eco1.toml`, both with the routed DEF checksums of
+release 1.6, and for revision 2 under `signoff/damietta_eq_rev2.toml`
+(`damietta_eq-rev2`, with a `[frozen]` table that holds ECO 1's ports,
+pins, pin order and outline, and its power and cell-area goals). The
+revision draws 32.761 mW at the workload against its goal of 33.1 mW, the
+estimate made before the RTL change (run 2026-12-24-rev2-estimate). The
+first layout missed it at 33.186 mW. The second attempt gates the sample
+writer's port registers and the AXI write data again, with a gate copy
+beside each group of their registers, and five narrower groups under shared
+enables, and builds the revision's tree from inverters as well as buffers
+(run 2026-12-25-rev2-attempt2). The pending list is empty.
 Every project check passes on each layout: the flow, floorplan,
 register-column and routed checks, the size check, the clock report,
 capture-mode timing, `scan_en` timing to every enable, equivalence of the
@@ -89,31 +92,42 @@ revision 2 benches apply two further patches after the locked one:
 ECO 1 is a scripted stage on the signed-off routed database (`eco/`, run
 2026-12-24-eco1). Revision 2 is an RTL patch in `rev2/` that applies after
 ECO 1's, laid out by the main flow, with the settings that it alone needs
-behind `FLOW_LAYOUT=rev2` (floorplan document, section 9; run
-2026-12-24-rev2). The frozen RTL, testbench, constraints and flow results
+behind `FLOW_LAYOUT=rev2` (floorplan document, section 9; clock
+document, section 5; runs 2026-12-24-rev2 and 2026-12-25-rev2-attempt2). The frozen RTL, testbench, constraints and flow results
 are unchanged, and `make` still rebuilds the release 1.5 and 1.6 layouts
 with the same routed DEFs.
 
 Release 2.0 (run 2026-12-24-release-2.0, commit `141bbc8`) gave SIGNOFF
-PASS with the release bars for the frozen and ECO 1 layouts, whose hand-off
-folders read back with no fault, and SIGNOFF FAIL for revision 2 on its
-power goal alone, since the release bars accept no open item (release
-notes, section 1). Commits after `141bbc8` fix the hand-off script and add
-documents and records.
+PASS with the release bars for the frozen and ECO 1 layouts and SIGNOFF
+FAIL for revision 2 on its power goal, and revision 2's hand-off folder was
+rejected by its sealed read-back, because one hand-off SDC for all corners
+could not hold sign-off's reference pins of each (release notes, section
+4). The hand-off now carries one SDC for each mode and corner (integration
+notes, section 1.5). Release 2.1 is the release run 2026-12-25-release-2.1
+of commit `b8096ec`, which gave SIGNOFF PASS with the release bars for
+all three layouts and read back three hand-off folders with no fault
+(release notes, section 1). Commits after `b8096ec` hold documents and
+records only.
 
 The items still open:
 
-- The power goal of revision 2 (above), after one attempt.
-- Revision 2 has no accepted hand-off folder: its sealed read-back puts the
-  fast-corner output slack of four AXI4-Lite ports 1.29 to 1.41 ps off
-  sign-off's, over the 1 ps allowed for the hand-off SDC's reference pins.
 - The exact same-cycle completion of two carriers is reached only in the
   control registers' unit bench, which sign-off does not run, since at the
   ports the last words of two bursts came no closer than 69 `clk` cycles
   (run 2026-12-24-eco1, section 6).
-- The faults of the new checks (capture cycles, `scan_en` timing, schedule
-  age, tightened `irq` bound) were run by hand and are not planted faults
-  of the release.
+- The faults of the newer checks are planted at a release. The fault of
+  `scan_en` timing reads the router's extraction, since a fault's copy of
+  the checkout holds no parasitics of sign-off, and the fault of the
+  tightened `irq` bound is caught by sign-off's bench check of the ECO 1
+  layout only.
+- The gating slack of revision 2's clock gates (+0.721 ns at worst) is from
+  an OpenSTA session run by hand on the signed-off layout, not from a
+  project check. Sign-off's slack check covers the gating checks.
+- The RLS engine's regressor and history (18 bits under one enable) meet
+  the second selection's rule and stay ungated. Gated, they changed the
+  synthesis of the RLS engine, which then broke the revision's equivalence
+  with ECO 1 before the tap half bit at schedule age 3 was pinned, and they
+  were not tried again.
 - The first global route of the frozen layout leaves one track, which the
   repair's incremental route clears, and the ECO stage's incremental global
   route after its first sizing pass leaves eight gcells over, which the ECO
