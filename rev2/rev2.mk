@@ -3,29 +3,46 @@
 # Revision 2: register clock gates, patched copy and layout
 # ============================================================================
 
-# The revision patches a copy of ECO 1's patched source and is laid out by
-# the main flow from synthesis on, in its own folders. Every check of a
-# layout then runs on it through a second make with those folders.
-REV2         := build/rev2
-REV2_SOURCE  := $(REV2)/source
-REV2_FLOW    := $(REV2)/flow
-REV2_NAME    := damietta_eq-rev2
-REV2_CONFIG  := signoff/damietta_eq_rev2.toml
-REV2_PATCHES := rev2/rtl.patch
-REV2_RTL     := $(patsubst rtl/%,$(REV2_SOURCE)/rtl/%,$(DESIGN_RTL))
-REV2_NETLIST := $(REV2_FLOW)/synth/$(TOP).v
+# The revision patches a copy of ECO 1's patched source in two steps and is
+# laid out by the main flow from synthesis on, in its own folders. The first
+# step is the completion mend alone, which changes function. The second adds
+# the clock gates and the revision's bench, and changes none. Every check of
+# a layout then runs on the revision through a second make with its folders.
+REV2          := build/rev2
+REV2_MENDED   := $(REV2)/mended
+REV2_SOURCE   := $(REV2)/source
+REV2_FLOW     := $(REV2)/flow
+REV2_NAME     := damietta_eq-rev2
+REV2_CONFIG   := signoff/damietta_eq_rev2.toml
+REV2_MEND     := rev2/completion.patch
+REV2_PATCHES  := rev2/rtl.patch
+REV2_RTL      := $(patsubst rtl/%,$(REV2_SOURCE)/rtl/%,$(DESIGN_RTL))
+REV2_NETLIST  := $(REV2_FLOW)/synth/$(TOP).v
+MENDED_RTL     := $(patsubst rtl/%,$(REV2_MENDED)/rtl/%,$(DESIGN_RTL))
+MENDED_NETLIST := $(REV2_MENDED)/synth/$(TOP).v
 
 # ----------------------------------------------------------------------------
-# Patched copy
+# Patched copies
 # ----------------------------------------------------------------------------
 
-$(REV2)/source.sum: $(ECO_SOURCE)/applied FORCE
-	$(call stamp,$@,$(REV2_PATCHES) $(ECO)/source.sum)
+$(REV2)/mended.sum: $(ECO_SOURCE)/applied FORCE
+	$(call stamp,$@,$(REV2_MEND) $(ECO)/source.sum)
+
+$(REV2_MENDED)/applied: $(REV2)/mended.sum
+	rm -rf $(REV2_MENDED)
+	mkdir -p $(REV2_MENDED)
+	cp -r $(ECO_SOURCE)/. $(REV2_MENDED)/
+	rm -f $(REV2_MENDED)/applied
+	patch -p1 -s -d $(REV2_MENDED) < $(REV2_MEND)
+	touch $@
+
+$(REV2)/source.sum: $(REV2_MENDED)/applied FORCE
+	$(call stamp,$@,$(REV2_PATCHES) $(REV2)/mended.sum)
 
 $(REV2_SOURCE)/applied: $(REV2)/source.sum
 	rm -rf $(REV2_SOURCE)
 	mkdir -p $(REV2_SOURCE)
-	cp -r $(ECO_SOURCE)/. $(REV2_SOURCE)/
+	cp -r $(REV2_MENDED)/. $(REV2_SOURCE)/
 	rm -f $(REV2_SOURCE)/applied
 	for patch in $(REV2_PATCHES); do patch -p1 -s -d $(REV2_SOURCE) < $$patch || exit 1; done
 	touch $@
@@ -55,16 +72,26 @@ rev2-%: rev2-source $(ECO_FLOW)/1_eco.odb
 # Equivalence with ECO 1
 # ----------------------------------------------------------------------------
 
-# The revision's netlist is proved equal to ECO 1's register by register,
-# each clock gate of the revision taken as the load enable of its registers.
-# With each netlist proved equal to its own RTL, the revision's RTL equals
-# ECO 1's.
+# The revision's netlist is proved equal, register by register, to the
+# netlist of ECO 1's RTL with the completion mend, each clock gate of the
+# revision taken as the load enable of its registers. With each netlist
+# proved equal to its own RTL, the revision's RTL is ECO 1's with the mend
+# and nothing else of function. The mended copy is synthesized with the
+# settings of every layout.
+ifneq ($(NETLIST),$(MENDED_NETLIST))
+$(REV2_MENDED)/synth.sum: $(REV2_MENDED)/applied FORCE
+	$(call stamp,$@,$(MENDED_RTL) tools/synth.tcl $(FUNC_SDC))
+
+$(MENDED_NETLIST): $(REV2_MENDED)/synth.sum
+	$(call run_synthesis,$(TOP),$(MENDED_RTL),$(FUNC_SDC),$(REV2_MENDED)/synth,$(THREADS))
+endif
+
 REV2_EQUIV := $(REV2)/equiv
 
-equiv-revision: $(ECO_NETLIST) $(REV2_NETLIST) tests/equiv/drop_ports.py
+equiv-revision: $(MENDED_NETLIST) $(REV2_NETLIST) tests/equiv/drop_ports.py
 	rm -rf $(REV2_EQUIV)
 	mkdir -p $(REV2_EQUIV)/in
-	python3 tests/equiv/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQUIV_REMOVED)) $(ECO_NETLIST) $(REV2_EQUIV)/in/golden.v
+	python3 tests/equiv/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQUIV_REMOVED)) $(MENDED_NETLIST) $(REV2_EQUIV)/in/golden.v
 	python3 tests/equiv/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQUIV_REMOVED)) $(REV2_NETLIST) $(REV2_EQUIV)/in/netlist.v
 	$(call write_equivalence_job,equiv_revision.yaml,$(REV2_EQUIV)/job.yaml,$(TOP),$(CHECK_LIBS),$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS),$(CHECK_THREADS),$(EQUIV_BUDGET_S))
 	$(call run_equivalence,$(REV2_EQUIV),$(EQUIV_BUDGET_S))
