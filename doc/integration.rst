@@ -681,12 +681,13 @@ rst_n    clk    8 ``clk`` cycles   Clears the core: burst slots, queue, contexts
                                    traceback and output. Queued and partial bursts
                                    and unsent decision words are lost. ``smp_ready``
                                    and ``dec_valid`` are low during reset. The control
-                                   registers keep their values.
-aresetn  aclk   4 ``aclk`` cycles  Returns every register to its reset value and drops
-                                   any AXI4-Lite transfer in progress. The ready
-                                   outputs of the port are low during reset. A burst
-                                   whose training starts meanwhile takes the reset
-                                   values of the registers.
+                                   registers keep their values, and ``STATUS`` is
+                                   cleared.
+aresetn  aclk   4 ``aclk`` cycles  Returns every register but ``STATUS`` to its reset
+                                   value and drops any AXI4-Lite transfer in progress.
+                                   The ready outputs of the port are low during reset.
+                                   A burst whose training starts meanwhile takes the
+                                   reset values of the registers.
 =======  =====  =================  ===================================================
 
 At power-up both resets are held low for at least their minimum lengths

@@ -19,7 +19,8 @@ runs from an input port to an output port.
 
 The sample input is on the west edge and is clocked by ``clk``. A transfer
 takes place on a rising edge of ``clk`` where ``smp_valid`` and
-``smp_ready`` are both 1. Its ports are listed below.
+``smp_ready`` are both 1. ``smp_valid`` may fall before a transfer, and only
+transfers are taken. Its ports are listed below.
 
 =================  ===  =====  ===============================================
 Port               Dir  Width  Function
@@ -138,7 +139,15 @@ by byte. Carrier ``c`` (0 to 3) has its own pair of registers at
      - STATUS
      - RO
      - 0x00000000
-     - Bits 3:0 burst queued, one bit a carrier. Bit 4 equalizer busy. Bits 15:8 bursts completed, modulo 256
+     - STATUS shows the state of the core. ``rst_n`` clears it, count
+       included, and ``aresetn`` leaves it as it is. Bits 3:0 burst queued,
+       where bit c is 1 while a complete burst of carrier c waits for
+       equalization, from its last sample until its first frame's load.
+       Bit 4 equalizer busy, 1 while the equalizer runs a burst's frames,
+       from the load to the end of the last frame, and not during traceback
+       or a wait for a survivor memory. Bits 15:8 bursts completed, modulo
+       256. A burst is counted at the latest from the third rising edge of
+       ``aclk`` after its last word's transfer
    * - 0x00C
      - IRQ_STATUS
      - W1C
@@ -166,8 +175,8 @@ alone and sees the interrupt as before, since bits 11:8 of ``CTRL`` reset to
 
 The last word of a burst is the transfer with ``dec_half`` 1 and
 ``dec_word`` 1. ``BURST_DONE`` and the carrier's ``CARRIER_DONE`` bit are
-both 1 at the latest from the third rising edge of ``aclk`` after the ``clk``
-edge of that transfer. They need not rise on the same edge. Bits 11:8 of
+set together, and are both 1 at the latest from the third rising edge of
+``aclk`` after the ``clk`` edge of that transfer. Bits 11:8 of
 ``IRQ_STATUS`` are cleared by a write with ``s_axi_wstrb[1]`` at 1 and a 1 in
 the bit, and bit 0 by a write with ``s_axi_wstrb[0]`` at 1 and a 1 in the
 bit. Other bits of such a write leave their bits as they are.
@@ -201,8 +210,9 @@ that is not being equalized.
 3.3 Register access
 -------------------
 
-A read and a write accepted in the same ``aclk`` cycle are both carried out.
-When they name one address, the read returns the value after the write.
+A read accepted in the same ``aclk`` cycle as a write, or later, returns the
+value after that write. Writes take effect in the order in which they are
+accepted, that is, once both their address and data are taken.
 A write to ``LAMBDA_c`` or ``TSC_c`` during a burst, or during the next
 burst's training, applies to the bursts whose training starts after the
 write's response. A burst takes a snapshot of its carrier's registers when
@@ -211,10 +221,10 @@ its training starts and keeps it to its end.
 3.4 Decision back-pressure
 --------------------------
 
-While ``dec_ready`` is low, traceback stops and the equalizer goes on until
-both survivor memories are full. The equalizer then waits before its next
-burst, the burst queue fills and the sample input is held with
-``smp_ready`` low. No decision word is lost or repeated.
+While ``dec_ready`` is low, traceback stops once the output holds the four
+words of one burst, and the equalizer goes on until both survivor memories
+are full. The equalizer then waits before its next burst, the burst queue
+fills and the sample input is held with ``smp_ready`` low. No decision word is lost or repeated.
 
 3.5 Completion bits
 -------------------
@@ -228,7 +238,9 @@ cycle, and ``BURST_DONE``. At the decision port the last words of two
 bursts lie at least four ``clk`` cycles, two ``aclk`` cycles, apart, since
 a burst has four words.
 
-A burst that ends while ``aresetn`` or ``rst_n`` is asserted sets no bit.
+A completion sets both of its bits or neither. It sets none when its last
+word is taken while the control domain is in reset, and both when its last
+word is taken before either reset pin falls.
 ``aresetn`` clears ``IRQ_STATUS`` and ``CTRL``, and ``irq`` is 0 from the
 first cycle of the reset. A reset of the core alone leaves ``IRQ_STATUS``
 and ``CTRL`` as they are.

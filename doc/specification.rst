@@ -134,11 +134,12 @@ and (-Q, I). A negation of -32768 gives 32767.
 
 Each carrier has a 512x64 sample memory that holds two burst slots. The word
 address is ``{slot, symbol}``. The writer keeps a write slot for each
-carrier, starting at 0. A sample is stored at its symbol index in that slot,
-and the sample with symbol index 147 completes the burst. The slot is then
+carrier, starting at 0. A sample is stored at its symbol index in that slot.
+Symbol 147 completes a burst whatever came before it. The slot is then
 queued for equalization and the carrier's write slot toggles. Samples of one
-carrier must arrive in symbol order; samples of different carriers may
-interleave freely.
+carrier must arrive in symbol order within a burst, and samples of different
+carriers may interleave freely. A symbol that is not sent keeps the slot's
+older sample, and a burst may start again from symbol 0.
 
 A slot is free again once the equalizer has read the last sample of its
 burst. A sample whose carrier's write slot is not free is held with
@@ -149,11 +150,14 @@ also stalls the samples of other carriers behind it.
 4. Training correlator
 ======================
 
-The correlator takes queued bursts in order, each in the cycle after it is
-queued when the correlator is idle, and otherwise as soon as the burst
-before it is trained. When it takes a burst it snapshots the carrier's ``LAMBDA`` and ``TSC`` registers, and the whole burst
-uses that snapshot. Training bit ``t`` is ``TSC[t]`` and belongs to symbol
-``61 + t``, and ``c(t)`` = ``1 - 2 TSC[t]``.
+The correlator takes queued bursts in order, each as soon as the burst
+before it is trained. With the correlator idle, a burst's training starts on
+the fourth rising edge of ``clk`` after the transfer of its last sample, and
+later when a memory read holds that sample's write (interface specification,
+section 3.1). When it takes a burst the correlator snapshots the carrier's
+``LAMBDA`` and ``TSC`` registers, and the whole burst uses that snapshot.
+Training bit ``t`` is ``TSC[t]`` and belongs to symbol ``61 + t``, and
+``c(t)`` = ``1 - 2 TSC[t]``.
 
 4.1 Initial taps
 ----------------
@@ -343,9 +347,11 @@ frame. The initial taps of the next burst are loaded into the tap file in
 that frame, 16 cycles after it starts, and the next burst's first frame
 follows 48 cycles later. Bursts therefore run back to back, one frame every
 64 cycles, while trained bursts are queued and a survivor memory is free.
-After a pause the load runs 48 cycles before the first frame. Training of a
-queued burst overlaps the equalization of the one before it, and traceback
-of a burst overlaps the next.
+After a pause the load runs 48 cycles before the first frame. A burst
+trained after the load cycle of the last frame before it starts its load in
+the cycle after that frame ends. Training of a queued burst overlaps the
+equalization of the one before it, and traceback of a burst overlaps the
+next.
 
 9.3 Throughput
 --------------
@@ -360,7 +366,7 @@ Figure                                             Cycles
 Frame, one symbol step of one context              64
 Symbol step of one context                         128
 Burst, back to back                                7,808
-Timeslot of four bursts, training to last word     about 32,100
+Timeslot of four interleaved bursts                32,124
 Limit, 400 us at 117.5 MHz                         47,000
 =================================================  ============
 
@@ -456,9 +462,9 @@ The resets are listed below.
    * - ``aresetn``
      - ``aclk``
      - 4 ``aclk`` cycles
-     - Returns every register to its reset value and drops any AXI4-Lite
-       transfer in progress. ``s_axi_awready``, ``s_axi_wready`` and
-       ``s_axi_arready`` are low during reset.
+     - Returns every register but ``STATUS`` to its reset value and drops
+       any AXI4-Lite transfer in progress. ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready`` are low during reset.
 
 Each synchronizer is a chain of three flip-flops, and its first flip-flop
 feeds only the second. The domain reset comes from the third. The port ready
@@ -470,7 +476,7 @@ cycles as the pin is low.
 
 A burst whose training starts while the AXI4-Lite domain is in reset takes
 the reset values of the registers. During a core reset the control
-registers keep their values, and the status reads as after a core reset.
+registers keep their values, and ``STATUS`` is cleared.
 
 11.3 Modes
 ----------
