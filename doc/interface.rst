@@ -224,7 +224,8 @@ its training starts and keeps it to its end.
 While ``dec_ready`` is low, traceback stops once the output holds the four
 words of one burst, and the equalizer goes on until both survivor memories
 are full. The equalizer then waits before its next burst, the burst queue
-fills and the sample input is held with ``smp_ready`` low. No decision word is lost or repeated.
+fills and the sample input is held with ``smp_ready`` low. No decision word
+is lost or repeated.
 
 3.5 Completion bits
 -------------------
