@@ -71,7 +71,8 @@ step signoff_early signoff_step "$out/signoff_early" \
   --early build/flow/9_place.def --out "$out/signoff_early"
 
 # ----------------------------------------------------------------------------
-# Revision 2: bench, flow through placement, equivalence and early sign-off
+# Revision 2: lock, design, bench, mutants and coverage, flow through
+# placement, equivalence and early sign-off
 # ----------------------------------------------------------------------------
 
 # The revision takes ECO 1's pins, so the ECO layout is built first.
@@ -81,7 +82,7 @@ rev2_signoff_step() {
 
 step rev2_source make rev2-source eco-layout THREADS=8
 step rev2_function rev2_signoff_step "$out/rev2_function" \
-  --only design,bench -j 8 --out "$out/rev2_function"
+  --only lock,design,bench,mutants,coverage -j 8 --out "$out/rev2_function"
 step rev2_flow make rev2-ci-flow THREADS=8
 step rev2_equivalence make rev2-equiv rev2-equiv-revision
 step rev2_early rev2_signoff_step "$out/rev2_early" \
