@@ -1,6 +1,6 @@
 # ============================================================================
 # layout.tcl
-# ECO 1 on the signed-off routed database
+# Functional ECO on a signed-off routed database
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -155,6 +155,38 @@ proc reference_net {reference} {
     }
 }
 
+# The scan input that a net reaches through the scan data pins, past the
+# buffers, inverters and delay cells on the way
+proc scan_successor {net} {
+    global scan_data_pin
+    set found {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[lsearch -exact $seen $current] >= 0} continue
+        lappend seen $current
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq $scan_data_pin} {
+                lappend found $inst
+            } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $found] > 1} {
+        error "eco: scan path from [$net getName] reaches [llength $found] scan inputs"
+    }
+    lindex $found 0
+}
+
 # ----------------------------------------------------------------------------
 # Before
 # ----------------------------------------------------------------------------
@@ -214,6 +246,37 @@ foreach gate $eco_gates {
 foreach endpoint $eco_endpoints {
     lassign $endpoint name pin reference
     [[register_inst $name] findITerm $pin] connect [reference_net $reference]
+}
+
+# A removed register leaves its chain, and the next scan input takes the
+# register's own scan input net. Its data net joins the old cones.
+set removed_register_nets {}
+set stitched_past {}
+set removed_registers {}
+foreach name $eco_removed_registers {
+    set inst [register_inst $name]
+    set q_net [pin_net $inst Q]
+    set successors [lmap iterm [$q_net getITerms] {
+        expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $scan_data_pin ? $iterm : [continue]}
+    }]
+    if {[llength $successors] != 1 || [llength [$q_net getBTerms]] > 0} {
+        error "eco: $name has no single scan successor on its output net"
+    }
+    set successor [lindex $successors 0]
+    $successor disconnect
+    $successor connect [pin_net $inst $scan_data_pin]
+    lappend stitched_past [list $name [[$successor getInst] getName]]
+    lappend old_nets [pin_net $inst D] $q_net
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend removed_register_nets [$net getName]
+            $iterm disconnect
+        }
+    }
+    lappend removed_registers [list [$inst getName] [[$inst getMaster] getName]]
+    dict unset registers $name
+    odb::dbInst_destroy $inst
 }
 
 # Gates left without a load are removed, back through their inputs
@@ -411,7 +474,7 @@ proc new_tie {inst pin siblings} {
     foreach sibling $siblings {
         set driver [driver_of [[[register_inst $sibling] findITerm $pin] getNet]]
         if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-        set tie [odb::dbInst_create [ord::get_db_block] [[$driver getInst] getMaster] "eco1_tie_[llength $new_ties]"]
+        set tie [odb::dbInst_create [ord::get_db_block] [[$driver getInst] getMaster] "${::eco_prefix}_tie_[llength $new_ties]"]
         lappend new_ties $tie
         $tie setLocation {*}[$inst getLocation]
         $tie setPlacementStatus PLACED
@@ -462,7 +525,7 @@ proc new_clock_leaves {flops siblings} {
             error "eco: no clock branch with room for [llength $group] registers"
         }
         lassign $best branch model
-        set name "eco1_clock_leaf_[llength $new_leaves]"
+        set name "${::eco_prefix}_clock_leaf_[llength $new_leaves]"
         set buffer [odb::dbInst_create $block [$model getMaster] $name]
         lappend new_leaves $buffer
         set dbu [$block getDbUnitsPerMicron]
@@ -623,7 +686,7 @@ foreach net [dict values $watched] {
         set old_loads [lsort -real -index 0 [lmap iterm $old_loads { list [distance $here [inst_center [$iterm getInst]]] $iterm }]]
         lappend moved_loads [lindex $old_loads 0 1]
     }
-    set name "eco1_fanout_[llength $fanout_buffers]"
+    set name "${eco_prefix}_fanout_[llength $fanout_buffers]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
     lappend fanout_buffers $buffer
     $buffer setLocation [expr {int([lindex $here 0] * $dbu)}] [expr {int([lindex $here 1] * $dbu)}]
@@ -694,7 +757,7 @@ proc route_changes {touched_nets drc_report snapshot} {
 
 # Nets whose pins changed: the old nets of the changed pins and the nets
 # that the stitching and the joins touched
-set changed_nets $old_net_names
+set changed_nets [concat $old_net_names $removed_register_nets]
 foreach inst [concat [lmap entry $new_registers { lindex $entry 0 }] $stitched] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
@@ -772,39 +835,8 @@ check_antennas -report_file $report_dir/eco_antennas.rpt
 # Chains
 # ----------------------------------------------------------------------------
 
-# Each chain is followed from its scan input through the scan data pins,
-# past the buffers, inverters and delay cells on the way, and its
-# length written in the stitching stage's table form.
-proc scan_successor {net} {
-    global scan_data_pin
-    set found {}
-    set pending [list $net]
-    set seen {}
-    while {[llength $pending]} {
-        set current [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[lsearch -exact $seen $current] >= 0} continue
-        lappend seen $current
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq $scan_data_pin} {
-                lappend found $inst
-            } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend pending [$out getNet]
-                    }
-                }
-            }
-        }
-    }
-    if {[llength $found] > 1} {
-        error "eco: scan path from [$net getName] reaches [llength $found] scan inputs"
-    }
-    lindex $found 0
-}
-
+# Each chain is followed from its scan input and its length written in the
+# stitching stage's table form.
 set chain_report [open $report_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -845,13 +877,16 @@ foreach inst [$block getInsts] {
         puts $change_report "moved    $name"
     }
 }
-foreach entry $removed {
+foreach entry [concat $removed_registers $removed] {
     puts $change_report "removed  [join $entry]"
+}
+foreach entry $stitched_past {
+    puts $change_report "unchained [join $entry { before }]"
 }
 close $change_report
 set summary [open $report_dir/eco_summary.txt w]
 puts $summary [format "%-16s %6d" "cells added" $added]
-puts $summary [format "%-16s %6d" "cells removed" [llength $removed]]
+puts $summary [format "%-16s %6d" "cells removed" [expr {[llength $removed] + [llength $removed_registers]}]]
 puts $summary [format "%-16s %6d" "cells resized" $resized]
 puts $summary [format "%-16s %6d" "cells moved" $moved]
 puts $summary [format "%-16s %6d" "nets rerouted" $rerouted]

@@ -84,7 +84,7 @@ step rev2_source make rev2-source eco-layout THREADS=8
 step rev2_function rev2_signoff_step "$out/rev2_function" \
   --only lock,design,bench,mutants,coverage -j 8 --out "$out/rev2_function"
 step rev2_flow make rev2-ci-flow THREADS=8
-step rev2_equivalence make rev2-equiv rev2-equiv-revision
+step rev2_equivalence make rev2-ci-equiv
 step rev2_early rev2_signoff_step "$out/rev2_early" \
   --early build/rev2/flow/9_place.def --out "$out/rev2_early"
 

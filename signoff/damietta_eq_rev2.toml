@@ -13,8 +13,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/rev2/flow/synth/damietta_eq.v"
-def   = "build/rev2/flow/final/damietta_eq.def"
-gds   = "build/rev2/flow/final/damietta_eq.gds"
+def   = "build/rev2/eco/final/damietta_eq.def"
+gds   = "build/rev2/eco/final/damietta_eq.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -90,7 +90,7 @@ reason = "byte-address bits 1:0 are ignored and write-data bits 31:26 lie outsid
 [frozen]
 start  = "build/eco1/flow/final/damietta_eq.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "revision 2 changes only register clocking, inside the outline, pins and pin order of ECO 1"
+reason = "revision 2 changes register clocking and the completion bits' crossing, inside the outline, pins and pin order of ECO 1"
 
 # ----------------------------------------------------------------------------
 # Goals of the revision
