@@ -20,6 +20,7 @@ REV2_NAME     := damietta_eq-rev2
 REV2_CONFIG   := signoff/damietta_eq_rev2.toml
 REV2_MEND     := rev2/completion.patch
 REV2_PATCHES  := rev2/rtl.patch
+REV2_BENCH    := rev2/bench.patch
 REV2_RTL      := $(patsubst rtl/%,$(REV2_SOURCE)/rtl/%,$(DESIGN_RTL))
 REV2_NETLIST  := $(REV2_FLOW)/synth/$(TOP).v
 MENDED_RTL     := $(patsubst rtl/%,$(REV2_MENDED)/rtl/%,$(DESIGN_RTL))
@@ -47,7 +48,7 @@ endef
 
 $(eval $(call patched_copy,$(REV2_MENDED),$(ECO_SOURCE),$(REV2_MEND)))
 $(eval $(call patched_copy,$(REV2_GATED),$(ECO_SOURCE),$(REV2_PATCHES)))
-$(eval $(call patched_copy,$(REV2_SOURCE),$(REV2_MENDED),$(REV2_PATCHES)))
+$(eval $(call patched_copy,$(REV2_SOURCE),$(REV2_MENDED),$(REV2_PATCHES) $(REV2_BENCH)))
 
 rev2-source: $(REV2_SOURCE)/applied
 
