@@ -123,8 +123,10 @@ rev2-eco-layout: $(REV2_ECO)/1_eco.odb
 # ----------------------------------------------------------------------------
 
 # The frozen rules with the ECO's folders. The layout files are taken as the
-# ECO stage wrote them and never remade from the flow's stages.
-REV2_MAKE = $(MAKE) FLOW=$(REV2_ECO) NETLIST=$(REV2_NETLIST) RTL_FILES="$(REV2_RTL)" $(REV2_FLOW_VARIABLES) LAYOUT_BUILT=yes
+# ECO stage wrote them and never remade from the flow's stages. The placed
+# netlist of the checks is the routed one, which holds the gate copies.
+REV2_MAKE = $(MAKE) FLOW=$(REV2_ECO) NETLIST=$(REV2_NETLIST) RTL_FILES="$(REV2_RTL)" $(REV2_FLOW_VARIABLES) LAYOUT_BUILT=yes \
+	EQUIV_PLACE_JOB=equiv_netlists_copies.yaml
 
 rev2-%: rev2-eco-layout
 	$(REV2_MAKE) $*

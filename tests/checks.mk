@@ -60,6 +60,7 @@ EQUIV_CONSTANTS  := scan_en=0
 EQUIV_REMOVED    := scan_out
 EQUIV_BUDGET_S   ?= 1800
 EQUIV_NETLIST    ?= $(PLACED_NETLIST)
+EQUIV_PLACE_JOB  ?= equiv_netlists.yaml
 
 equiv-synth: $(SYNTH_NETLIST) $(CHECK_RTL) tests/equiv/drop_ports.py
 	rm -rf $(EQUIV)/synth
@@ -75,7 +76,7 @@ equiv-place: $(SYNTH_NETLIST) $(EQUIV_NETLIST) tests/equiv/drop_ports.py
 	mkdir -p $(EQUIV)/place/in
 	python3 tests/equiv/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQUIV_REMOVED)) $(SYNTH_NETLIST) $(EQUIV)/place/in/golden.v
 	python3 tests/equiv/drop_ports.py --top $(TOP) $(addprefix --port ,$(EQUIV_REMOVED)) $(EQUIV_NETLIST) $(EQUIV)/place/in/netlist.v
-	$(call write_equivalence_job,equiv_netlists.yaml,$(EQUIV)/place/job.yaml,$(TOP),$(CHECK_LIBS),$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS),$(CHECK_THREADS),$(EQUIV_BUDGET_S))
+	$(call write_equivalence_job,$(EQUIV_PLACE_JOB),$(EQUIV)/place/job.yaml,$(TOP),$(CHECK_LIBS),$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS),$(CHECK_THREADS),$(EQUIV_BUDGET_S))
 	$(call run_equivalence,$(EQUIV)/place,$(EQUIV_BUDGET_S))
 
 equiv: equiv-synth equiv-place
