@@ -369,13 +369,16 @@ sign-off, so the two folders are not interchangeable.
 1.7 Revision 2 layout
 ---------------------
 
-Release 2.1 holds a third layout, revision 2, which gates the clocks of 29
-register groups of the ECO 1 design that load in few cycles (specification,
-section 13). Its function, ID (revision 0x01), pins, pin order and outline
-are those of ECO 1, which sign-off's frozen check holds, so its abstract
-has the same pins, and software sees no change. It is laid out anew from
-its own synthesis, and ``make release`` gathers it into
-``build/handoff/damietta_eq-rev2`` from ``build/rev2/flow`` and
+The third layout, revision 2, gates the clocks of 29 register groups of
+the ECO 1 design that load in few cycles, and sets ``BURST_DONE`` and the
+carrier's ``CARRIER_DONE`` bit of one completion in the same ``aclk``
+cycle (specification, section 13). Its ID (revision 0x01), pins, pin order
+and outline are those of ECO 1, which sign-off's frozen check holds, so its
+abstract has the same pins. Software sees one change: beside a reset, a
+completion sets both of its bits or neither (interface specification,
+section 3.5). The layout is that of release 2.1 with the completion change
+as an ECO stage on its routed database, and ``make release`` gathers it
+into ``build/handoff/damietta_eq-rev2`` from ``build/rev2/eco`` and
 ``build/signoff/damietta_eq-rev2``.
 
 What the chip sees change is listed below, from run 2026-12-25-record-2.1

@@ -843,14 +843,21 @@ Total                            48,709    50,825
 ==============
 
 Revision 2 lowers the power of the ECO 1 design by gating the clocks of 29
-register groups that load in few cycles, and changes nothing else. Each gate
-is the ``clock_gate`` wrapper of the kit's ``sg13g2_slgcp_1``, with its test
-enable driven from ``scan_en`` like the gates before it (section 11.3). The
-enable of each gate is the load condition that its registers already had,
-or for registers of one block with several conditions, their union. The
-registers keep their names and take the same values in the same cycles,
-so sections 3 to 11 hold unchanged and the ID register still reads revision
-0x01 (interface specification, section 2).
+register groups that load in few cycles. Each gate is the ``clock_gate``
+wrapper of the kit's ``sg13g2_slgcp_1``, with its test enable driven from
+``scan_en`` like the gates before it (section 11.3). The enable of each
+gate is the load condition that its registers already had, or for
+registers of one block with several conditions, their union. The registers
+keep their names and take the same values in the same cycles, and the ID
+register still reads revision 0x01 (interface specification, section 2).
+
+The revision also sets ``BURST_DONE`` from the carriers' completion
+toggles, the events that set ``CARRIER_DONE``, so that both bits of a
+completion cross from ``clk`` to ``aclk`` in one ``aclk`` cycle and a reset
+can't set one of them alone (interface specification, section 3.5). The
+``aclk`` register that followed bit 8 of the completed count is removed.
+The count itself is unchanged. Sections 3 to 11 hold for the revision
+otherwise.
 
 The groups were chosen from the load rates of the workload on ECO 1 (run
 2026-12-24-rev2-estimate). A group is gated when one gate holds at least 16
@@ -865,6 +872,12 @@ registers, which sit beside both pairs of sample SRAMs, each have a gate at
 hand (clock document, section 5). Without the copies the sample port
 registers came 0.39 to 0.60 ns off the ``clk`` mean, against the 0.30 ns
 that the clock report allows.
+
+The revision's layout is the main flow's routed layout of the RTL with the
+clock gates alone, and the completion change is an ECO stage on that
+database. The stage takes over the changed input cones of ``irq_status_q``
+and ``irq_q``, removes the old cones and the removed register, which leaves
+its scan chain, and moves no cell of the start.
 
 13.1 Clock gates
 ----------------
@@ -1066,11 +1079,16 @@ closed gate keeps its value.
 13.3 Equivalence with ECO 1
 ---------------------------
 
-The equivalence checker proves the synthesized netlist of the revision equal
-to that of ECO 1 register by register in functional mode, with each clock
+The completion change is a patch of its own, applied to ECO 1's RTL before
+the clock gates. The equivalence checker proves the synthesized netlist of
+the revision equal, register by register in functional mode, to the
+synthesized netlist of ECO 1's RTL with that patch alone, with each clock
 gate of the revision taken as the load enable of the registers behind it.
-Each netlist is also proved equal to its own RTL, so the RTL of the revision
-equals that of ECO 1 wherever ECO 1's RTL defines a value. Without the value
-given to the half bit at age 3, the second selection's synthesis chose
-another one there, and the netlists differed at ``u_taps.request_half_q``
-in states that never issue a tap request.
+Each netlist is also proved equal to its own RTL, so the RTL of the
+revision equals ECO 1's with the completion change wherever ECO 1's RTL
+defines a value. The same proof against ECO 1's own netlist ends without an
+answer, at the removed register.
+
+Without the value given to the half bit at age 3, the second selection's
+synthesis chose another one there, and the netlists differed at
+``u_taps.request_half_q`` in states that never issue a tap request.
