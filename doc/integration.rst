@@ -381,7 +381,7 @@ as an ECO stage on its routed database, and ``make release`` gathers it
 into ``build/handoff/damietta_eq-rev2`` from ``build/rev2/eco`` and
 ``build/signoff/damietta_eq-rev2``.
 
-What the chip sees change is listed below, from run 2026-12-25-record-2.1
+What the chip sees change is listed below, from run 2026-12-25-record-2.2
 and ECO 1's run 2026-12-24-release-1.6.
 
 =================================  ==========  ==========

@@ -31,16 +31,16 @@ damietta_eq-eco1,timed_endpoints,33670
 damietta_eq-eco1,wire_length_um,4.0622e+06
 damietta_eq-rev2,bench_slot_cycles,32124
 damietta_eq-rev2,bench_step_cycles,64
-damietta_eq-rev2,cell_area_um2,898362
+damietta_eq-rev2,cell_area_um2,898736
 damietta_eq-rev2,core_area_um2,2.37363e+06
 damietta_eq-rev2,die_area_um2,2.44498e+06
 damietta_eq-rev2,excepted_endpoints,822
 damietta_eq-rev2,exceptions,10
-damietta_eq-rev2,hold_slack_ns,0.089217
+damietta_eq-rev2,hold_slack_ns,0.08929
 damietta_eq-rev2,max_delays_ns,65.53
 damietta_eq-rev2,period_ns,8.51
-damietta_eq-rev2,power_mw,32.7609
+damietta_eq-rev2,power_mw,32.7589
 damietta_eq-rev2,setup_slack_ns,0.317367
-damietta_eq-rev2,synth_cells,42823
-damietta_eq-rev2,timed_endpoints,33742
-damietta_eq-rev2,wire_length_um,3.88857e+06
+damietta_eq-rev2,synth_cells,42798
+damietta_eq-rev2,timed_endpoints,33738
+damietta_eq-rev2,wire_length_um,3.89012e+06
