@@ -8,7 +8,121 @@
 Damietta-EQ release notes
 ==============================
 
-1. Release 2.1
+1. Release 2.2
+==============
+
+Release 2.2 of ``damietta_eq`` is commit ``4aa26d2``, built by run
+2026-12-25-release-2.2. The run cloned that commit afresh beside the locked
+limits, with ``build`` a link to an empty folder, and ran ``make release
+RELEASE_RUN=2026-12-25-release-2.2``. It rebuilt the frozen layout of
+release 1.5, the ECO 1 layout of release 1.6 and the revision 2 layout of
+release 2.1, applied the completion mend to the last as an ECO stage,
+signed each off under its own configuration with the release bars and
+every project check, and built and read back a hand-off folder for each.
+The run took 84 minutes.
+
+Revision 2 now sets ``BURST_DONE`` and the carrier's ``CARRIER_DONE`` bit
+of one completion on the same ``aclk`` edge, so that a reset beside a
+burst's last word sets both bits or neither (interface specification,
+section 3.5). Before, the two bits crossed from ``clk`` by two paths about
+two cycles apart, and a reset in that gap set one of them alone (run
+2026-12-25-completion-mend). The older layouts keep their RTL and carry the
+fault as listed below. Software that waits on ``BURST_DONE`` alone can
+miss a completion on each of them.
+
+===========================  ===============================================
+Layout                       Completion beside a reset
+===========================  ===============================================
+Frozen layout (releases 1.5  A burst whose last word is taken up to one
+and earlier)                 ``clk`` cycle before ``rst_n`` falls sets no
+                             ``BURST_DONE``, so its completion is lost.
+                             This is read from the RTL, whose path is
+                             ECO 1's, and was not simulated.
+ECO 1 layout (releases 1.6   ``IRQ_STATUS`` can show ``CARRIER_DONE``
+to 2.2)                      without ``BURST_DONE`` when ``rst_n`` falls
+                             from one cycle before to one cycle after the
+                             last word, and ``BURST_DONE`` without
+                             ``CARRIER_DONE`` when the last word is taken 3
+                             to 5 cycles after ``aresetn`` rises.
+Revision 2 of releases 2.0   As the ECO 1 layout.
+and 2.1
+Revision 2 of release 2.2    Both bits or neither.
+===========================  ===============================================
+
+The results of the run are listed below.
+
+=====================================  ============================  ==========================  ==========================
+Item                                   Revision 2                    ECO 1 layout                Frozen layout
+=====================================  ============================  ==========================  ==========================
+Sign-off with the release bars         SIGNOFF PASS, 31 checks       SIGNOFF PASS, 32 checks     SIGNOFF PASS, 31 checks
+Frozen table and goals                 ports, pins, pin order and    as release 1.6              not applicable
+                                       outline kept; cell area
+                                       898,736 um2 (at most
+                                       951,016); power 32.759 mW
+                                       (at most 33.1)
+Faults of the project's checks         not applicable (none listed)  1 of 1 caught               14 of 14 caught
+Figures against the record             17 of 17 within 2% of run     17 of 17 within 2% of run   17 of 17 within 2% of run
+                                       2026-12-25-record-2.2         2026-12-25-record-2.2       2026-12-25-record-2.2
+Project checks                         All 12 passed                 All 11 passed               All 11 passed
+Routed DEF                             ``858cc478...``, from the     ``e106eaf8...``             ``e9bcb026...``
+                                       layout ``e3ee319a...``
+Hand-off folder                        23 files in                   23 files in                 23 files in
+                                       ``damietta_eq-rev2``          ``damietta_eq-eco1``        ``damietta_eq``
+Sealed read-back of the hand-off       0 faults, outputs within      0 faults                    0 faults
+                                       0.05 ps of sign-off
+Setup slack, slow corner               +0.317 ns                     +0.719 ns                   +0.719 ns
+Hold slack, fast and slow corners      +0.089 ns, +0.279 ns          +0.096 ns, +0.313 ns        +0.095 ns, +0.311 ns
+Power at the workload                  32.76 mW                      41.81 mW                    41.76 mW
+Pending list                           No row                        No row                      No row
+=====================================  ============================  ==========================  ==========================
+
+2. Changes in release 2.2
+=========================
+
+The changes are listed below. The frozen RTL, testbench, constraints and
+flow results of releases 1.5 and 1.6 are unchanged, and the two layouts
+rebuild with their routed DEF checksums.
+
+==================  ======================================================  ================================
+Area                Change                                                  Run
+==================  ======================================================  ================================
+RTL                 Revision 2: ``BURST_DONE`` set from the carriers'       2026-12-25-completion-mend
+                    completion events, ``done_seen_q`` removed
+                    (``rev2/completion.patch``)
+Layout              Revision 2: the routed layout of release 2.1 with the   2026-12-25-completion-mend
+                    mend as an ECO stage, 64 cells added, 13 removed,
+                    none moved, 106 nets rerouted
+Testbench           Revision 2: completion bits beside each reset alone,    2026-12-25-completion-mend
+                    in the ``resets`` run (``rev2/bench.patch``)
+Checks              Revision 2's netlist proved equal to the netlist of     2026-12-25-completion-mend
+                    ECO 1's RTL with the mend, register by register with
+                    the gates as enables; the placed-netlist proof of its
+                    ECO layout takes gate copies
+CI                  Lock, design, bench, mutant and coverage checks under   2026-12-25-completion-mend
+                    revision 2's configuration, 18.4 minutes in all
+Documents           ``STATUS`` kept through ``aresetn``, register access    no run
+                    order, back-pressure, partial bursts, training start
+                    and the timeslot figure stated
+==================  ======================================================  ================================
+
+3. Open items in release 2.2
+============================
+
+The items below are open in release 2.2. The pending list is empty.
+
+- The completion cases of revision 2's bench run at one seed on carriers 1
+  and 2. They judge no ``irq`` around their resets and do not take both
+  resets together.
+- In revision 2's unit bench of the control registers, ``LAMBDA`` and
+  ``TSC`` are reset only on the falling edge of the synchronized reset, as
+  their clock gate holds their clock. With the reset low from time 0 a
+  two-state simulation reads them as 0, so that bench starts the reset high.
+- The placed-netlist equivalence of revision 2 reads the ECO's routed
+  netlist, with copies of a clock gate accepted, since the ECO layout has no
+  placed stage of its own.
+- The items of release 2.1 below stay open.
+
+4. Release 2.1
 ==============
 
 Release 2.1 of ``damietta_eq`` is commit ``b8096ec``, built by run
@@ -56,7 +170,7 @@ Power at the workload                  32.76 mW                      41.81 mW   
 Pending list                           No row                        No row                      No row
 =====================================  ============================  ==========================  ==========================
 
-2. Changes in release 2.1
+5. Changes in release 2.1
 =========================
 
 The changes are listed below. The frozen RTL, testbench, constraints and
@@ -81,7 +195,7 @@ Checks              Planted faults of the schedule age proof, the           2026
                     ``irq`` bound
 ==================  ======================================================  ================================
 
-3. Open items in release 2.1
+6. Open items in release 2.1
 ============================
 
 The items below are open in release 2.1. The pending list is empty.
@@ -96,7 +210,7 @@ The items below are open in release 2.1. The pending list is empty.
   2026-12-25-rev2-attempt2, section 2).
 - The items of release 1.5 below stay open for every layout.
 
-4. Release 2.0
+7. Release 2.0
 ==============
 
 Release 2.0 of ``damietta_eq`` is commit ``141bbc8``, built by run
@@ -146,7 +260,7 @@ Power at the workload                  33.19 mW                      41.81 mW   
 Pending list                           Power goal of revision 2      No row                      No row
 =====================================  ============================  ==========================  ==========================
 
-5. Changes in release 2.0
+8. Changes in release 2.0
 =========================
 
 The changes are listed below. The frozen RTL, testbench, constraints and
@@ -168,7 +282,7 @@ Testbench           The locked testbench of release 1.6, with the model     2026
                     as patches after the locked one
 ==================  ======================================================  ================================
 
-6. Open items in release 2.0
+9. Open items in release 2.0
 ============================
 
 The items below are open in release 2.0.
@@ -186,8 +300,8 @@ The items below are open in release 2.0.
   of the release.
 - The items of release 1.5 below stay open for every layout.
 
-7. Release 1.6
-==============
+10. Release 1.6
+===============
 
 Release 1.6 of ``damietta_eq`` is commit ``ae11313``, built by run
 2026-12-24-release-1.6. The run cloned that commit afresh beside the locked
@@ -231,8 +345,8 @@ Hold slack, fast and slow corners      +0.096 ns, +0.313 ns        +0.095 ns, +0
 Pending list                           No row                      No row
 =====================================  ==========================  ==========================
 
-8. Changes in release 1.6
-=========================
+11. Changes in release 1.6
+==========================
 
 The changes are listed below. The frozen RTL, testbench, constraints and
 flow scripts are those of release 1.5.
@@ -251,8 +365,8 @@ Hand-off            Each mode's SDC stands alone, with the port budgets'    2026
                     session that reaches no file outside the folder
 ==================  ======================================================  ================================
 
-9. Open items in release 1.6
-============================
+12. Open items in release 1.6
+=============================
 
 The items below are open in release 1.6. None is a sign-off check or a row
 of the pending list.
@@ -264,7 +378,7 @@ of the pending list.
   with the fields of revision 0x01.
 - The items of release 1.5 below stay open for both layouts.
 
-10. Release 1.5
+13. Release 1.5
 ===============
 
 Release 1.5 of ``damietta_eq`` is commit ``a464c13``, built by run
@@ -301,7 +415,7 @@ Global-route overflow                  1 gcell in the first route, none after
 Pending list                           No row
 =====================================  ===========================================
 
-11. Changes in release 1.5
+14. Changes in release 1.5
 ==========================
 
 The RTL, the floorplan and the routed layout are those of release 1.4. The
@@ -322,7 +436,7 @@ Run records         Log lines of the layout tool are kept with the tool     2026
                     layer, and the records give their figures in prose
 ==================  ======================================================  ================================
 
-12. Open items in release 1.5
+15. Open items in release 1.5
 =============================
 
 The items below are open in release 1.5. None is a sign-off check or a row
@@ -338,7 +452,7 @@ of the pending list.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-13. Release 1.4
+16. Release 1.4
 ===============
 
 Release 1.4 of ``damietta_eq`` is commit ``59e1a2e``, built by run
@@ -383,7 +497,7 @@ and from the record run before it (run 2026-12-24-record-tie-sizing),
 whose routed DEF has the same checksum. This is the first release with no
 row in the pending list, so the block is signed off at this commit.
 
-14. Changes in release 1.4
+17. Changes in release 1.4
 ==========================
 
 The RTL and the floorplan are those of release 1.3. The changes are
@@ -407,7 +521,7 @@ Specification       The planned size takes its clock tree, hold and tie     2026
                     routed
 ==================  ======================================================  ================================
 
-15. Open items in release 1.4
+18. Open items in release 1.4
 =============================
 
 The items below are open in release 1.4. None is a sign-off check or a row
@@ -424,7 +538,7 @@ of the pending list.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-16. Release 1.3
+19. Release 1.3
 ===============
 
 Release 1.3 of ``damietta_eq`` is commit ``f3109a0``, built by run
@@ -466,9 +580,9 @@ Global-route overflow                  1 track, 1 after the repair (open,
 The figures of the README and of the integration notes come from this run
 and from the record run before it (run 2026-12-24-record-spine-retake),
 whose routed DEF has the same checksum. The release number 1.2 was given to
-run 2026-12-24-release-1.2, which was not released (section 16).
+run 2026-12-24-release-1.2, which was not released (section 19).
 
-17. Changes in release 1.3
+20. Changes in release 1.3
 ==========================
 
 The RTL, the floorplan and the placement are those of release 1.1. The
@@ -490,7 +604,7 @@ Clock report        The SRAM clock pins are reported apart, and each must   2026
                     lead the registers' mean by 0 to 1.2 ns
 ==================  ======================================================  ================================
 
-18. Open items in release 1.3
+21. Open items in release 1.3
 =============================
 
 The items below are open in release 1.3.
@@ -510,7 +624,7 @@ The items below are open in release 1.3.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-19. Release 1.1
+22. Release 1.1
 ===============
 
 Release 1.1 of ``damietta_eq`` is commit ``211fb51``, built by run
@@ -542,7 +656,7 @@ Capture mode, setup and hold           +24.703 ns, +0.090 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.6 mW
 Placed and routed cells                53,084 and 55,718
-Global-route overflow                  1 track (open, section 21)
+Global-route overflow                  1 track (open, section 24)
 =====================================  ===========================================
 
 The figures of release 1.1 came from this run and from the record run
@@ -554,9 +668,9 @@ A later release run, of commit ``131453d`` with the SRAM clock spine (run
 project check, but the read-back of its timing views failed, so it was not
 released and the spine was reverted (run 2026-12-24-sram-clock-spine). The
 spine returned in release 1.3, from a buffer beside the ``clk`` pin
-(section 16).
+(section 19).
 
-20. Changes in release 1.1
+23. Changes in release 1.1
 ==========================
 
 The RTL, the floorplan and the placement are those of release 1.0. The
@@ -575,7 +689,7 @@ Density             The kit's density rules run on the GDS of release       2026
                     1.0, fill left to the chip
 ==================  ======================================================  ================================
 
-21. Open items in release 1.1
+24. Open items in release 1.1
 =============================
 
 The items below were open in release 1.1.
@@ -595,7 +709,7 @@ The items below were open in release 1.1.
 - The GDS holds no fill, and the kit's density minimums on Activ and Metal1
   to Metal5 are left to the chip's fill (run 2026-12-23-density).
 
-22. Release 1.0
+25. Release 1.0
 ===============
 
 Release 1.0 of ``damietta_eq`` is commit ``58c65fa``, built by run
@@ -624,13 +738,13 @@ Hold slack, fast and slow corners      +0.095 ns, +0.280 ns
 Static IR drop, VDD and VSS            0.078%, 0.083% (limit 3%)
 Power at the workload                  41.5 mW
 Placed and routed cells                53,084 and 55,656
-Global-route overflow                  1 track (open, section 21)
+Global-route overflow                  1 track (open, section 24)
 =====================================  ===========================================
 
 The figures of release 1.0 came from this run and from the record run
 before it, whose routed DEF had the same checksum.
 
-23. Changes up to release 1.0
+26. Changes up to release 1.0
 =============================
 
 The RTL was frozen at commit ``c0461e4`` and the frozen layout first passed
@@ -666,7 +780,7 @@ Release                       Faults of the project's checks planted by the     
                               via fill apart from its straps
 ============================  ====================================================  ==================================
 
-24. Open items in release 1.0
+27. Open items in release 1.0
 =============================
 
 The items below were open in release 1.0.

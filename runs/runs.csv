@@ -80,3 +80,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25-release-2.1,signoff,0.317,0,0.089,"0 gcells (revision); frozen layout 1 first route, 0 after repair",0 (drc pass),898362,"release run of b8096ec in a fresh clone: SIGNOFF PASS with --release for damietta_eq (31 pass, 14 of 14 faults), damietta_eq-eco1 (32 pass, 1 of 1 fault) and damietta_eq-rev2 (31 pass), record 17 of 17 on each, DEFs e9bcb026, e106eaf8 and e3ee319a; all project checks passed; three hand-off folders of 23 files read back at 0 faults, outputs within 0.05 ps of sign-off; an earlier run of 4619afd was stopped after the frozen faults check found the schedule-age fault's text without the fault; 53 min"
 2026-12-25-completion-mend,rev2,0.317,0,0.089,"0 gcells (ECO route); new layout not judged",0 (drc pass),898736,"revision 2 with BURST_DONE set from the carriers' completion events: a new layout of the mended RTL drew 33.297 mW against the 33.1 goal; release 2.1's routed layout (e3ee319a) with the mend as an ECO stage: 64 cells added, 13 removed with done_seen_q, 0 moved, 106 nets rerouted, 32.759 mW, SIGNOFF PASS (31 checks) before the bench patch; bench failed with 7 errors before the mend and passes with it"
 2026-12-25-record-2.2,signoff,0.317,0,0.089,"0 gcells (revision ECO route); frozen layout 1 first route, 0 after repair",0 (drc pass),898736,"clean rebuild of 650a567 in a fresh clone with --record: SIGNOFF PASS for damietta_eq (29 pass), damietta_eq-eco1 (30 pass) with the release 1.6 DEF checksums and damietta_eq-rev2 (30 pass, power_mw 32.759 against 33.1); revision layout e3ee319a and its ECO 858cc478; all project checks on each layout; 106 min"
+2026-12-25-release-2.2,signoff,0.317,0,0.089,"0 gcells (revision ECO route); frozen layout 1 first route, 0 after repair",0 (drc pass),898736,"release run of 4aa26d2 in a fresh clone: SIGNOFF PASS with --release for damietta_eq (31 pass, 14 of 14 faults), damietta_eq-eco1 (32 pass, 1 of 1 fault) and damietta_eq-rev2 (31 pass), record 17 of 17 on each, DEFs e9bcb026, e106eaf8 and 858cc478 (revision layout e3ee319a); all project checks passed; three hand-off folders of 23 files read back at 0 faults, outputs within 0.05 ps of sign-off; 84 min"

@@ -51,7 +51,7 @@ ECO 1 layouts with the routed DEF checksums of release 1.6.
 | ECO goals | about twice the run record's estimates | completion ECO: 64 cells added, 13 removed, 0 moved, 106 nets rerouted (no goal set) | 227 cells added (at most 460), 0 moved, 630 nets rerouted (at most 1,100) | | sign-off, frozen and goals |
 | Global routing | no overflow before detailed routing | none in the layout, 0 gcells in the completion ECO's incremental route | 0 gcells in the ECO's incremental route | none after the repair; the first route leaves 1 | flow, 11_global_route |
 | Mutants | 85% of all, 70% in control logic | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20; both survivors proved equivalent | sign-off, mutants; `make mutant-proofs` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under `damietta_eq-rev2` with its `[frozen]` table and goals, with the release bars (release 2.1) | SIGNOFF PASS under `damietta_eq-eco1` with the release bars, 1 of 1 fault | SIGNOFF PASS under `damietta_eq` with the release bars, 14 of 14 faults | `make signoff`, `make release` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under `damietta_eq-rev2` with its `[frozen]` table and goals, with the release bars (release 2.2) | SIGNOFF PASS under `damietta_eq-eco1` with the release bars, 1 of 1 fault | SIGNOFF PASS under `damietta_eq` with the release bars, 14 of 14 faults | `make signoff`, `make release` |
 
 The requirement's 31,000 cells is an estimate. The specification's size
 section accounts for every cell by unit and by layout class and gives each
@@ -117,7 +117,12 @@ PASS with the release bars for the frozen and ECO 1 layouts and SIGNOFF
 FAIL for revision 2 on its power goal. Release 2.1 (run
 2026-12-25-release-2.1, commit `b8096ec`) gave SIGNOFF PASS with the
 release bars for all three layouts and read back three hand-off folders
-with no fault.
+with no fault. Release 2.2 is the release run 2026-12-25-release-2.2 of
+commit `4aa26d2`, which rebuilt the three layouts with the completion ECO
+on revision 2, gave SIGNOFF PASS with the release bars for each and every
+project check, and read back three hand-off folders with no fault (release
+notes, section 1). Commits after `4aa26d2` hold documents and records
+only.
 
 The items still open:
 
