@@ -349,7 +349,8 @@ follows 48 cycles later. Bursts therefore run back to back, one frame every
 64 cycles, while trained bursts are queued and a survivor memory is free.
 After a pause the load runs 48 cycles before the first frame. A burst
 trained after the load cycle of the last frame before it starts its load in
-the cycle after that frame ends. Training of a queued burst overlaps the
+the second cycle after that frame ends, so its first frame starts 49 cycles
+later than back to back. Training of a queued burst overlaps the
 equalization of the one before it, and traceback of a burst overlaps the
 next.
 

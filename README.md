@@ -79,18 +79,10 @@ netlists, the four-state reset simulation, the scan simulation through all
 the equivalence of its netlist with that of ECO 1's RTL with the completion
 change, each gate taken as the enable of its registers.
 
-Revision 2 sets `BURST_DONE` and the carrier's `CARRIER_DONE` bit of one
-completion on the same `aclk` edge. In ECO 1's RTL, which the revision of
-release 2.1 took unchanged, the two bits crossed from `clk` by two paths,
-and a reset in the gap between them set one bit alone (run
-2026-12-25-completion-mend). The change is `rev2/completion.patch`, and the
-revision's bench patch `rev2/bench.patch` takes a last word beside each
-reset alone in the `resets` run, which failed with seven errors before the
-change. A new layout of the changed RTL drew 33.297 mW, so the revision's
-layout is the routed layout of release 2.1, which `make` builds again with
-its DEF checksum, with the change as an ECO stage on it that adds 64 cells,
-removes 13 and moves none. The frozen and ECO 1 layouts keep the fault
-(release notes, section 1).
+Revision 2 sets both completion bits of a burst, `BURST_DONE` and the
+carrier's `CARRIER_DONE` bit, on one `aclk` edge. Its layout is the routed
+layout of release 2.1 with that change as an ECO stage (64 cells added, 13
+removed, none moved).
 
 The testbench of release 1.6 is locked with the limits (`tb/`,
 `model/eq_model_pkg.sv`, `tests/cases/reciprocal_seed.txt` and
